@@ -27,6 +27,7 @@ module scm_bind_alloc
   output logic [N_PHY-1:0]          lookup_ack,
   output logic [N_PHY-1:0]          lookup_hit,
   output logic [N_PHY*4-1:0]        lookup_index,
+  output logic [N_PHY*N_ID-1:0]     lookup_first,
   output logic [N_PHY*2-1:0]        lookup_mask,
   input  logic [N_PHY-1:0]          addr_read_req,
   input  logic [N_PHY*4-1:0]        addr_read_index,
@@ -185,6 +186,7 @@ module scm_bind_alloc
       end
     end
 
+    assign lookup_first[N_ID*p +: N_ID] = first;
     assign lookup_hit[p] = |lookup_match[p];
   end
 

@@ -22,6 +22,7 @@ module scm_open_arbiter
   input  logic [N_PHY*3-1:0]      in_req_reject,
   input  logic [N_PHY-1:0]        lookup_hit,
   input  logic [N_PHY*4-1:0]      lookup_index,
+  input  logic [N_PHY*N_ID-1:0]   lookup_first,
   // Only the mask bit of the phy's own wide port is read.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [N_PHY*2-1:0]      lookup_mask,
@@ -69,7 +70,7 @@ module scm_open_arbiter
     logic [7:0]  blocked;
     logic        recovery;
     logic [15:0] wait_field;
-    logic [3:0]  index;
+    logic [N_ID-1:0] first;
     logic [4:0]  rank;
     logic [2:0]  engine_reason;
     logic        permitted;
@@ -77,13 +78,14 @@ module scm_open_arbiter
     assign blocked = in_req_blocked[8*p +: 8];
     assign recovery = |blocked;
     assign wait_field = recovery ? {blocked, 8'h00} : in_req_awt[16*p +: 16];
-    assign index = lookup_index[4*p +: 4];
+    assign first = lookup_first[N_ID*p +: N_ID];
 
-    // Decoded selects map to fewer cells than a mux tree here.
+    // The rank is selected by the lookup's one-hot entry rather than its
+    // encoded index, which saves an encode and a decode on this path.
     always_comb begin
       rank = '0;
       for (int e = 0; e < N_ID; e++) begin
-        rank |= {5{index == 4'(e)}} & addr_rank[5*e +: 5];
+        rank |= {5{first[e]}} & addr_rank[5*e +: 5];
       end
     end
     assign inbound_key_next[p] = {recovery, wait_field, rank};

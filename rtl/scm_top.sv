@@ -228,6 +228,7 @@ module scm_top #(
   logic [N_REQ*N_REQ-1:0] arb_before;
   logic [N_PHY-1:0]      lookup_hit;
   logic [N_PHY*4-1:0]    lookup_index;
+  logic [N_PHY*N_ID-1:0] lookup_first;
   logic [N_PHY*2-1:0]    lookup_mask;
   logic [N_PHY-1:0]      phy_free;
 
@@ -310,6 +311,7 @@ module scm_top #(
     .in_req_reject   (in_req_reject),
     .lookup_hit      (lookup_hit),
     .lookup_index    (lookup_index),
+    .lookup_first    (lookup_first),
     .lookup_mask     (lookup_mask),
     .ctx_req         (ctx_req),
     .ctx_req_id      (ctx_req_id),
@@ -341,6 +343,7 @@ module scm_top #(
     .lookup_ack       (lookup_ack),
     .lookup_hit       (lookup_hit),
     .lookup_index     (lookup_index),
+    .lookup_first     (lookup_first),
     .lookup_mask      (lookup_mask),
     .addr_read_req    (addr_read_req),
     .addr_read_index  (addr_read_index),
