@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 export FLOW_THREADS ?= 8
-export FLOW_BUILD := build/flow
+export FLOW_BUILD ?= build/flow
 export TMPDIR := /tmp
 
 B := $(FLOW_BUILD)
@@ -51,9 +51,9 @@ $(S)/floorplan: flow/floorplan.tcl flow/setup.tcl flow/config.tcl flow/constrain
 	$(content_stamp)
 $(S)/scan: flow/scan.tcl flow/setup.tcl flow/config.tcl FORCE
 	$(content_stamp)
-$(S)/place: flow/place.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
+$(S)/place: flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/groute: flow/groute.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
+$(S)/groute: flow/groute.tcl flow/routing_resources.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
 	$(content_stamp)
 
 # approved cells and SRAM views
@@ -133,7 +133,7 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(B) build/signoff-early
+	rm -rf $(B) build/signoff-early build/signoff-full
 
 # back end and own checks
 include flow/backend.mk

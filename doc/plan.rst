@@ -175,15 +175,29 @@ keeps context 7's read pins 50 um clear of the keep-out.
 Track budget
 ~~~~~~~~~~~~
 
-The macros block met1 to met4, so everything that crosses a macro row goes
-through the channels. Four macros take 2,732 um of a row of about 3,040, which
-leaves about 310 um of free width: three channels of about 90 um and two edge
-margins. On met2 (pitch 0.46 um) that is about 670 vertical tracks and on
-met4 (pitch 0.92 um) about 330, less the met4 straps of the grid. Each row is
-crossed by about 630 wires: 296 transmit crossbar lanes going south, about 150
-write or read lanes of the other row, about 110 connection-control wires and
-the context pointers. With the usual derate for pins and vias this leaves a
-margin of about 20%, which the first global route checks channel by channel.
+The macros block met1 to met3 and most of met4, so everything that crosses a
+macro row goes through the channels or the edge margins. Four macros take
+2,732 um of a row of about 3,150, which leaves about 420 um of free width. The
+first floorplan gave it to three 90 um channels and two 72 um margins, and its
+global route filled the channels' met4 (up to 105%) while the margins stayed
+below 60%. The margins are now about 40 um, enough for the outer macros' side
+pins, and the channels about 110 um. On met2 (pitch 0.46 um) that is about 240
+tracks a channel and on met4 (pitch 0.92 um) about 110 less the grid's straps.
+Each row is crossed by about 630 wires: 296 transmit crossbar lanes going
+south, about 150 write or read lanes of the other row, about 110
+connection-control wires and the context pointers.
+
+The row gap carries the wires that turn from a channel to the lower row's
+read pins or the upper row's write pins, besides the cells of both. At 100 um
+its horizontal tracks overflowed in the first global routes, so it is 180 um,
+about 290 met1 and 240 met3 tracks after the router's derates. The south band
+gives up the 80 um.
+
+The global router works on a 6.9 um grid, and the macro's width (683.1 um) is
+exactly 99 cells of it. Every macro edge is placed on that grid in x, and each
+top edge 0.8 um above a grid line in y. A macro edge part way into a grid
+cell wrapped the capacity of some blocked edges round to 65,534 tracks
+(GRT-0113 in the verbose log), and the router's resource table was then void.
 
 Power
 -----

@@ -1,7 +1,7 @@
 # Hinnoya-SCM back-end stages, from the placed database to the hand-off views.
 # Included by the Makefile, whose variables, stamps and stage conventions it uses.
 
-V := build/views
+V := $(B)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 BACKEND_SETTINGS := flow/setup.tcl flow/config.tcl flow/backend_config.tcl
 COMMA := ,
@@ -24,7 +24,7 @@ backend: views backend-reports
 # content stamps
 $(S)/cts: flow/cts.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/route: flow/route.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/route: flow/route.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/finish: flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(content_stamp)

@@ -16,8 +16,6 @@ set setup_margin 0.0
 set hold_margin 0.10
 
 # global route
-# Resources are derated by layer, met1 most because of pin access and rails.
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set congestion_iterations 30
 
 # Detailed routing is not started further than this from setup closure.
@@ -46,7 +44,6 @@ set memory_gds $pdk_root/sky130A/libs.ref/sky130_sram_macros/gds/$memory_master.
 set klayout_tech $platform_dir/sky130hd.lyt
 
 # hand-off views, one session a corner
-set view_dir [file dirname $build_dir]/views
 set view_corners [dict create \
   ss_100C_1v60 [list slow $slow_lib] \
   tt_025C_1v80 [list typical $typical_lib] \

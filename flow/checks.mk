@@ -8,7 +8,7 @@ CHECKS := build/checks
 # The placed database, until the flow reaches routing
 SCAN_DB ?= $(B)/4_place.odb
 
-.PHONY: scan-check scan-check-case xcheck xcheck-case
+.PHONY: scan-check scan-check-case scan-retime-case xcheck xcheck-case
 
 scan-check:
 	scripts/scan_shift.sh $(SCAN_DB) $(CHECKS)/scan
@@ -21,6 +21,16 @@ scan-check-case:
 	! scripts/scan_shift.sh $(CHECKS)/scan-case/case.odb $(CHECKS)/scan-case
 	grep -q '^SCAN FAIL' $(CHECKS)/scan-case/aligned.log
 
+# Without its retiming flop, chain 7 must lose a bit once reg_clk is late,
+# while the run with aligned clocks still passes.
+scan-retime-case:
+	@mkdir -p $(CHECKS)/retime-case
+	CASE_DATABASE=$(SCAN_DB) CASE_OUTPUT=$(CHECKS)/retime-case/case.odb \
+	  openroad -no_splash -exit -threads 4 tests/cases/scan_retime_removed.tcl
+	! scripts/scan_shift.sh $(CHECKS)/retime-case/case.odb $(CHECKS)/retime-case
+	grep -q -x 'SCAN PASS' $(CHECKS)/retime-case/aligned.log
+	grep -q '^chain 7 .*FAIL$$' $(CHECKS)/retime-case/skewed.log
+
 xcheck:
 	scripts/reset_xcheck.sh $(B)/synth/scm_top.v $(CHECKS)/xcheck
 
@@ -30,3 +40,59 @@ xcheck-case:
 	tests/cases/reset_tied_off.sh $(B)/synth/scm_top.v $(CHECKS)/xcheck-case/scm_top.v
 	! scripts/reset_xcheck.sh $(CHECKS)/xcheck-case/scm_top.v $(CHECKS)/xcheck-case
 	grep -q '^csr_error .*FAIL$$' $(CHECKS)/xcheck-case/run.log
+
+# sign-off
+# Unlike the checks above, this target first builds the block to GDS and its
+# views. It then runs every check of sign-off in both modes and our own checks
+# on the routed result. Each check runs even when an earlier one failed, and
+# the target fails at the end if any did. Sign-off judges the files that
+# signoff/scm_top.toml names, which are those of build/flow.
+SIGNOFF_OUT := build/signoff-full
+FINAL_CHECKS := $(B)/checks
+FINAL_RUNS := signoff scan xcheck compliance floorplan
+FINAL_FIGURES := utilisation_pct core_area_um2 bench_open_latency_cycles \
+  bench_buffer_latency_cycles bench_throughput_mbyte_s
+
+.PHONY: signoff $(addprefix final-,$(FINAL_RUNS))
+
+signoff: views
+	@mkdir -p $(FINAL_CHECKS); rm -f $(FINAL_CHECKS)/summary.txt; failed=""; \
+	for run in $(FINAL_RUNS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory final-$$run > $(FINAL_CHECKS)/$$run.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed="$$failed $$run"; \
+	  fi; \
+	  printf '%-12s %s  %d s  %s\n' $$run $$verdict $$(( $$(date +%s) - start )) $(FINAL_CHECKS)/$$run.log \
+	    | tee -a $(FINAL_CHECKS)/summary.txt; \
+	done; \
+	if [ -f $(SIGNOFF_OUT)/report.json ]; then \
+	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("\n".join("%-30s %s" % (name, figures.get(name, "missing")) for name in sys.argv[2:]))' \
+	    $(SIGNOFF_OUT)/report.json $(FINAL_FIGURES) | tee -a $(FINAL_CHECKS)/summary.txt; \
+	else \
+	  echo "no figures: sign-off wrote no report" | tee -a $(FINAL_CHECKS)/summary.txt; \
+	fi; \
+	for run in $$failed; do echo "--- $$run"; tail -15 $(FINAL_CHECKS)/$$run.log; done; \
+	[ -z "$$failed" ] || { echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; }; \
+	echo "SIGNOFF TARGET PASS"
+
+final-signoff:
+	@grep -q '^odb = "$(B)/final.odb"' signoff/scm_top.toml \
+	  || { echo "signoff/scm_top.toml does not name $(B)/final.odb"; exit 1; }
+	signoff run signoff/scm_top.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)
+
+# The routed database, with its clock tree and hold buffers, in both clock arrangements
+final-scan:
+	scripts/scan_shift.sh $(B)/final.odb $(FINAL_CHECKS)/scan
+
+final-xcheck:
+	scripts/reset_xcheck.sh $(B)/final.v $(FINAL_CHECKS)/xcheck
+
+final-compliance:
+	python3 scripts/compliance.py $(B)/final.v --approved $(B)/cells/approved.txt \
+	  --macro $(SRAM_NAME) --report $(R)/compliance_final.rpt
+
+final-floorplan:
+	CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(R)/check_floorplan_final.rpt

@@ -41,8 +41,11 @@ set aspect_ratio 1.5
 set site unithd
 set row_height 2.72
 set die_margin 10.0
-set channel_width 90.0
-set row_gap 100.0
+# The SRAM rows keep narrow edge margins, for the west and east pins of the
+# outer macros, and give the rest of the free width to the three channels,
+# where the crossing wires go.
+set edge_margin 40.0
+set row_gap 180.0
 set north_strip 300.0
 set macro_halo 5.0
 # SRAM top edges sit this far above a multiple of the grid below, where the
@@ -81,13 +84,13 @@ set fanout_group 48
 set fanout_buffer sky130_fd_sc_hd__buf_8
 
 # placement
-# A low target spreads the logic over the south band: at 0.40 the global route
-# overflowed on 156,032 gcells, at 0.30 on 123,631.
-set place_density 0.30
+# The global route is short of tracks over the whole core rather than in one
+# spot, so the logic is packed closer to shorten its wires.
+set place_density 0.50
 set place_pad_left 0
 set place_pad_right 0
 set slew_margin 20
 set cap_margin 20
 
 # global route
-set groute_iterations 10
+set groute_iterations 20

@@ -245,6 +245,10 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 
 # repair
+# Slew and capacitance first: the placed design still had nets over the slew
+# limit, and the timing repair below works on the slews that this leaves.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # The shift enable is freed for hold repair only, so that chain hops get hold
 # buffers together with the functional paths. Its setup paths at the functional
 # period are not real.

@@ -4,8 +4,6 @@ set start_db $build_dir/6_route.odb
 source flow/setup.tcl
 source flow/backend_config.tcl
 
-set block [ord::get_db_block]
-
 # fill
 filler_placement $fill_cells
 global_connect
@@ -29,18 +27,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build_dir/final.v
 
-# The fuse keep-out's routing obstructions stay in the database but are left
-# out of the DEF, as they are no mask shapes.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
 write_def $build_dir/final.def
 
 # GDS
 # KLayout reads the DEF with every LEF named by its full path: a technology
 # file's LEF paths count from the DEF's folder, and a LEF it misses costs the
 # GDS its vias with only a warning. Pin shapes come out on datatype 16 and are
-# also drawn on 20, so that the rule deck counts them as metal.
+# also drawn on 20, so that the rule deck counts them as metal. The fuse
+# keep-out's routing obstructions are no mask shapes and are not streamed.
 set stream_script $build_dir/stream_gds.py
 set handle [open $stream_script w]
 puts $handle {import pya
@@ -51,6 +45,7 @@ options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_blockages = False
 options.lefdef_config.produce_regions = False
 
 layout = pya.Layout()
@@ -103,7 +98,7 @@ view.show_layout(final, False)
 view.max_hier_levels = 1
 for layer in view.each_layer():
     info = layer.source_layer, layer.source_datatype
-    layer.visible = info in ((68, 20), (69, 20), (70, 20), (71, 20), (72, 20), (235, 4))
+    layer.visible = info in ((69, 20), (70, 20), (71, 20), (72, 20), (235, 4))
 view.zoom_fit()
 view.save_image(image_file, 1200, 820)
 

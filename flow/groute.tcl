@@ -11,15 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 # Signals stay on met1 to met4; met5 carries only the grid.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Routing resources are derated by layer, met1 most because of pin access and
-# rails, the upper layers least.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+source flow/routing_resources.tcl
 
+# The clock nets are left out, since they are one net of thousands of pins
+# until the tree is built. Their route is not the routed tree's, and routing
+# core_clk here stopped the router at an SRAM clock pin (GRT-0228, an edge
+# usage wrapped round to 65,535).
 global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
-  -congestion_report_file $report_dir/groute_congestion.rpt
+  -skip_large_fanout_nets $wide_net_pins -congestion_report_file $report_dir/groute_congestion.rpt
 
 # channel track budget
 # Every vertical wire across a SRAM row runs on met2 or met4 through a channel

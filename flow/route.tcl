@@ -21,9 +21,7 @@ proc write_summary {path title} {
 }
 
 # global route
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/routing_resources.tcl
 # Without -allow_congestion the router stops on overflow, and detailed routing
 # is never started on a congested guide set.
 if {[catch {global_route -congestion_iterations $congestion_iterations -verbose \

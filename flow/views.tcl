@@ -1,12 +1,13 @@
-# Hand-off views of the final block. Without VIEW_CORNER: netlist, LEF abstract
-# and SDC. With VIEW_CORNER (ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95): that
-# corner's SPEF and Liberty, in a session with only that corner loaded, since
-# with several loaded every view gets the slow corner's clock-to-output.
+# Hand-off views of the final block
 source flow/config.tcl
 source flow/backend_config.tcl
 set_thread_count $threads
+
+# Each build keeps its own views, beside its final database.
+set view_dir $build_dir/views
 file mkdir $view_dir
 
+# netlist, abstract and constraints
 if {![info exists ::env(VIEW_CORNER)]} {
   read_db $build_dir/final.odb
 
@@ -18,10 +19,19 @@ if {![info exists ::env(VIEW_CORNER)]} {
   }
   write_verilog -remove_cells $physical $view_dir/$design.v
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  file copy -force $func_sdc $view_dir/$design.sdc
+  # Copied by content, since a file copy keeps the source's time and make
+  # would then take the view as out of date.
+  set source [open $func_sdc]
+  set copy [open $view_dir/$design.sdc w]
+  puts -nonewline $copy [read $source]
+  close $source
+  close $copy
   exit
 }
 
+# timing of one corner
+# Each corner has a session of its own with only its Liberty loaded, because
+# with several loaded every view gets the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 lassign [dict get $view_corners $corner] role liberty
 read_liberty $liberty

@@ -259,6 +259,11 @@ foreach name [list $power_net $ground_net] {
 proc is_buffer {inst} {
   return [regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
 }
+# The falling-edge flop where chain 7 passes from core_clk to reg_clk is the
+# only flop without scan, and is followed from its D.
+proc is_retiming {inst} {
+  return [string match *__dfrtn_* [[$inst getMaster] getName]]
+}
 proc scan_fanout {net chain} {
   set found {}
   set pending [list $net]
@@ -270,7 +275,8 @@ proc scan_fanout {net chain} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [is_retiming $inst])} {
         lappend found $inst
       } elseif {[is_buffer $inst]} {
         lappend pending [[$inst findITerm X] getNet]
@@ -299,7 +305,7 @@ set flops_total 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match *__sdf* $master_name]} { incr flops_total }
-  if {[regexp {__d[a-z]*f[a-z]*_} $master_name] && ![string match *__sdf* $master_name]} {
+  if {[regexp {__d[a-z]*f[a-z]*_} $master_name] && ![string match *__sdf* $master_name] && ![is_retiming $inst]} {
     verdict 0 "[$inst getName] is a flop without scan"
   }
 }
@@ -312,6 +318,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set last ""
   set reached 0
   set broken ""
+  set retimed 0
   while {$net ne "NULL" && $count <= $flops_total} {
     set next [scan_fanout $net $chain]
     if {$next eq "out"} {
@@ -323,7 +330,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     set last [lindex $next 0]
-    incr count
+    if {[is_retiming $last]} {
+      incr retimed
+    } else {
+      incr count
+    }
     set net [[$last findITerm Q] getNet]
   }
   verdict $reached "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] ($count flops) $broken"
@@ -335,6 +346,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$chain == $scan_reg_chain && $last ne ""} {
     verdict [expr {[clock_port [$last findITerm CLK]] eq "reg_clk"}] "chain $chain ends in the reg_clk flops ([$last getName])"
   }
+  set wanted [expr {$chain == $scan_reg_chain}]
+  verdict [expr {$retimed == $wanted}] "chain $chain has [expr {$wanted ? "one falling-edge retiming flop" : "no retiming flop"}] ($retimed found)"
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]

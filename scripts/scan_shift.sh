@@ -27,10 +27,11 @@ rm -f "$work"/{netlist.v,chains.txt,chains.log,aligned.log,skewed.log}
 start=$(date +%s)
 
 # netlist and chains
-# Each chain is followed from scan_in through buffers, flops (SCD to Q) and
-# lockup latches to scan_out. The shift delay in cycles is counted on a grid of
-# half periods, since a falling-edge flop or a latch between rising-edge flops
-# adds no cycle.
+# Each chain is followed from scan_in through buffers, scan flops (SCD to Q),
+# plain retiming flops (D to Q) and lockup latches to scan_out. Every other
+# flop is a scan flop, so a plain flop's D is on a chain. The shift delay in
+# cycles is counted on a grid of half periods, since a falling-edge flop or a
+# latch between rising-edge flops adds no cycle.
 cat > "$work/chains.tcl" << 'EOF'
 read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
@@ -38,6 +39,8 @@ set block [ord::get_db_block]
 set buffer_pattern {__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*|clkdlybuf[0-9a-z]*)_[0-9]+$}
 set inverter_pattern {__(inv|clkinv|clkinvlp)_[0-9]+$}
 set latch_pattern {__dlx[a-z]*_[0-9]+$}
+set plain_flop_pattern {__df[a-z]*_[0-9]+$}
+set flop_pattern {__s?df[a-z]*_[0-9]+$}
 
 proc master_of {inst} { return [[$inst getMaster] getName] }
 
@@ -108,7 +111,7 @@ proc next_elements {net} {
       set inst [$iterm getInst]
       set master [master_of $inst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
+      if {$pin eq "SCD" || ($pin eq "D" && [regexp $::plain_flop_pattern $master])} {
         lappend found [list flop $inst $inverted]
       } elseif {$pin eq "D" && [regexp $::latch_pattern $master]} {
         lappend found [list latch $inst $inverted]
@@ -122,9 +125,9 @@ proc next_elements {net} {
   return $found
 }
 
-set scan_flops 0
+set all_flops 0
 foreach inst [$block getInsts] {
-  if {[string match *__sdf* [master_of $inst]]} { incr scan_flops }
+  if {[regexp $flop_pattern [master_of $inst]]} { incr all_flops }
 }
 
 set table [open $::env(SCAN_WORK)/chains.txt w]
@@ -232,9 +235,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 close $table
-puts "scan flops: $scan_flops, on chains: $on_chains"
-if {$on_chains != $scan_flops} {
-  puts "[expr {$scan_flops - $on_chains}] scan flops are on no chain"
+puts "flops: $all_flops, on chains: $on_chains"
+if {$on_chains != $all_flops} {
+  puts "[expr {$all_flops - $on_chains}] flops are on no chain"
   incr problems
 }
 
@@ -254,7 +257,7 @@ EOF
 SCAN_DATABASE=$database SCAN_WORK=$work \
   openroad -no_splash -exit -threads 4 "$work/chains.tcl" > "$work/chains.log" 2>&1 \
   || { grep -E '^chain|ERROR|Error' "$work/chains.log" | tail -20; fail "cannot trace the chains of $database"; }
-grep -E '^chain|^scan flops|^note' "$work/chains.log"
+grep -E '^chain|^flops|^note' "$work/chains.log"
 [[ $(wc -l < "$work/chains.txt") -eq 8 ]] || fail "traced $(wc -l < "$work/chains.txt") of 8 chains"
 
 # ports of the netlist's top

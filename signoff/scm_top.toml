@@ -1,10 +1,10 @@
 include = "signoff/scm_top.limits.toml"
 design = "design.json"
 
-# The routed database and GDS replace the placed database once the flow reaches them.
+# The final database and GDS from the flow's finish stage
 [files]
 synth = "build/flow/synth/scm_top.v"
-odb = "build/flow/4_place.odb"
+odb = "build/flow/final.odb"
 gds = "build/flow/scm_top.gds"
 
 [[mode]]
@@ -31,7 +31,7 @@ reason = "the SRAM's Liberty asks 0.04 ns of slew on its address and mask pins, 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after placement"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after placement, with a falling-edge retiming flop where chain 7 passes from core_clk to reg_clk"
 
 [[allow]]
 what = "constant_output"
