@@ -144,7 +144,7 @@ include flow/checks.mk
 # sign-off's early run.
 .PHONY: ci bench-signoff
 bench-signoff:
-	signoff run signoff/scm_top.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/scm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: bench-signoff
 	$(MAKE) ci-flow

@@ -142,6 +142,9 @@ package scm_ref_model;
     int phy_errors [PHYS];
     bit errors_uncertain [PHYS];
 
+    // entry found by each phy's lookup, -1 for a miss and -2 before the source is in
+    int  phy_lookup [PHYS];
+
     // phy bindings
     int  phy_context [PHYS];
     bit  phy_in_frame [PHYS];
@@ -188,6 +191,7 @@ package scm_ref_model;
         phy_errors[p] = 0;
         errors_uncertain[p] = 1'b0;
         phy_context[p] = -1;
+        phy_lookup[p] = -2;
         phy_in_frame[p] = 1'b0;
         phy_frame_length[p] = 0;
       end
@@ -218,6 +222,19 @@ package scm_ref_model;
         if (id_valid[i] && address[i] == source)
           return i;
       return -1;
+    endfunction
+
+    // The block looks the source up once its second half is in, and allocates at EOAF.
+    function void source_seen(int p, bit [63:0] source);
+      phy_lookup[p] = lookup(source);
+    endfunction
+
+    function void forget_lookup(int p);
+      phy_lookup[p] = -2;
+    endfunction
+
+    function int lookup_of(int p, bit [63:0] source);
+      return phy_lookup[p] == -2 ? lookup(source) : phy_lookup[p];
     endfunction
 
     function void ranking_done();
@@ -395,13 +412,11 @@ package scm_ref_model;
       return ACCEPTED;
     endfunction
 
-    function bit permitted(int p, open_frame_t open);
-      int entry = lookup(open.source);
+    function bit permitted(int p, int entry);
       return entry >= 0 && id_mask[entry][p / 4];
     endfunction
 
-    function bit [26:0] inbound_key(int p, open_frame_t open);
-      int entry = lookup(open.source);
+    function bit [26:0] inbound_key(int p, open_frame_t open, int entry);
       bit [15:0] field;
       field = open.blocked != 0 ? {open.blocked, 8'h00} : open.wait_time;
       return {open.blocked != 0, field, 5'(entry >= 0 ? rank_of(entry) : 0), 5'(31 - p)};
@@ -413,23 +428,32 @@ package scm_ref_model;
       int free_contexts [$];
       int next_free;
       int misses;
+      int entry [PHYS];
       for (int p = 0; p < PHYS; p++) begin
         answers[p].reason = -1;
         answers[p].assigned = -1;
+        entry[p] = -1;
         if (present[p]) begin
+          entry[p] = lookup_of(p, opens[p].source);
           answers[p].reason = frame_reason(p, opens[p]);
-          if (answers[p].reason == ACCEPTED && !permitted(p, opens[p]))
+          if (answers[p].reason == ACCEPTED && !permitted(p, entry[p]))
             answers[p].reason = R_NOT_PERMITTED;
           else if (answers[p].reason == ACCEPTED && !open_enable)
             answers[p].reason = R_RETRY;
+
+          // the entry took another address after the lookup
+          else if (answers[p].reason == ACCEPTED && address[entry[p]] != opens[p].source)
+            answers[p].reason = R_RETRY;
           if (answers[p].reason == ACCEPTED)
             order.push_back(p);
+          phy_lookup[p] = -2;
         end
       end
 
       // key order, larger first
       for (int i = 1; i < order.size(); i++)
-        for (int j = i; j > 0 && inbound_key(order[j], opens[order[j]]) > inbound_key(order[j - 1], opens[order[j - 1]]); j--) begin
+        for (int j = i; j > 0 && inbound_key(order[j], opens[order[j]], entry[order[j]])
+                                 > inbound_key(order[j - 1], opens[order[j - 1]], entry[order[j - 1]]); j--) begin
           int swap = order[j];
           order[j] = order[j - 1];
           order[j - 1] = swap;
@@ -449,7 +473,7 @@ package scm_ref_model;
 
       misses = 0;
       for (int p = 0; p < PHYS; p++)
-        if (present[p] && lookup(opens[p].source) < 0)
+        if (present[p] && entry[p] < 0)
           misses++;
       for (int p = 0; p < PHYS; p++) begin
         if (!present[p])
@@ -457,17 +481,17 @@ package scm_ref_model;
         phy_opens[p]++;
         if (answers[p].reason != ACCEPTED)
           phy_rejects[p]++;
-        note_lookup(p, opens[p]);
+        note_lookup(p, opens[p], entry[p]);
         if (answers[p].reason == ACCEPTED)
-          bind_phy(p, answers[p].assigned, lookup(opens[p].source));
+          bind_phy(p, answers[p].assigned, entry[p]);
       end
       if (misses > 1)
         miss_uncertain = 1'b1;
     endfunction
 
     // A miss is recorded for certain only when the OPEN passed its own checks.
-    function void note_lookup(int p, open_frame_t open);
-      if (lookup(open.source) >= 0)
+    function void note_lookup(int p, open_frame_t open, int entry);
+      if (entry >= 0)
         return;
       if (frame_reason(p, open) == ACCEPTED) begin
         miss_seen = 1'b1;
@@ -498,15 +522,20 @@ package scm_ref_model;
       phy_context[p] = -1;
     endfunction
 
-    // a lone OPEN, with the table in use or with the address being ranked, and no effect on the model
-    function void predict_single(int p, open_frame_t open, bit use_new, output int reason, output int assigned);
+    // A lone OPEN, with the table in use or with the address being ranked, and no effect on the
+    // model. An OPEN that hits the entry being ranked can also meet the switch after its lookup.
+    function void predict_single(int p, open_frame_t open, bit use_new, output int reason, output int assigned,
+                                 output bit stale);
       bit [63:0] saved;
+      int entry;
       saved = address[ranking_position];
+      stale = ranking && !use_new && lookup(open.source) == ranking_position;
       if (use_new && ranking)
         address[ranking_position] = ranking_address;
+      entry = lookup(open.source);
       assigned = -1;
       reason = frame_reason(p, open);
-      if (reason == ACCEPTED && !permitted(p, open))
+      if (reason == ACCEPTED && !permitted(p, entry))
         reason = R_NOT_PERMITTED;
       else if (reason == ACCEPTED && !open_enable)
         reason = R_RETRY;
@@ -531,10 +560,17 @@ package scm_ref_model;
       phy_opens[p]++;
       if (reason != ACCEPTED)
         phy_rejects[p]++;
-      note_lookup(p, open);
+      note_lookup(p, open, entry);
       if (reason == ACCEPTED)
         bind_phy(p, assigned, entry);
       address[ranking_position] = saved;
+    endfunction
+
+    // a BREAK took the place of the answer, so the block counts nothing
+    function void answer_replaced(int p, bit rejected);
+      phy_opens[p]--;
+      if (rejected)
+        phy_rejects[p]--;
     endfunction
 
     // outbound opens

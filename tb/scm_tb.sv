@@ -141,6 +141,7 @@ module scm_tb;
   bit  close_seen [PHYS];
   bit  peer_done_first [PHYS];
   int  break_due [PHYS];
+  bit  break_is_answer [PHYS];
   bit  breaking [PHYS];
   bit  break_allowed [PHYS];
   int  breaks_seen [PHYS];
@@ -158,6 +159,7 @@ module scm_tb;
   // answers the block owes
   bit  answer_pending [PHYS];
   bit  answer_dual [PHYS];
+  bit  answer_stale [PHYS];
   bit [31:0] answer_alt [PHYS];
   open_frame_t answer_open [PHYS];
   int  answer_context [PHYS];
@@ -169,6 +171,8 @@ module scm_tb;
   bit [31:0] answer_word [PHYS];
   bit  answer_seen [PHYS];
   int  quiet_until [PHYS];
+  int  only_break_until [PHYS];
+  int  silent_until [PHYS];
   int  answers_checked [PHYS];
   int  worst_open_latency;
 
@@ -368,6 +372,23 @@ module scm_tb;
     frame_queue[p].push_back(primitive_item(P_EOAF, 8'h00, bad));
   endfunction
 
+  // an address frame in two parts, so that its lookup and its EOAF can lie far apart
+  function automatic void send_open_head(int p, open_frame_t open);
+    frame_words_t words;
+    words = open_words(open);
+    frame_queue[p].push_back(primitive_item(P_SOAF));
+    for (int k = 0; k < 5; k++)
+      frame_queue[p].push_back(data_item(words[k]));
+  endfunction
+
+  function automatic void send_open_tail(int p, open_frame_t open);
+    frame_words_t words;
+    words = open_words(open);
+    for (int k = 5; k < 8; k++)
+      frame_queue[p].push_back(data_item(words[k]));
+    frame_queue[p].push_back(primitive_item(P_EOAF));
+  endfunction
+
   function automatic void send_frame(int p, int length, bit bad = 1'b0, int gap_before_end = 0, int gap_every = 0);
     frame_queue[p].push_back(primitive_item(P_SOF));
     for (int k = 0; k < length; k++) begin
@@ -418,6 +439,7 @@ module scm_tb;
       peer_reset(p);
       rrdy_total[p] = 0;
       break_due[p] = -1;
+      break_is_answer[p] = 1'b0;
       breaking[p] = 1'b0;
       break_allowed[p] = 1'b0;
       sending_af[p] = 1'b0;
@@ -426,7 +448,10 @@ module scm_tb;
       answer_pending[p] = 1'b0;
       answer_dual[p] = 1'b0;
       answer_seen[p] = 1'b0;
+      answer_stale[p] = 1'b0;
       quiet_until[p] = -1;
+      only_break_until[p] = -1;
+      silent_until[p] = -1;
       dut_af_active[p] = 1'b0;
       dut_af_count[p] = 0;
       answer_at[p] = -1;
@@ -467,6 +492,8 @@ module scm_tb;
       if (sending_af[p]) begin
         if (af_count[p] < 8)
           af_words[p][af_count[p]] = item.dword;
+        if (af_count[p] == 4)
+          model.source_seen(p, {af_words[p][3], item.dword});
         af_count[p]++;
       end else begin
         model.frame_dword(p, item.dword, cycle);
@@ -477,12 +504,17 @@ module scm_tb;
     code = item.dword[23:16];
     if (sending_af[p] && code != P_EOAF && code != P_SOAF)
       af_spoiled[p] = 1'b1;
+
+    // a second SOAF discards the frame it cuts off
+    if (sending_af[p] && code == P_SOAF)
+      model.phy_errors[p]++;
     case (code)
       P_SOAF: begin
         sending_af[p] = 1'b1;
         af_spoiled[p] = 1'b0;
         af_count[p] = 0;
         soaf_sent_cycle[p] = cycle;
+        model.forget_lookup(p);
       end
       P_EOAF: begin
         frame_words_t words;
@@ -501,8 +533,11 @@ module scm_tb;
           crossing_decided(p, frame, eoaf, open);
         end else if (table_uncertain) begin
           int reason, alt_reason;
-          model.predict_single(p, frame, 1'b0, reason, answer_context[p]);
-          model.predict_single(p, frame, 1'b1, alt_reason, answer_alt_context[p]);
+          bit stale, unused;
+          model.forget_lookup(p);
+          model.predict_single(p, frame, 1'b0, reason, answer_context[p], stale);
+          model.predict_single(p, frame, 1'b1, alt_reason, answer_alt_context[p], unused);
+          answer_stale[p] = stale && reason == ACCEPTED;
           answer_pending[p] = 1'b1;
           answer_seen[p] = 1'b0;
           answer_dual[p] = 1'b1;
@@ -522,19 +557,33 @@ module scm_tb;
           ack_due[p].push_back(item.error ? P_NAK : P_ACK);
       end
       P_BREAK: begin
+        model.phy_errors[p]++;
+
+        // A BREAK that reaches the engine before the answer is loaded takes its place.
+        if (answer_pending[p] && !answer_dual[p] && cycle < answer_due[p] - 1) begin
+          model.answer_replaced(p, answer_word[p] != primitive_word(P_OPEN_ACCEPT));
+          answer_pending[p] = 1'b0;
+          only_break_until[p] = answer_due[p] + 16;
+        end
         model.connection_broken(p);
-        break_due[p] = cycle + 64;
         connection_over(p);
-        breaking[p] = 1'b1;
+        if (break_is_answer[p]) begin
+          break_is_answer[p] = 1'b0;
+        end else begin
+          break_due[p] = cycle + 64;
+          breaking[p] = 1'b1;
+        end
       end
-      P_OPEN_ACCEPT: begin
+
+      // an answer to an OPEN that has timed out is ignored
+      P_OPEN_ACCEPT: if (dut_open_out[p]) begin
         model.outbound_accepted(p);
         dut_open_out[p] = 1'b0;
         peer_connected[p] = 1'b1;
         for (int k = 0; k < peer_rrdy_initial[p]; k++)
           send_primitive(p, P_RRDY);
       end
-      P_OPEN_REJECT: begin
+      P_OPEN_REJECT: if (dut_open_out[p]) begin
         model.outbound_rejected(p);
         dut_open_out[p] = 1'b0;
       end
@@ -631,11 +680,18 @@ module scm_tb;
         end
       end
 
+      // Idle cycles carry junk, often a whole primitive, which the block must ignore.
+      if (!have) begin
+        item = $urandom % 2 ? primitive_item(8'(1 + $urandom % 12)) : data_item($urandom);
+        if ($urandom % 2)
+          item.kchar = 4'($urandom);
+        item.error = 1'($urandom);
+      end
       phy_link_up[p] = link_on[p];
       phy_rx_valid[p] = have;
-      phy_rx_dword[32 * p +: 32] = have ? item.dword : $urandom;
-      phy_rx_kchar[4 * p +: 4] = have ? item.kchar : 4'($urandom);
-      phy_rx_error[p] = have ? item.error : 1'b0;
+      phy_rx_dword[32 * p +: 32] = item.dword;
+      phy_rx_kchar[4 * p +: 4] = item.kchar;
+      phy_rx_error[p] = item.error;
       if (have && trace)
         note($sformatf("phy %0d in: %s%s", p, word_name(item.dword, item.kchar), item.error ? " error" : ""));
       if (have)
@@ -737,12 +793,16 @@ module scm_tb;
       return;
     end
 
-    // a presented dword stays until taken
-    if (tx_held[p] && (!valid || {kchar, dword} != tx_held_word[p]))
+    // a presented dword stays until taken, unless the link goes down
+    if (tx_held[p] && link_on[p] && (!valid || {kchar, dword} != tx_held_word[p]))
       fail($sformatf("phy %0d: %s was withdrawn or changed before phy_tx_ready", p, word_name(tx_held_word[p][31:0], tx_held_word[p][35:32])));
+    if (valid && cycle <= silent_until[p])
+      fail($sformatf("phy %0d: %s where the block must stay silent", p, word_name(dword, kchar)));
+    else if (valid && cycle <= only_break_until[p] && !(is_primitive(dword, kchar) && dword[23:16] == P_BREAK))
+      fail($sformatf("phy %0d: %s where only BREAK may be sent", p, word_name(dword, kchar)));
     if (valid && !tx_held[p])
       presented_at[p] = cycle;
-    tx_held[p] = valid && !taken;
+    tx_held[p] = valid && !taken && link_on[p];
     tx_held_word[p] = {kchar, dword};
 
     // the OPEN answer is first presented exactly 7 cycles after EOAF
@@ -794,6 +854,8 @@ module scm_tb;
       use_new = 1'b1;
       if (answer_word[p] != answer_alt[p])
         new_table_seen = 1'b1;
+    end else if (answer_stale[p] && dword == answer_of(R_RETRY)) begin
+      use_new = 1'b0;
     end else begin
       fail($sformatf("phy %0d: %s while an address was ranked, expected %s from the old table or %s from the new",
                      p, primitive_name(dword), primitive_name(answer_word[p]), primitive_name(answer_alt[p])));
@@ -1138,43 +1200,75 @@ module scm_tb;
   // register port
   // ---------------------------------------------------------------------------
 
-  task automatic csr_access(input bit write, input bit [9:0] addr, input bit [31:0] data,
-                            output bit [31:0] rdata, output bit error, output bit done);
+  // One process drives every access, so the access sequence is built once and not at each call.
+  bit        job_busy = 1'b0;
+  bit        job_write;
+  bit [9:0]  job_addr;
+  bit [31:0] job_data;
+  bit [31:0] job_rdata;
+  bit        job_error;
+  bit        job_done;
+
+  initial forever begin
     int waited;
-    rdata = '0;
-    error = 1'b0;
-    done = 1'b0;
+    wait (job_busy);
+    job_rdata = '0;
+    job_error = 1'b0;
+    job_done = 1'b0;
     waited = 0;
     @(posedge reg_clk);
     #(4);
     csr_req = 1'b1;
-    csr_write = write;
-    csr_addr = addr;
-    csr_wdata = data;
+    csr_write = job_write;
+    csr_addr = job_addr;
+    csr_wdata = job_data;
     #(32);
     forever begin
       if (!reg_rst_n) begin
         csr_req = 1'b0;
-        return;
+        break;
       end
       if (csr_ack === 1'b1) begin
-        rdata = csr_rdata;
-        error = csr_error;
-        done = 1'b1;
+        job_rdata = csr_rdata;
+        job_error = csr_error;
+        job_done = 1'b1;
         break;
       end
       waited++;
       if (waited > 64) begin
-        fail($sformatf("no csr_ack for the access to %h", addr));
+        fail($sformatf("no csr_ack for the access to %h", job_addr));
         break;
       end
       #(REG_PERIOD_NS);
     end
-    #(8);
-    csr_req = 1'b0;
-    csr_write = 1'b0;
-    csr_addr = $urandom;
-    csr_wdata = $urandom;
+    if (reg_rst_n) begin
+      #(8);
+      csr_req = 1'b0;
+      csr_write = 1'b0;
+      csr_addr = $urandom;
+      csr_wdata = $urandom;
+    end
+    job_busy = 1'b0;
+  end
+
+  function automatic void csr_begin(bit write, bit [9:0] addr, bit [31:0] data);
+    job_write = write;
+    job_addr = addr;
+    job_data = data;
+    job_busy = 1'b1;
+  endfunction
+
+  task automatic csr_end(output bit [31:0] rdata, output bit error, output bit done);
+    wait (!job_busy);
+    rdata = job_rdata;
+    error = job_error;
+    done = job_done;
+  endtask
+
+  task automatic csr_access(input bit write, input bit [9:0] addr, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit error, output bit done);
+    csr_begin(write, addr, data);
+    csr_end(rdata, error, done);
   endtask
 
   // the block has finished ranking within 32 cycles of the write
@@ -1187,17 +1281,28 @@ module scm_tb;
     model.ranking_done();
   endtask
 
-  task automatic csr_write_checked(bit [9:0] addr, bit [31:0] data);
-    bit [31:0] rdata;
-    bit error, done, expected_error;
-    bit low;
+  bit write_error_expected;
+
+  task automatic csr_write_begin(bit [9:0] addr, bit [31:0] data);
     settle_ranking();
-    expected_error = core_in_reset ? 1'b1 : model.write_register(addr, data);
-    csr_access(1'b1, addr, data, rdata, error, done);
-    if (done && error !== expected_error)
-      fail($sformatf("write of %h to %h: csr_error %b, expected %b", data, addr, error, expected_error));
-    if (model.address_position(addr, low) >= 0 && low && !expected_error)
+    write_error_expected = core_in_reset ? 1'b1 : model.write_register(addr, data);
+    csr_begin(1'b1, addr, data);
+  endtask
+
+  task automatic csr_write_end();
+    bit [31:0] rdata;
+    bit error, done;
+    bit low;
+    csr_end(rdata, error, done);
+    if (done && error !== write_error_expected)
+      fail($sformatf("write of %h to %h: csr_error %b, expected %b", job_data, job_addr, error, write_error_expected));
+    if (model.address_position(job_addr, low) >= 0 && low && !write_error_expected)
       ranking_ack_cycle = cycle;
+  endtask
+
+  task automatic csr_write_checked(bit [9:0] addr, bit [31:0] data);
+    csr_write_begin(addr, data);
+    csr_write_end();
   endtask
 
   task automatic csr_read_checked(bit [9:0] addr, output bit [31:0] rdata);
@@ -1272,6 +1377,8 @@ module scm_tb;
         fail($sformatf("%s: context %0d status %0d, expected %0d", where, c, status, expected));
       if (tp_conn_up[c] !== up)
         fail($sformatf("%s: context %0d tp_conn_up %b, expected %b", where, c, tp_conn_up[c], up));
+      if (!up && tp_tx_ready[c] !== 1'b0)
+        fail($sformatf("%s: context %0d takes transmit dwords without a connection", where, c));
       if (model.shows_id(c) && tp_conn_id[4 * c +: 4] !== 4'(model.id[c]))
         fail($sformatf("%s: context %0d tp_conn_id %0d, expected %0d", where, c, tp_conn_id[4 * c +: 4], model.id[c]));
     end
@@ -1325,6 +1432,13 @@ module scm_tb;
     close_pulse[c] = 1'b1;
     `WAIT_FOR(model.phy_context[p] != c, 400, $sformatf("the close of context %0d on phy %0d", c, p))
   endtask
+
+  function automatic bit dones_seen();
+    for (int p = 0; p < PHYS; p++)
+      if (model.phy_context[p] >= 0 && !done_seen[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // peer sends BREAK on phy p
   task automatic break_phy(int p);
@@ -1411,13 +1525,29 @@ module scm_tb;
     return 1'b1;
   endfunction
 
+  // engine state in PHY_STAT where the bench knows it, at rest
+  task automatic check_phy_state(int p);
+    bit [31:0] rdata;
+    int expected;
+    expected = -1;
+    if (!link_on[p])
+      expected = 0;
+    else if (model.phy_context[p] < 0 && !sending_af[p] && frame_queue[p].size() == 0)
+      expected = 1;
+    else if (model.phy_context[p] >= 0 && model.status[model.phy_context[p]] == S_CONNECTED && peer_connected[p])
+      expected = 6;
+    csr_read_checked(A_PHY_BASE + 10'(4 * p), rdata);
+    if (expected >= 0 && rdata[3:0] != 4'(expected))
+      fail($sformatf("PHY_STAT[%0d] shows engine state %0d, expected %0d", p, rdata[3:0], expected));
+  endtask
+
   // every phy counter, miss record and context register against the model
   task automatic check_registers();
     csr_check(A_MISS_PHY);
     csr_check(A_MISS_HI);
     csr_check(A_MISS_LO);
     for (int p = 0; p < PHYS; p++) begin
-      csr_check(A_PHY_BASE + 10'(4 * p));
+      check_phy_state(p);
       csr_check(A_PHY_BASE + 10'(4 * p + 1));
       csr_check(A_PHY_BASE + 10'(4 * p + 2));
     end
@@ -1495,7 +1625,6 @@ module scm_tb;
         frame_queue[p].push_back(data_item(32'h1100_0000));
         frame_queue[p].push_back(data_item(32'h2200_0000));
         send_open(p, open);
-        model.errors_uncertain[p] = 1'b1;
       end
       5: begin
         odd = data_item({K28_5, P_RRDY, 16'h0});
@@ -1692,6 +1821,24 @@ module scm_tb;
       csr_check(A_PHY_BASE + 10'(4 * p + 1));
       csr_check(A_PHY_BASE + 10'(4 * p + 2));
     end
+
+    // every table entry from every phy, with all entries valid for both ports
+    for (int i = 0; i < IDS; i++)
+      csr_write_checked(A_ID_BASE + 10'(4 * i + 2), 32'h7);
+    for (int round = 0; round < IDS; round++) begin
+      for (int p = 0; p < PHYS; p++) begin
+        initiator[p] = (round + 2 * p) % IDS;
+        wait_time[p] = 0;
+        blocked[p] = 0;
+      end
+      open_inbound(8'hFF, initiator, wait_time, blocked);
+      check_contexts($sformatf("round %0d of every entry", round));
+      end_connections(round);
+    end
+    for (int i = 0; i < IDS; i++)
+      csr_write_checked(A_ID_BASE + 10'(4 * i + 2), {29'b0, id_control(i)});
+    check_registers();
+    check_phy_errors();
   endtask
 
   function automatic bit frames_sent(bit [7:0] phys);
@@ -1739,7 +1886,7 @@ module scm_tb;
   task automatic run_arbitration();
     int initiator [PHYS], wait_time [PHYS], blocked [PHYS];
     int held [$];
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     program_table();
     for (int p = 0; p < PHYS; p++)
       tx_ready_mode[p] = 1;
@@ -1805,8 +1952,19 @@ module scm_tb;
     `WAIT_FOR(tp_conn_status[3 * c +: 3] === code, limit, what)
   endtask
 
+  // The peer answers our timed-out OPEN late and then our BREAK, and the block must stay silent.
+  task automatic late_answer(int p, bit accept = 1'b1);
+    if (accept)
+      send_primitive(p, P_OPEN_ACCEPT);
+    break_is_answer[p] = 1'b1;
+    send_primitive(p, P_BREAK);
+    silent_until[p] = cycle + 40;
+    `WAIT_FOR(cycle > silent_until[p], 60, "the quiet after the late answer")
+  endtask
+
   task automatic run_outbound();
     int c;
+    int opens_on_3;
     cycle_limit = 30000;
     program_table();
 
@@ -1874,28 +2032,51 @@ module scm_tb;
     if (breaks_seen[3] != 0 && (break_cycle[3] - dut_eoaf_cycle[3] < 2 * CYCLES_PER_US - CYCLES_PER_US
                                 || break_cycle[3] - dut_eoaf_cycle[3] > 3 * CYCLES_PER_US + 20))
       fail($sformatf("open timeout of 2 us ended after %0d cycles", break_cycle[3] - dut_eoaf_cycle[3]));
+    late_answer(3);
+    check_contexts("OPEN_ACCEPT after the open timeout");
+
+    // again with our BREAK held by phy_tx_ready when the OPEN_ACCEPT arrives
+    begin
+      int opens = dut_opens_seen[3];
+      int breaks = breaks_seen[3];
+      request_open(5, 3);
+      `WAIT_FOR(dut_opens_seen[3] > opens, 100, "the second OPEN on phy 3")
+      tx_ready_mode[3] = 2;
+      `WAIT_FOR(phy_tx_valid[3] === 1'b1 && phy_tx_dword[96 +: 32] == primitive_word(P_BREAK), 600,
+                "the second open timeout on phy 3")
+      dut_open_out[3] = 1'b0;
+      send_primitive(3, P_OPEN_ACCEPT);
+      tick(6);
+      tx_ready_mode[3] = 0;
+      `WAIT_FOR(breaks_seen[3] > breaks, 20, "the held BREAK on phy 3")
+      late_answer(3, 1'b0);
+    end
     answer_mode[3] = ANSWER_ACCEPT;
-    tick(10);
-    check_contexts("open timeout");
+    check_contexts("OPEN_ACCEPT while our BREAK was held");
     csr_write_checked(A_OPEN_TMO, 32'd1000);
 
-    // DONE waits for the transmit frame in progress
+    // DONE waits for the transmit frame in progress, the close asked once the transport is done
+    tx_ready_mode[0] = 1;
     transmit_frame(0, FRAME_WORDS);
-    `WAIT_FOR(dut_frame_active[0], 100, "context 0's frame to start")
+    `WAIT_FOR(tx_queue_data[0].size() == 0, 1000, "context 0's frame to be taken")
+    if (!dut_frame_active[0])
+      fail("the frame of context 0 ended before the close could be asked");
     close_pulse[0] = 1'b1;
     `WAIT_FOR(model.phy_context[0] < 0, 600, "context 0 to close")
+    tx_ready_mode[0] = 0;
     tick(10);
     check_contexts("close after a frame");
 
     // inbound OPEN on the only free phy of port 0 while a context asks for port 0
     connect(0, 6, c);
+    opens_on_3 = dut_opens_seen[3];
     send_open(3, open_from(3, initiator_address(7)));
     tick(2);
     request_open(7, 12);
     `WAIT_FOR(answers_done(8'h08), 60, "the answer on phy 3")
     tick(20);
     check_contexts("inbound on the last free phy");
-    if (dut_opens_seen[3] != 2)
+    if (dut_opens_seen[3] != opens_on_3)
       fail("the waiting context sent an OPEN on a busy phy");
     tick(300);
     expect_phy_of[7] = 1;
@@ -1922,6 +2103,51 @@ module scm_tb;
     close_all();
     tick(10);
     check_contexts("all closed");
+
+    // every context asks while every link is down, and each wait time counts
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PHYS; p++)
+        link_on[p] = 1'b0;
+      tick(12);
+      for (int k = 0; k < CONTEXTS; k++) begin
+        open_pulse[k] = 1'b1;
+        if (pass == 0) begin
+          open_pulse_id[k] = k;
+          expect_phy_of[k] = k;
+        end else begin
+          open_pulse_id[k] = k < 4 ? 13 : 12;
+          expect_phy_of[k] = (k + 4) % 8;
+        end
+      end
+      tick(1);
+
+      // in the second pass every transport presents a frame before its connection is up
+      if (pass == 1)
+        for (int k = 0; k < CONTEXTS; k++)
+          transmit_frame(k, 4 + k);
+      for (int p = 0; p < PHYS; p++)
+        check_phy_state(p);
+      while (cycle < open_taken_cycle[0] + (3 + pass) * CYCLES_PER_US)
+        tick();
+      check_contexts("eight contexts waiting for a phy");
+      for (int p = 0; p < PHYS; p++)
+        link_on[p] = 1'b1;
+      for (int k = 0; k < CONTEXTS; k++)
+        wait_status(k, S_CONNECTED, 300, $sformatf("context %0d to connect", k));
+      for (int k = 0; k < CONTEXTS; k++) begin
+        transmit_frame(k, 3 + k);
+        send_frame(k, 5 + k);
+      end
+      wait_quiet();
+
+      // a second frame once the transmit queue has run empty
+      for (int k = 0; k < CONTEXTS; k++)
+        transmit_frame(k, 9 - k);
+      wait_quiet();
+      check_contexts("eight outbound connections");
+      close_all();
+      tick(20);
+    end
     check_registers();
   endtask
 
@@ -1937,10 +2163,34 @@ module scm_tb;
     cross_wait_extra[p] = extra;
   endfunction
 
+  // only phy p is up, so every outbound OPEN goes there
+  task automatic isolate(int p);
+    for (int q = 0; q < PHYS; q++)
+      link_on[q] = q == p;
+    tick(12);
+  endtask
+
+  // wait for context c to connect, closing an inbound connection on the phy first if one won it
+  task automatic connect_after_crossing(int p, int c);
+    `WAIT_FOR(model.status[c] == S_CONNECTED || (model.phy_context[p] >= 0 && model.phy_context[p] != c && credit[p] > 0),
+              300, $sformatf("context %0d or the inbound OPEN to connect on phy %0d", c, p))
+    if (model.phy_context[p] >= 0 && model.phy_context[p] != c) begin
+      send_frame(p, 6);
+      wait_quiet();
+      close_context(model.phy_context[p]);
+    end
+    `WAIT_FOR(model.status[c] == S_CONNECTED, 300, $sformatf("context %0d to connect on phy %0d", c, p))
+    wait_status(c, S_CONNECTED, 100, $sformatf("context %0d to show CONNECTED", c));
+    transmit_frame(c, 4);
+    wait_quiet();
+    check_contexts("after the crossing");
+    close_all();
+    tick(20);
+  endtask
+
   task automatic run_crossing();
     int latency;
-    int inbound_context;
-    cycle_limit = 30000;
+    cycle_limit = 60000;
     program_table();
 
     // time from the request to the block's SOAF
@@ -1950,83 +2200,47 @@ module scm_tb;
     latency = dut_soaf_cycle[0] - open_taken_cycle[0];
     note($sformatf("request to SOAF: %0d cycles", latency));
     close_all();
-    tick(10);
-
-    // our OPEN wins on address: the initiator's address is below the port's
-    if (initiator_address(3) >= port_address(0))
-      fail("entry 3 must lie below the port address");
-    arm_crossing(0, initiator_address(3), 1'b1, 0);
-    expect_phy_of[0] = 0;
-    request_open(0, 3);
-    wait_status(0, S_CONNECTED, 300, "context 0 to connect after the crossing");
     tick(20);
-    check_contexts("our OPEN won");
-    close_all();
-    tick(10);
+    if (initiator_address(3) >= port_address(0) || initiator_address(3) >= port_address(1))
+      fail("entry 3 must lie below both port addresses");
+    if (initiator_address(0) <= port_address(0) || initiator_address(0) <= port_address(1))
+      fail("entry 0 must lie above both port addresses");
 
-    // the inbound OPEN wins on wait time
-    arm_crossing(0, initiator_address(3), 1'b0, 5);
-    request_open(1, 3);
-    `WAIT_FOR(model.status[1] == S_CONNECTED && model.context_phy[1] > 0, 400, "context 1 to connect elsewhere")
-    wait_status(1, S_CONNECTED, 100, "context 1 to connect");
-    tick(20);
-    check_contexts("their OPEN won on wait time");
-    send_frame(0, 12);
-    transmit_frame(1, 9);
-    wait_quiet();
-    close_all();
-    tick(10);
-
-    // the inbound OPEN wins on address
-    if (initiator_address(0) <= port_address(0))
-      fail("entry 0 must lie above the port address");
-    arm_crossing(0, initiator_address(0), 1'b1, 0);
-    request_open(2, 0);
-    `WAIT_FOR(model.status[2] == S_CONNECTED && model.context_phy[2] > 0, 400, "context 2 to connect elsewhere")
-    wait_status(2, S_CONNECTED, 100, "context 2 to connect");
-    tick(20);
-    check_contexts("their OPEN won on address");
-    close_all();
-    tick(10);
-
-    // an inbound SOAF before our own
-    for (int lead = 4; lead >= 1; lead -= 3) begin
-      int start;
-      request_open(3, 5);
-      start = open_taken_cycle[3];
-      while (cycle < start + latency - lead)
-        tick();
-      send_open(0, open_from(0, initiator_address(5), 100));
-      `WAIT_FOR(model.status[3] == S_CONNECTED && model.context_phy[3] > 0, 400, "context 3 to connect elsewhere")
-      wait_status(3, S_CONNECTED, 100, "context 3 to connect");
-      tick(20);
-      check_contexts($sformatf("inbound SOAF %0d cycles ahead", lead));
-      close_all();
-      tick(10);
+    // six kinds of crossing, each on several phys and from several contexts
+    for (int turn = 0; turn < 2 * PHYS; turn++) begin
+      int p = turn % PHYS;
+      int c = (turn * 3) % CONTEXTS;
+      int kind = turn % 6;
+      isolate(p);
+      expect_phy_of[c] = p;
+      case (kind)
+        0: arm_crossing(p, initiator_address(3), 1'b1, 0);
+        1: arm_crossing(p, initiator_address(3), 1'b0, 1 + $urandom % 300);
+        2: arm_crossing(p, initiator_address(0), 1'b1, 0);
+        3: ;
+        4: arm_crossing(p, port_address(p / 4) + 1, 1'b1, 0);
+        default: begin
+          model.miss_uncertain = 1'b1;
+          arm_crossing(p, port_address(p / 4) - 1, 1'b1, 0);
+        end
+      endcase
+      request_open(c, kind == 2 ? 0 : 3);
+      if (kind == 3) begin
+        int lead = 1 + 3 * (turn % 2);
+        while (cycle < open_taken_cycle[c] + latency - lead)
+          tick();
+        send_open(p, open_from(p, initiator_address(5), 100));
+      end
+      connect_after_crossing(p, c);
+      if (kind == 4) begin
+        csr_check(A_MISS_PHY);
+        csr_check(A_MISS_HI);
+        csr_check(A_MISS_LO);
+      end
     end
-
-    // an initiator outside the table, above our address: its OPEN wins and is rejected
-    arm_crossing(0, port_address(0) + 1, 1'b1, 0);
-    request_open(4, 3);
-    wait_status(4, S_CONNECTED, 400, "context 4 to connect");
+    for (int q = 0; q < PHYS; q++)
+      link_on[q] = 1'b1;
     tick(20);
-    check_contexts("outside initiator above");
-    csr_check(A_MISS_PHY);
-    csr_check(A_MISS_HI);
-    csr_check(A_MISS_LO);
-    close_all();
-    tick(10);
-
-    // and below our address: our OPEN wins and the other is ignored
-    model.miss_uncertain = 1'b1;
-    arm_crossing(0, port_address(0) - 1, 1'b1, 0);
-    expect_phy_of[5] = 0;
-    request_open(5, 3);
-    wait_status(5, S_CONNECTED, 400, "context 5 to connect");
-    tick(20);
-    check_contexts("outside initiator below");
-    close_all();
-    tick(10);
     check_contexts("all closed");
     check_registers();
   endtask
@@ -2100,6 +2314,30 @@ module scm_tb;
     tick(10);
     check_contexts("all closed");
     check_registers();
+
+    // RRDY credit left unused by one connection does not carry into the next
+    for (int p = 0; p < PHYS; p++)
+      peer_rrdy_initial[p] = 2;
+    connect_all(8'hFF, 5);
+    for (int p = 0; p < PHYS; p++)
+      transmit_frame(model.phy_context[p], 3 + p);
+    wait_quiet();
+    close_all();
+    tick(20);
+    for (int p = 0; p < PHYS; p++)
+      peer_rrdy_initial[p] = 0;
+    connect_all(8'hFF, 6);
+    for (int p = 0; p < PHYS; p++)
+      transmit_frame(model.phy_context[p], 5);
+    tick(40);
+    for (int p = 0; p < PHYS; p++) begin
+      peer_rrdy_initial[p] = 1;
+      send_primitive(p, P_RRDY);
+    end
+    wait_quiet();
+    close_all();
+    tick(10);
+    check_contexts("all closed");
   endtask
 
   function automatic bit stalled_alone(int stalled);
@@ -2121,6 +2359,8 @@ module scm_tb;
     int breaks;
     cycle_limit = 40000;
     program_table();
+    csr_write_checked(A_OPEN_TMO, 32'd2);
+    csr_write_checked(A_CLOSE_TMO, 32'd2);
     connect(0, 0, c0);
     connect(1, 1, c1);
     connect(2, 2, c2);
@@ -2254,7 +2494,47 @@ module scm_tb;
     peer_auto_close[5] = 1'b1;
     tick(10);
     check_contexts("BREAK during the close");
+    close_all();
+    tick(20);
 
+    // the initiator's DONE comes late, after frames full of look-alike primitives
+    connect_all(8'hFF, 3);
+    for (int p = 0; p < PHYS; p++) begin
+      send_frame(p, 20 + p);
+      peer_auto_close[p] = 1'b0;
+    end
+    wait_quiet();
+    for (int p = 0; p < PHYS; p++)
+      if (model.phy_context[p] >= 0)
+        close_pulse[model.phy_context[p]] = 1'b1;
+    `WAIT_FOR(dones_seen(), 100, "DONE on every phy")
+    tick(30);
+    check_contexts("the initiator's DONE outstanding");
+    for (int p = 0; p < PHYS; p++) begin
+      peer_auto_close[p] = 1'b1;
+      if (model.phy_context[p] >= 0)
+        send_primitive(p, P_DONE);
+    end
+    `WAIT_FOR(no_connections(), 100, "the late closes")
+    tick(20);
+
+    // a BREAK between EOAF and the answer replaces it, for OPENs to be accepted and rejected
+    for (int trial = 0; trial < 10; trial++) begin
+      int p = (3 * trial) % PHYS;
+      int lead = 1 + trial % 5;
+      send_open(p, open_from(p, initiator_address(trial < 5 ? 9 : 14)));
+      `WAIT_FOR(frame_queue[p].size() == 0, 40, "the OPEN to go out")
+      while (cycle < eoaf_sent_cycle[p] + lead)
+        tick();
+      send_primitive(p, P_BREAK);
+      tick(2);
+      `WAIT_FOR(break_due[p] < 0 && cycle > only_break_until[p], 100, $sformatf("the BREAK answer on phy %0d", p))
+      check_contexts($sformatf("BREAK %0d cycles after EOAF", lead));
+    end
+    check_registers();
+
+    for (int p = 0; p < PHYS; p++)
+      tx_ready_mode[p] = 1;
     close_all();
     tick(10);
     check_contexts("all closed");
@@ -2298,18 +2578,25 @@ module scm_tb;
     bit error, done;
     cycle_limit = 40000;
     program_table();
+
+    // a reject and a protocol error on every phy, for the reset to clear
+    for (int p = 0; p < PHYS; p++) begin
+      send_open(p, open_from(p, initiator_address(14)));
+      send_odd_frame(p, 5);
+    end
+    `WAIT_FOR(answers_done(8'hFF) && frames_sent(8'hFF), 80, "the rejects")
+    tick(10);
+    check_registers();
+    check_phy_errors();
     start_traffic();
     tick(300);
 
     // core reset while a register write is crossing
-    fork
-      csr_access(1'b1, A_CONTROL, 32'h0, rdata, error, done);
-      begin
-        @(posedge csr_req);
-        #(6);
-        core_reset_assert();
-      end
-    join
+    csr_begin(1'b1, A_CONTROL, 32'h0);
+    @(posedge csr_req);
+    #(6);
+    core_reset_assert();
+    csr_end(rdata, error, done);
     if (!done || !error)
       fail($sformatf("write in progress at the core reset: done %b csr_error %b, expected an error", done, error));
 
@@ -2343,6 +2630,7 @@ module scm_tb;
     tick();
     check_contexts("after the core reset");
     check_reset_values();
+    check_phy_errors();
 
     // the block works again
     program_table();
@@ -2366,15 +2654,12 @@ module scm_tb;
     tick(300);
 
     // register port reset while a write is crossing
-    fork
-      csr_access(1'b1, A_OPEN_TMO, 32'd1234, rdata, error, done);
-      begin
-        @(posedge csr_req);
-        #(50);
-        reg_rst_n = 1'b0;
-        reg_in_reset = 1'b1;
-      end
-    join
+    csr_begin(1'b1, A_OPEN_TMO, 32'd1234);
+    @(posedge csr_req);
+    #(50);
+    reg_rst_n = 1'b0;
+    reg_in_reset = 1'b1;
+    csr_end(rdata, error, done);
     #(200);
     @(posedge reg_clk);
     #(10);
@@ -2441,18 +2726,12 @@ module scm_tb;
   endtask
 
   task automatic roll_during_write(bit [9:0] addr, bit [31:0] data, int offset [PHYS]);
-    bit finished;
-    finished = 1'b0;
-    fork
-      begin
-        csr_write_checked(addr, data);
-        finished = 1'b1;
-      end
-      while (!finished) begin
-        rolling_step(offset);
-        tick();
-      end
-    join
+    csr_write_begin(addr, data);
+    while (job_busy) begin
+      rolling_step(offset);
+      tick();
+    end
+    csr_write_end();
     roll(40, offset);
   endtask
 
@@ -2539,6 +2818,35 @@ module scm_tb;
     roll(192, offset);
     stop_rolling(offset);
     check_contexts("after the rewrite");
+
+    // Sources looked up before an address switch and allocated after it. Only the OPENs
+    // that hit the switched entry get RETRY.
+    begin
+      bit [63:0] moved;
+      bit [7:0] phys;
+      open_frame_t split [PHYS];
+      moved = model.address[2];
+      fresh = 64'h5000_0C5B_0000_1FFF;
+      phys = 8'b0110_0101;
+      split[0] = open_from(0, moved);
+      split[5] = open_from(5, moved);
+      split[2] = open_from(2, fresh);
+      split[6] = open_from(6, model.address[4]);
+      for (int p = 0; p < PHYS; p++)
+        if (phys[p])
+          send_open_head(p, split[p]);
+      `WAIT_FOR(frames_sent(phys), 40, "the first halves of the OPENs")
+      tick(8);
+      write_address(2, fresh);
+      settle_ranking();
+      for (int p = 0; p < PHYS; p++)
+        if (phys[p])
+          send_open_tail(p, split[p]);
+      `WAIT_FOR(answers_done(phys), 80, "the answers after the switch")
+      tick(12);
+      check_contexts("lookups before the switch");
+      stop_rolling(offset);
+    end
     check_registers();
   endtask
 
@@ -2644,18 +2952,77 @@ module scm_tb;
     tick(4);
 
     case (test_name)
-      "workload": run_workload();
-      "open_answers": run_open_answers();
-      "arbitration": run_arbitration();
-      "outbound": run_outbound();
-      "crossing": run_crossing();
-      "credit": run_credit();
-      "abort": run_abort();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "id_rewrite": run_id_rewrite();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": run_index = 1;
+      "open_answers": run_index = 2;
+      "outbound": run_index = 3;
+      "crossing": run_index = 4;
+      "credit": run_index = 5;
+      "abort": run_index = 6;
+      "core_reset": run_index = 7;
+      "reg_reset": run_index = 8;
+      "id_rewrite": run_index = 9;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
+  end
+
+  // Each run is a process of its own, which keeps every compiled routine small.
+  int run_index = 0;
+
+  initial begin
+    wait (run_index == 1);
+    run_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 2);
+    run_open_answers();
+    run_arbitration();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 3);
+    run_outbound();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 4);
+    run_crossing();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 5);
+    run_credit();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 6);
+    run_abort();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 7);
+    run_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 8);
+    run_reg_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 9);
+    run_id_rewrite();
     finish_run();
   end
 
