@@ -50,7 +50,7 @@ open_answers     Eight aligned EOAFs, two from one initiator, all accepted in 7 
                  reason, discarded address frames (CRC error, 7 or 9 dwords,
                  wrong frame type), an unknown primitive, idle cycles inside an
                  OPEN, and OPEN_ENABLE cleared. Phy counters and the miss record.
-outbound         A context opens on port 0 first and on the lowest free phy.      DR-2
+outbound         A context opens on port 0 first and on the lowest free phy.       DR-2
                  Frames both ways, one transmit frame per RRDY. Two contexts
                  open to one initiator in one cycle and the lower context gets
                  the lower phy. Port 1 alone, OPEN_REJECT, an invalid entry, the
@@ -64,6 +64,8 @@ crossing         Crossing OPENs won by the block on address, lost on wait time  
                  before the block's own SOAF. Crossing OPENs from an initiator
                  outside the ID table, with an address above the port address
                  (its OPEN wins and is rejected) and below it (ours wins).
+                 Every engine loses at least one crossing on address with equal
+                 wait times.
 credit           The transport stalled across two largest frames: one RRDY only,   DR-3, DR-4,
                  263 dwords buffered, no loss, and the second RRDY not before 14   DR-10
                  dwords have been read. Idle cycles before EOF and inside a
@@ -84,7 +86,10 @@ core_reset       A core reset in mid-traffic and in mid-frame while a register  
                  buffered frames lost, accesses during the reset fail with
                  ``csr_error`` and have no effect. The first access after the
                  release completes normally, registers read their reset values,
-                 and the block carries traffic again.
+                 and the block carries traffic again. Every engine sends one
+                 BREAK after the release and presents nothing before the third
+                 ``core_clk`` edge, since the release passes two synchronizer
+                 flops.
 reg_reset        A register port reset in mid-traffic while a write is crossing:   DR-11
                  ``csr_ack`` stays low, the first access in the first cycle after
                  the release completes normally, and the traffic on every phy is
@@ -94,7 +99,9 @@ id_rewrite       Both halves of an ID table address written while OPENs end ever
                  address rewritten while OPENs from its old and its new value
                  arrive: each answer follows either the old or the new table,
                  never the old after the new, and the ranks read back as the
-                 model computes them.
+                 model computes them. Entry 11 then takes the address of entry
+                 4, and OPENs from it on all eight phys are bound under ID 4,
+                 since the lower entry wins the lookup.
 ===============  ================================================================  ===============
 
 The findings about the floorplan and synthesis (DR-7, DR-8 apart from the

@@ -110,6 +110,7 @@ module scm_tb;
   bit core_in_reset;
   bit reg_in_reset;
   int reset_release_cycle;
+  int release_silent_until;
 
   typedef struct {
     bit [31:0] dword;
@@ -767,6 +768,11 @@ module scm_tb;
       if (tp_conn_up !== 8'h00)
         fail($sformatf("tp_conn_up %b during the core reset", tp_conn_up));
     end
+
+    // The release passes both flops of the reset synchronizer, so the core leaves reset after
+    // the second core_clk edge and can present nothing before the third.
+    if (!core_in_reset && cycle <= release_silent_until && phy_tx_valid !== 8'h00)
+      fail($sformatf("phy_tx_valid %b %0d cycles after the core reset release", phy_tx_valid, cycle - reset_release_cycle));
     if (window_open && cycle >= window_start && cycle < window_end)
       for (int c = 0; c < CONTEXTS; c++)
         window_dwords += tp_rx_valid[c] && tp_rx_ready[c];
@@ -1499,6 +1505,7 @@ module scm_tb;
     core_rst_n = 1'b1;
     reset_release_cycle = cycle;
     reset_grace_until = cycle + 40;
+    release_silent_until = cycle + 2;
     core_in_reset = 1'b0;
   endtask
 
@@ -2206,11 +2213,12 @@ module scm_tb;
     if (initiator_address(0) <= port_address(0) || initiator_address(0) <= port_address(1))
       fail("entry 0 must lie above both port addresses");
 
-    // six kinds of crossing, each on several phys and from several contexts
-    for (int turn = 0; turn < 2 * PHYS; turn++) begin
+    // Six kinds of crossing, each on several phys and from several contexts. The second pass
+    // shifts the kinds by one, so that every engine also loses on address at equal wait times.
+    for (int turn = 0; turn < 4 * PHYS; turn++) begin
       int p = turn % PHYS;
       int c = (turn * 3) % CONTEXTS;
-      int kind = turn % 6;
+      int kind = (turn + turn / (2 * PHYS)) % 6;
       isolate(p);
       expect_phy_of[c] = p;
       case (kind)
@@ -2576,6 +2584,7 @@ module scm_tb;
   task automatic run_core_reset();
     bit [31:0] rdata;
     bit error, done;
+    int breaks_before [PHYS];
     cycle_limit = 40000;
     program_table();
 
@@ -2619,6 +2628,7 @@ module scm_tb;
     tick(4);
     @(posedge core_clk);
     #(drive_offset_ns);
+    breaks_before = breaks_seen;
     core_reset_release();
 
     // the first access after the release completes normally
@@ -2628,6 +2638,11 @@ module scm_tb;
     else
       void'(model.write_register(A_CLOSE_TMO, 32'd55));
     tick();
+
+    // one BREAK from every engine whose link is up
+    for (int p = 0; p < PHYS; p++)
+      if (breaks_seen[p] != breaks_before[p] + 1)
+        fail($sformatf("phy %0d: %0d BREAKs after the core reset, expected one", p, breaks_seen[p] - breaks_before[p]));
     check_contexts("after the core reset");
     check_reset_values();
     check_phy_errors();
@@ -2847,6 +2862,35 @@ module scm_tb;
       check_contexts("lookups before the switch");
       stop_rolling(offset);
     end
+
+    // Entry 11 takes the address of entry 4. The lower entry wins the lookup, so OPENs from
+    // that address on every phy are bound under ID 4.
+    begin
+      bit [63:0] shared;
+      shared = model.address[4];
+      write_address(11, shared);
+      settle_ranking();
+      csr_check(A_ID_BASE + 10'(4 * 4 + 3));
+      csr_check(A_ID_BASE + 10'(4 * 11 + 3));
+      for (int p = 0; p < PHYS; p++)
+        send_open(p, open_from(p, shared));
+      `WAIT_FOR(answers_done(8'hFF), 80, "the answers to the shared address")
+      if (tp_conn_up !== 8'hFF)
+        fail($sformatf("tp_conn_up %b after eight OPENs from the shared address", tp_conn_up));
+      for (int c = 0; c < CONTEXTS; c++)
+        if (tp_conn_up[c] === 1'b1 && tp_conn_id[4 * c +: 4] !== 4'd4)
+          fail($sformatf("context %0d shows ID %0d for the shared address, expected 4", c, tp_conn_id[4 * c +: 4]));
+      check_contexts("a shared address");
+      for (int p = 0; p < PHYS; p++)
+        if (context_of(p) >= 0)
+          send_frame(p, 6);
+      wait_quiet();
+      close_all();
+      tick(20);
+      write_address(11, initiator_address(11));
+      wait_ranking();
+      check_contexts("the shared address closed");
+    end
     check_registers();
   endtask
 
@@ -2878,6 +2922,7 @@ module scm_tb;
     table_uncertain = 1'b0;
     new_table_seen = 1'b0;
     reset_grace_until = 0;
+    release_silent_until = -1;
     for (int p = 0; p < PHYS; p++) begin
       link_on[p] = 1'b1;
       tx_ready_mode[p] = 0;
