@@ -303,13 +303,14 @@ tried again in a later cycle with its wait time still counting. A request that
 is rejected takes no position in the order. An inbound request whose ID table
 entry changes its address between the lookup and the allocation is rejected
 with RETRY, so a context is never bound under an ID that names another
-initiator. Two OPENs from
-one initiator, or two contexts opening to one initiator, are ordered by their
-requester index.
+initiator. Two OPENs from one initiator, or two contexts opening to one
+initiator, are ordered by their requester index.
 
 The rank of an address is the number of the 18 addresses that are smaller,
 with equal addresses ordered by their position (table entries 0 to 15, then
-port 0, then port 1). A miss has rank 0 and is rejected anyway.
+port 0, then port 1). A miss has rank 0 and is rejected anyway. Where two
+valid table entries hold the same address, the lookup finds the lower entry,
+and the connection is bound under its ID.
 
 Contexts
 --------

@@ -117,3 +117,14 @@ against both tables. A status is compared at rest, so the cycle in which
 CLOSING, DRAINING or BROKEN is first shown is not checked, and the status
 while a received DONE waits for the transport is not checked either. The
 PHY_ERR counters are compared only where no BREAK is involved.
+
+One mutant of the last sign-off mutant run survives: the condition of the
+arbiter's outbound ID register inverted for context 4 (``u_arbiter.outbound_id``).
+That register is read only when an engine takes an outbound grant, three
+cycles after the context's request pulse. The context's ID cannot change from
+the pulse to the grant, and pulses are at least four cycles apart, so the
+mutated and the correct register hold the same value in every cycle in which
+it is read. A copy of the bench that compared the two registers in every run,
+with three seeds, found them different in up to 14,000 cycles and never in the
+179 cycles of a grant. No port test can tell them apart, so the survivor is
+listed here rather than given a test.

@@ -21,9 +21,28 @@ groute_2   9419712   global      -1.85     -48.6      --        123,631   --    
                      route
 place_4    8b05c19   placement   -0.185    -1.28      +0.047    --        --     --
 cts_1      9419712   clock tree  -0.011    -0.016     +0.072    --        --     --
+place_6    a2bfc53   placement   -1.338    --         --        --        --     --
+groute_3   a2bfc53   global      --        --         --        366,566   --     --
+                     route
+place_7    031782b   placement   +0.331    0.0        +0.046    --        --     --
+groute_4   031782b   global      --        --         --        394,859   --     --
+                     route
+groute_5a  031782b   global      -0.787    --         --        425,728   --     --
+                     route
+groute_5b  031782b   global      -0.684    --         --        373,957   --     --
+                     route
+groute_5c  031782b   global      -0.787    --         --        266,599   --     --
+                     route
+groute_5d  031782b   global      +0.331    --         --        295,759   --     --
+                     route
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
-cts_1 is timed with propagated clocks, the rows before it with ideal clocks.
+cts_1 is timed with propagated clocks, the other rows with ideal clocks. The
+WNS of the groute_5 rows is that of their placement. place_6 used the
+placer's routability mode and its run log only, and the floorplans and
+settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
+comparable at the same number of congestion iterations: groute_1, groute_2
+and cts_1 used 10 or 30, groute_3 to groute_5 used 20.
 No run has reached detailed routing or a GDS, so there is no DRC count yet.
 
 Records
@@ -34,3 +53,7 @@ Records
 - place_1.rst: the first placement and the RTL changes it led to
 - groute_1.rst: the first global route and its overflow
 - cts_1.rst: the first clock tree and its repair
+- groute_3.rst: macros on the router's grid, and the routability mode
+- groute_4.rst: the logic packed at a density of 0.5
+- groute_5.rst: band height, density and router derates, and the nets that
+  crowd the worst routing cells

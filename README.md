@@ -10,36 +10,40 @@ sky130hd with a restricted cell list at 80 MHz.
 
 ![scm_top after global placement](doc/scm_top_placed.png)
 
-The picture (made by `make image`, scripts/layout_image.py, from the placed database of commit 9419712) shows the placed design: the eight SRAMs in two rows (contexts 0 to
-3 below, 4 to 7 above), the engines, crossbars, arbiter and allocator in the
-south band, the context logic beside its macro rows, the soft blockages in the
-channels, and the fuse-bank keep-out at the north-east corner.
+The picture (made by `make image`, scripts/layout_image.py, from the placed database of commit 031782b, run place_7) shows the eight SRAMs in two rows (contexts 0 to
+3 below, 4 to 7 above), the engines, crossbars, arbiter, allocator and
+register block in the south band, the context logic beside its macro rows,
+the soft blockages in the channels, and the fuse-bank keep-out at the
+north-east corner.
 
 ## Status
 
 The RTL, the testbench, the protocol models and the flow through global
-placement are in place, and all nine bench runs pass. The block is **not
-signed off**: it has been placed and globally routed, but has no clock tree,
-detailed routing or GDS yet. Placed timing at ss is within 5% of the period (WNS -0.185 ns),
-but global routing overflows over the SRAM rows and in the south band, the
-mutant score is short, and the scan chain that crosses into reg_clk has no
-falling-edge flop yet. Every known miss is listed in `signoff/pending`, with its figure.
+placement are in place. All nine bench runs pass, line and branch coverage
+and the mutant score meet sign-off's bars, and the placed design meets
+timing at ss with ideal clocks. The block is **not signed off**: global
+routing still overflows in the middle of the south band, so no clock tree,
+detailed routing or GDS has been built on the current placement. The
+congestion comes from the netlist rather than the flow's settings (see
+runs/groute_5.rst), and the next work is to cut the readers of the ID
+table's address buses and the cell count. Every known miss is listed in
+`signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit 8b05c19 |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit 8b05c19 |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit 8b05c19 |
-| core_clk 80 MHz at ss_100C_1v60 | placed WNS -0.185 ns, TNS -1.28 ns, ideal clocks (within the 5% placement margin) | open until routed | place_4, commit 8b05c19 (runs/place_1.rst) |
-| hold at ff_n40C_1v95 | placed WNS +0.047 ns, ideal clocks; +0.072 ns after the first clock tree | open until routed | place_4, commit 8b05c19; cts_1 on the placement of 9419712 (runs/cts_1.rst) |
-| scan shift 20 MHz | placed WNS +18.6 ns | open until the tree | place_4, commit 8b05c19 |
-| starting utilization 45% | 45.0% | met | floorplan check, commit 8b05c19 |
-| outline 3:2 | core 3,151.0 x 2,099.8 um (1.501) | met | floorplan check, commit 8b05c19 |
-| eight balanced chains | 1,498 flops each; shift simulation passes with aligned clocks, chain 7 fails with reg_clk skewed | open (skew) | floorplan check and `make scan-check`, commit 8b05c19 |
-| zero cells outside the list | 0 of 163,671 instances (placed) | met | compliance report, commit 8b05c19 |
-| routing on met1 to met4 | global route overflow 123,631 | open | groute_2, commit 9419712 (runs/groute_1.rst) |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit 928ebbc |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit 928ebbc |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit 928ebbc |
+| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.331 ns, TNS 0, ideal clocks | open until routed | place_7, commit 031782b (runs/groute_4.rst) |
+| hold at ff_n40C_1v95 | placed WNS +0.046 ns, ideal clocks | open until routed | place_7, commit 031782b |
+| scan shift 20 MHz | placed WNS +18.657 ns | open until the tree | place_7, commit 031782b |
+| starting utilization 45% | 45.03% | met | floorplan report, commit 031782b |
+| outline 3:2 | core 3,151.0 x 2,099.8 um (1.501) | met | floorplan report, commit 031782b |
+| eight balanced chains | 1,524 flops each (chain 7 1,525 with its falling-edge retiming flop); shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_7, commit 031782b |
+| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit ce25376 |
+| routing on met1 to met4 | global route overflow 394,859 | open | groute_4, commit 031782b (runs/groute_4.rst, groute_5.rst) |
 | static IR drop 3% per rail | not run | open | |
-| about 38,000 cells | 86,809 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 9419712 |
+| about 38,000 cells | 87,117 synthesized (73,439 with ABC's area mapping, not adopted yet) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 031782b |
 
 Figures marked estimates rest on the SRAM's typical-only timing model.
 
@@ -52,7 +56,8 @@ and `FLOW_HOME` where they are installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: `signoff run` on lock, design, bench and mutants, the flow through global placement, the floorplan check, the compliance report and `signoff run --early` on the placed database |
+| `make ci` | the landing test: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check, the compliance report and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run` on every check, and the project's own scan, reset, compliance and floorplan checks (hours; not yet run through, since routing stops at the global route's overflow) |
 | `make place` | synthesis, floorplan, scan and global placement into `build/flow` |
 | `make groute` | global route of the placed design |
 | `make model` | the two Murphi models with rumur (outside CI) |
