@@ -81,6 +81,16 @@ port's lookup unit serves one phy a cycle, lowest index first. A phy raises at
 most one lookup in ten cycles, so it waits at most three cycles, and its result
 is registered by cycle 1 and read by the arbiter in cycle 2.
 
+Each lookup unit compares against its own copy of the 16 table addresses. The
+register block loads both copies from its staged address at the same edge as
+its own entries, which it keeps for the ranking scan and the readback. The
+copies cost 2,048 flops, about 8% of the cell area, but keep the 1,024-bit
+table beside the unit that compares it, so that only the staged address and
+the switch strobes cross from the register block to the allocator. Without
+them the table's buses filled the most crowded routing cells of the south
+band, and with them the global route's overflow fell by a quarter (runs
+groute_5 and groute_6 in runs/).
+
 A receive dword is in the input register in cycle 1, in the engine's decode
 register (the crossbar input) in cycle 2 and in the crossbar's output register
 beside the macro in cycle 3, and the SRAM writes it at the edge that ends

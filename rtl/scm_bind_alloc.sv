@@ -1,7 +1,7 @@
 // Binding allocator
 //
 // Each wide port has a lookup unit that matches the source addresses of
-// inbound OPENs against the ID table, one phy a cycle. In the allocation stage
+// inbound OPENs against its own copy of the ID table, one phy a cycle. In the allocation stage
 // the request at position k of its group's order takes the k-th free context
 // (inbound) or the k-th free phy of its port (outbound), so every request that
 // finds a resource is granted in the same cycle. The binding table then routes
@@ -14,9 +14,10 @@ module scm_bind_alloc
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // ID table
-  input  logic [N_ID*64-1:0]        id_addr,
+  input  logic [63:0]               id_load_address,
   input  logic [N_ID-1:0]           id_valid,
   input  logic [N_ID*2-1:0]         id_mask,
   input  logic [N_ID-1:0]           id_switch,
@@ -97,6 +98,37 @@ module scm_bind_alloc
     return count;
   endfunction
 
+  // table copies
+  // Each lookup unit keeps its own copy of the table's addresses, loaded from the
+  // register block's staged address at the same edge as the register block's own
+  // entries. The 1,024-bit table then stays beside the unit that compares it, and
+  // only the staged address and the switch strobes cross the die.
+  logic [1:0][N_ID-1:0][63:0] table_copy;
+
+  for (genvar w = 0; w < 2; w++) begin : g_copy
+    for (genvar e = 0; e < N_ID; e++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] address_q;
+
+      scm_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (id_switch[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          address_q <= 64'd0;
+        end else begin
+          address_q <= id_load_address;
+        end
+      end
+
+      assign table_copy[w][e] = address_q;
+    end
+  end
+
   // lookup units
   // Each unit registers the raw match vector of the phy it serves. The entry
   // index, port mask and hit are decoded from it in the next cycle, where the
@@ -133,7 +165,7 @@ module scm_bind_alloc
 
     // table match
     for (genvar e = 0; e < N_ID; e++) begin : g_match
-      assign match[e] = id_valid[e] & (lookup_word[w] == id_addr[64*e +: 64]);
+      assign match[e] = id_valid[e] & (lookup_word[w] == table_copy[w][e]);
     end
 
     assign lookup_ack[4*w +: 4] = serve;
@@ -242,7 +274,7 @@ module scm_bind_alloc
   always_comb begin
     read_word = '0;
     for (int e = 0; e < N_ID; e++) begin
-      read_word |= {64{read_index == 4'(e)}} & id_addr[64*e +: 64];
+      read_word |= {64{read_index == 4'(e)}} & table_copy[0][e];
     end
   end
 

@@ -27,7 +27,7 @@ module scm_csr
   output logic [15:0]           close_timeout_us,
   output logic                  us_tick,
   output logic [127:0]          port_addr,
-  output logic [N_ID*64-1:0]    id_addr,
+  output logic [63:0]           id_load_address,
   output logic [N_ID-1:0]       id_valid,
   output logic [N_ID*2-1:0]     id_mask,
   output logic [N_ADDR*5-1:0]   addr_rank,
@@ -238,6 +238,7 @@ module scm_csr
   end
 
   assign id_switch = {N_ID{rank_switch}} & target_q[N_ID-1:0];
+  assign id_load_address = new_address;
 
   assign address[PORT0] = port0_address_q;
   assign address[PORT1] = port1_address_q;
@@ -359,7 +360,6 @@ module scm_csr
 
   // configuration outputs
   for (genvar i = 0; i < N_ID; i++) begin : g_id_out
-    assign id_addr[64*i +: 64] = address[i];
     assign id_mask[2*i +: 2] = id_mask_q[i];
   end
 

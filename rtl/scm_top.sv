@@ -118,7 +118,7 @@ module scm_top #(
   logic [15:0]           close_timeout_us;
   logic                  us_tick;
   logic [127:0]          port_addr;
-  logic [N_ID*64-1:0]    id_addr;
+  logic [63:0]           id_load_address;
   logic [N_ID-1:0]       id_valid;
   logic [N_ID*2-1:0]     id_mask;
   logic [N_ADDR*5-1:0]   addr_rank;
@@ -153,7 +153,7 @@ module scm_top #(
     .close_timeout_us (close_timeout_us),
     .us_tick          (us_tick),
     .port_addr        (port_addr),
-    .id_addr          (id_addr),
+    .id_load_address  (id_load_address),
     .id_valid         (id_valid),
     .id_mask          (id_mask),
     .addr_rank        (addr_rank),
@@ -334,7 +334,8 @@ module scm_top #(
   ) u_alloc (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .id_addr          (id_addr),
+    .scan_en          (scan_en),
+    .id_load_address  (id_load_address),
     .id_valid         (id_valid),
     .id_mask          (id_mask),
     .id_switch        (id_switch),
