@@ -35,6 +35,11 @@ groute_5c  031782b   global      -0.787    --         --        266,599   --    
                      route
 groute_5d  031782b   global      +0.331    --         --        295,759   --     --
                      route
+groute_5e  031782b   global      -1.622    --         --        296,335   --     --
+                     route
+place_8    774b570 placement   -0.137    --         +0.047    --        --     676,237
+groute_6   774b570 global      --        --         --        293,688   --     --
+                     route
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
 cts_1 is timed with propagated clocks, the other rows with ideal clocks. The
@@ -57,3 +62,4 @@ Records
 - groute_4.rst: the logic packed at a density of 0.5
 - groute_5.rst: band height, density and router derates, and the nets that
   crowd the worst routing cells
+- groute_6.rst: a copy of the ID table beside each lookup unit
