@@ -388,39 +388,39 @@ Word addresses. Reads of reserved addresses return zero. Writes to read-only or
 reserved addresses, and any access while the core is in reset, complete with
 ``csr_error`` and have no effect.
 
-=============  ===========  ====  ==========================================
-Address        Name         Acc.  Contents
-=============  ===========  ====  ==========================================
-10'h000        BLOCK_ID     RO    ``32'h5C4D_0000`` plus N_CTX
-10'h001        CONTROL      RW    bit 0 OPEN_ENABLE (reset 1); with 0 every
-                                  inbound OPEN that passes the other checks
-                                  is rejected with RETRY
-10'h002        OPEN_TMO     RW    open timeout in us, bits 15:0 (reset 1000)
-10'h003        CLOSE_TMO    RW    close timeout in us, bits 15:0 (reset 1000)
-10'h004        RANK_STATUS  RO    bit 0 a staged address is being ranked
-10'h005        MISS_PHY     RO    bits 3:0 phy of the last table miss,
-                                  bit 31 a miss has been seen
-10'h006        MISS_HI      RO    source address bits 63:32 of that miss
-10'h007        MISS_LO      RO    source address bits 31:0 of that miss
-10'h008        PORT0_HI     RW    port 0 SAS address bits 63:32
-10'h009        PORT0_LO     RW    port 0 SAS address bits 31:0
-10'h00A        PORT1_HI     RW    port 1 SAS address bits 63:32
-10'h00B        PORT1_LO     RW    port 1 SAS address bits 31:0
-10'h040+4i     ID_HI[i]     RW    entry i address bits 63:32
-10'h041+4i     ID_LO[i]     RW    entry i address bits 31:0
-10'h042+4i     ID_CTRL[i]   RW    bit 0 valid, bits 2:1 port mask (reset 0)
-10'h043+4i     ID_RANK[i]   RO    bits 4:0 rank of entry i
-10'h080+4p     PHY_STAT[p]  RO    bits 3:0 engine state (0 down, 1 idle,
-                                  2 answering, 3 address fetch, 4 sending
-                                  OPEN, 5 waiting for the answer, 6
-                                  connected, 7 closing, 8 releasing), bit 8
-                                  bound, bits 15:12 bound context
-10'h081+4p     PHY_OPENS[p] RO    inbound OPENs answered, 16 bits, wraps
-10'h082+4p     PHY_REJ[p]   RO    OPEN_REJECTs sent, 16 bits, wraps
-10'h083+4p     PHY_ERR[p]   RO    protocol errors and BREAKs, 16 bits, wraps
-10'h0C0+c      CTX_STAT[c]  RO    bits 2:0 status, bits 7:4 initiator ID,
-                                  bits 17:8 buffered dwords
-=============  ===========  ====  ==========================================
+=============  ============  ====  ==========================================
+Address        Name          Acc.  Contents
+=============  ============  ====  ==========================================
+10'h000        BLOCK_ID      RO    ``32'h5C4D_0000`` plus N_CTX
+10'h001        CONTROL       RW    bit 0 OPEN_ENABLE (reset 1); with 0 every
+                                   inbound OPEN that passes the other checks
+                                   is rejected with RETRY
+10'h002        OPEN_TMO      RW    open timeout in us, bits 15:0 (reset 1000)
+10'h003        CLOSE_TMO     RW    close timeout in us, bits 15:0 (reset 1000)
+10'h004        RANK_STATUS   RO    bit 0 a staged address is being ranked
+10'h005        MISS_PHY      RO    bits 3:0 phy of the last table miss,
+                                   bit 31 a miss has been seen
+10'h006        MISS_HI       RO    source address bits 63:32 of that miss
+10'h007        MISS_LO       RO    source address bits 31:0 of that miss
+10'h008        PORT0_HI      RW    port 0 SAS address bits 63:32
+10'h009        PORT0_LO      RW    port 0 SAS address bits 31:0
+10'h00A        PORT1_HI      RW    port 1 SAS address bits 63:32
+10'h00B        PORT1_LO      RW    port 1 SAS address bits 31:0
+10'h040+4i     ID_HI[i]      RW    entry i address bits 63:32
+10'h041+4i     ID_LO[i]      RW    entry i address bits 31:0
+10'h042+4i     ID_CTRL[i]    RW    bit 0 valid, bits 2:1 port mask (reset 0)
+10'h043+4i     ID_RANK[i]    RO    bits 4:0 rank of entry i
+10'h080+4p     PHY_STAT[p]   RO    bits 3:0 engine state (0 down, 1 idle,
+                                   2 answering, 3 address fetch, 4 sending
+                                   OPEN, 5 waiting for the answer, 6
+                                   connected, 7 closing, 8 releasing), bit 8
+                                   bound, bits 15:12 bound context
+10'h081+4p     PHY_OPENS[p]  RO    inbound OPENs answered, 16 bits, wraps
+10'h082+4p     PHY_REJ[p]    RO    OPEN_REJECTs sent, 16 bits, wraps
+10'h083+4p     PHY_ERR[p]    RO    protocol errors and BREAKs, 16 bits, wraps
+10'h0C0+c      CTX_STAT[c]   RO    bits 2:0 status, bits 7:4 initiator ID,
+                                   bits 17:8 buffered dwords
+=============  ============  ====  ==========================================
 
 Addresses and their ranks change together. A write to a ``_HI`` address
 stages bits 63:32, and the write to the matching ``_LO`` address stages bits

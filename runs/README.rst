@@ -2,14 +2,14 @@ Runs
 ====
 
 One row for each run of the flow that decided something. WNS and TNS are
-setup at ss_100C_1v60 in ``func``, hold is at ff_n40C_1v95, both with ideal
+setup at ss_100C_1v60 in ``func``, hold (ns) is at ff_n40C_1v95, both with ideal
 clocks and placement parasitics, except groute_2, whose timing uses the
 global route's parasitics. Overflow is the global router's total. Area is
 the synthesized cell area, or the placer's standard-cell area after repair;
 a dash is a figure that was not recorded.
 
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
-Run        Commit    Stage       WNS (ns)  TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)
+Run        Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 synth_1    eda1454   synthesis   --        --         --        --        --     616,337
 place_1    eda1454   placement   -2.132    -504.2     +0.046    --        --     --
@@ -37,8 +37,8 @@ groute_5d  031782b   global      +0.331    --         --        295,759   --    
                      route
 groute_5e  031782b   global      -1.622    --         --        296,335   --     --
                      route
-place_8    774b570 placement   -0.137    --         +0.047    --        --     676,237
-groute_6   774b570 global      --        --         --        293,688   --     --
+place_8    774b570   placement   -0.137    --         +0.047    --        --     676,237
+groute_6   774b570   global      --        --         --        293,688   --     --
                      route
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 

@@ -25,8 +25,9 @@ timing at ss with ideal clocks. The block is **not signed off**: global
 routing still overflows in the middle of the south band, so no clock tree,
 detailed routing or GDS has been built on the current placement. The
 congestion comes from the netlist rather than the flow's settings (see
-runs/groute_5.rst), and the next work is to cut the readers of the ID
-table's address buses and the cell count. Every known miss is listed in
+runs/groute_5.rst). A copy of the ID table beside each lookup unit took a
+quarter of it away (runs/groute_6.rst), and the next work is on the other
+wide buses through the middle of the south band. Every known miss is listed in
 `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
@@ -34,16 +35,16 @@ table's address buses and the cell count. Every known miss is listed in
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit 928ebbc |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit 928ebbc |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit 928ebbc |
-| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.331 ns, TNS 0, ideal clocks | open until routed | place_7, commit 031782b (runs/groute_4.rst) |
-| hold at ff_n40C_1v95 | placed WNS +0.046 ns, ideal clocks | open until routed | place_7, commit 031782b |
+| core_clk 80 MHz at ss_100C_1v60 | placed WNS -0.137 ns, ideal clocks (within the 5% placement margin) | open until routed | place_8, commit 774b570 (runs/groute_6.rst) |
+| hold at ff_n40C_1v95 | placed WNS +0.047 ns, ideal clocks | open until routed | place_8, commit 774b570 |
 | scan shift 20 MHz | placed WNS +18.657 ns | open until the tree | place_7, commit 031782b |
-| starting utilization 45% | 45.03% | met | floorplan report, commit 031782b |
-| outline 3:2 | core 3,151.0 x 2,099.8 um (1.501) | met | floorplan report, commit 031782b |
+| starting utilization 45% | 45.0% | met | floorplan report, commit 774b570 |
+| outline 3:2 | core 3,184.1 x 2,121.6 um (1.501) | met | floorplan report, commit 774b570 |
 | eight balanced chains | 1,524 flops each (chain 7 1,525 with its falling-edge retiming flop); shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_7, commit 031782b |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit ce25376 |
-| routing on met1 to met4 | global route overflow 394,859 | open | groute_4, commit 031782b (runs/groute_4.rst, groute_5.rst) |
+| routing on met1 to met4 | global route overflow 293,688 | open | groute_6, commit 774b570 (runs/groute_4.rst to groute_6.rst) |
 | static IR drop 3% per rail | not run | open | |
-| about 38,000 cells | 87,117 synthesized (73,439 with ABC's area mapping, not adopted yet) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 031782b |
+| about 38,000 cells | 88,220 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 774b570 |
 
 Figures marked estimates rest on the SRAM's typical-only timing model.
 
