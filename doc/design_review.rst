@@ -145,7 +145,10 @@ The tests are the runs of the top-level testbench (see the test plan).
        the 9-cycle limit.
      - serious
      - The new address is staged and ranked in the background, and address
-       and ranks switch at one edge. Opens never wait.
+       and ranks switch at one edge. Inbound opens never wait. An outbound
+       open's destination read can wait up to 18 cycles behind the ranking,
+       which has the table's read port first; outbound opens have no latency
+       limit.
      - run ``test=id_rewrite``; the pipeline model
    * - DR-17
      - The key has no pathway blocked count, so recovering OPENs are ordered

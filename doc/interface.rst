@@ -428,7 +428,11 @@ stages bits 63:32, and the write to the matching ``_LO`` address stages bits
 background. Ranking ends 20 ``core_clk`` cycles after the ``_LO`` write reaches
 the core, and the address and all 18 ranks then change at one edge, and
 RANK_STATUS falls. Until then lookups and the arbitration use the old address
-and ranks, so no OPEN waits for a ranking. A write to any ``_HI`` or ``_LO``
+and ranks, so no inbound OPEN waits for a ranking. The ranking shares the
+table's read port with register reads of an address and with the engines'
+reads of a destination address for an outbound OPEN. It has the port first,
+so an outbound OPEN whose destination is read during a ranking can start up
+to 18 cycles later, with its wait time counting. A write to any ``_HI`` or ``_LO``
 address while RANK_STATUS is set completes with ``csr_error`` and has no
 effect. Since a register access takes longer than a ranking at the specified
 clocks, RANK_STATUS always reads 0 at the port and this error is not seen

@@ -53,7 +53,10 @@ cut to 27 bits by replacing the address with its 5-bit rank among the 18
 addresses the block knows (16 ID table entries and the two port addresses).
 Ranks change only when firmware writes an address, and they are computed in
 the background with one 64-bit comparator. Address and ranks switch in at one
-edge, so no OPEN waits for them.
+edge, so no inbound OPEN waits for them. The ranking scan, register reads of an
+address and the engines' destination reads for outbound OPENs share one 64-bit
+read port on the table, with the scan first, so that each table bit has
+one reader besides the lookup copies below.
 
 Pipeline
 --------
@@ -83,7 +86,7 @@ is registered by cycle 1 and read by the arbiter in cycle 2.
 
 Each lookup unit compares against its own copy of the 16 table addresses. The
 register block loads both copies from its staged address at the same edge as
-its own entries, which it keeps for the ranking scan and the readback. The
+its own entries, which it keeps for the shared read port. The
 copies cost 2,048 flops, about 8% of the cell area, but keep the 1,024-bit
 table beside the unit that compares it, so that only the staged address and
 the switch strobes cross from the register block to the allocator. Without

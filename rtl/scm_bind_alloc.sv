@@ -22,7 +22,7 @@ module scm_bind_alloc
   input  logic [N_ID*2-1:0]         id_mask,
   input  logic [N_ID-1:0]           id_switch,
 
-  // lookup and address read ports
+  // lookup ports
   input  logic [N_PHY-1:0]          lookup_req,
   input  logic [N_PHY*64-1:0]       lookup_addr,
   output logic [N_PHY-1:0]          lookup_ack,
@@ -30,10 +30,6 @@ module scm_bind_alloc
   output logic [N_PHY*4-1:0]        lookup_index,
   output logic [N_PHY*N_ID-1:0]     lookup_first,
   output logic [N_PHY*2-1:0]        lookup_mask,
-  input  logic [N_PHY-1:0]          addr_read_req,
-  input  logic [N_PHY*4-1:0]        addr_read_index,
-  output logic [N_PHY-1:0]          addr_read_ack,
-  output logic [127:0]              addr_read_data,
   output logic                      miss_valid,
   output logic [3:0]                miss_phy,
   output logic [63:0]               miss_addr,
@@ -244,51 +240,6 @@ module scm_bind_alloc
       end else if (miss_port[1]) begin
         miss_phy <= {2'b01, served_phy[1]};
         miss_addr <= served_word[1];
-      end
-    end
-  end
-
-  // address reads
-  // One read is served a cycle for both ports, lowest phy first, on a path of
-  // its own beside the lookup units. A phy acknowledged in this cycle still
-  // holds its request and is skipped.
-  logic [N_PHY-1:0] read_request;
-  logic [N_PHY-1:0] read_serve;
-  logic [3:0]       read_index;
-  logic [63:0]      read_word;
-
-  assign read_request = addr_read_req & ~addr_read_ack;
-  assign read_serve[0] = read_request[0];
-
-  for (genvar p = 1; p < N_PHY; p++) begin : g_read_serve
-    assign read_serve[p] = read_request[p] & ~|read_request[p-1:0];
-  end
-
-  always_comb begin
-    read_index = '0;
-    for (int p = 0; p < N_PHY; p++) begin
-      read_index |= {4{read_serve[p]}} & addr_read_index[4*p +: 4];
-    end
-  end
-
-  always_comb begin
-    read_word = '0;
-    for (int e = 0; e < N_ID; e++) begin
-      read_word |= {64{read_index == 4'(e)}} & table_copy[0][e];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      addr_read_ack <= '0;
-      addr_read_data <= '0;
-    end else begin
-      addr_read_ack <= read_serve;
-      if (|read_serve[3:0]) begin
-        addr_read_data[63:0] <= read_word;
-      end
-      if (|read_serve[7:4]) begin
-        addr_read_data[127:64] <= read_word;
       end
     end
   end

@@ -1,8 +1,10 @@
-// Configuration and status registers of the connection manager.
-// Every bus access is decoded in its bus_req cycle and answered one cycle later from
-// registered read data. A write to the _LO half of an address starts a background
-// ranking that compares the staged address with the other 17 on one shared comparator,
-// one per cycle, and then switches the address and all 18 ranks in at one edge.
+// Configuration and status registers of the connection manager, with the ID table.
+// A write to the _LO half of an address starts a background ranking that compares the
+// staged address with the other 17 on one comparator, one per cycle, and then switches the
+// address and all 18 ranks in at one edge. The 18 addresses have a single 64-bit read port,
+// shared by that scan, by register reads of the address halves and by the engines' outbound
+// address reads. Those reads are answered two cycles after their request, or later while a
+// scan holds the port, and every other bus access is answered one cycle after bus_req.
 module scm_csr
   import scm_pkg::*;
 #(
@@ -45,7 +47,13 @@ module scm_csr
   input  logic [N_CTX*10-1:0]   ctx_level,
   input  logic                  miss_valid,
   input  logic [3:0]            miss_phy,
-  input  logic [63:0]           miss_addr
+  input  logic [63:0]           miss_addr,
+
+  // outbound address reads
+  input  logic [N_PHY-1:0]      addr_read_req,
+  input  logic [N_PHY*4-1:0]    addr_read_index,
+  output logic [N_PHY-1:0]      addr_read_ack,
+  output logic [63:0]           addr_read_data
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5C4D_0000 + 32'(N_CTX);
@@ -99,6 +107,7 @@ module scm_csr
   logic id_half;
   logic address_half;
   logic writable;
+  logic address_read;
   logic write_accept;
   logic write_control;
   logic write_open_timeout;
@@ -112,6 +121,7 @@ module scm_csr
   assign id_half = id_hit & ~field[1];
   assign address_half = port_half | id_half;
   assign writable = control_word | address_half | (id_hit & (field == 2'd2));
+  assign address_read = bus_req & ~bus_write & address_half;
   assign write_accept = bus_req & bus_write & writable & ~(address_half & rank_busy_q);
   assign write_control = write_accept & base_hit & (bus_addr[3:0] == 4'h1);
   assign write_open_timeout = write_accept & base_hit & (bus_addr[3:0] == 4'h2);
@@ -263,29 +273,99 @@ module scm_csr
     end
   end
 
+  // shared read port
+  // The scan takes the port whenever it needs it, so that a ranking still ends 20 cycles
+  // after its _LO write. A register read comes next, then the outbound reads, lowest phy
+  // first. A read is chosen one cycle ahead, which keeps the port's select registered.
+  logic [N_ADDR-1:0] scan_select_q;
+  logic [N_ADDR-1:0] read_select_q;
+  logic [63:0]       table_word;
+
+  always_comb begin
+    table_word = 64'd0;
+    for (int j = 0; j < N_ADDR; j++) begin
+      table_word = table_word | ({64{scan_select_q[j] | read_select_q[j]}} & address[j]);
+    end
+  end
+
+  // read choice
+  logic              scan_claim;
+  logic              register_wait_q;
+  logic              register_read_q;
+  logic              register_request;
+  logic              register_serve;
+  logic              outbound_turn;
+  logic [N_PHY-1:0]  read_phy_q;
+  logic [N_PHY-1:0]  read_request;
+  logic [N_PHY-1:0]  read_serve;
+  logic [3:0]        read_index;
+  logic [N_ADDR-1:0] read_select;
+
+  assign scan_claim = rank_start | |scan_select_q[N_ADDR-2:0];
+  assign register_request = address_read | register_wait_q;
+  assign register_serve = register_request & ~scan_claim;
+  assign outbound_turn = ~scan_claim & ~register_request;
+
+  // A phy that is chosen or acknowledged still holds its request and is skipped.
+  assign read_request = addr_read_req & ~read_phy_q & ~addr_read_ack;
+  assign read_serve[0] = outbound_turn & read_request[0];
+
+  for (genvar p = 1; p < N_PHY; p++) begin : g_read_serve
+    assign read_serve[p] = outbound_turn & read_request[p] & ~|read_request[p-1:0];
+  end
+
+  always_comb begin
+    read_index = 4'd0;
+    for (int p = 0; p < N_PHY; p++) begin
+      read_index = read_index | ({4{read_serve[p]}} & addr_read_index[4*p +: 4]);
+    end
+  end
+
+  // The bus address stays on the bus until the acknowledge, so a waiting register read
+  // still finds its entry in start_target.
+  always_comb begin
+    read_select = {N_ADDR{register_serve}} & start_target;
+    for (int e = 0; e < N_ID; e++) begin
+      read_select[e] = read_select[e] | ((|read_serve) & (read_index == 4'(e)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_q <= '0;
+      register_wait_q <= 1'b0;
+      register_read_q <= 1'b0;
+      read_phy_q <= '0;
+      addr_read_ack <= '0;
+    end else begin
+      read_select_q <= read_select;
+      register_wait_q <= register_request & scan_claim;
+      register_read_q <= register_serve;
+      read_phy_q <= read_serve;
+      addr_read_ack <= read_phy_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_phy_q) begin
+      addr_read_data <= table_word;
+    end
+  end
+
   // ranking scan
   // Entry j counts below the staged address when (address j, j) < (staged, target).
   // Appending the inverted ahead flag to the compare orders equal addresses by position.
-  logic [N_ADDR-1:0] scan_select_q;
   logic              scan_done_q;
   logic              ahead_q;
   logic [N_ADDR-1:0] below_q;
   logic [4:0]        new_rank_q;
-  logic [63:0]       scan_address;
   logic              scanning;
   logic              at_target;
   logic              below;
 
-  always_comb begin
-    scan_address = 64'd0;
-    for (int j = 0; j < N_ADDR; j++) begin
-      scan_address = scan_address | ({64{scan_select_q[j]}} & address[j]);
-    end
-  end
-
   assign scanning = rank_busy_q & ~scan_done_q;
   assign at_target = |(scan_select_q & target_q);
-  assign below = {scan_address, ~ahead_q} < {new_address, 1'b1};
+  assign below = {table_word, ~ahead_q} < {new_address, 1'b1};
   assign rank_switch = scan_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -422,20 +502,16 @@ module scm_csr
       4'h5: base_word = {miss_seen_q, 27'd0, miss_phy_q};
       4'h6: base_word = miss_addr_q[63:32];
       4'h7: base_word = miss_addr_q[31:0];
-      4'h8: base_word = address[PORT0][63:32];
-      4'h9: base_word = address[PORT0][31:0];
-      4'hA: base_word = address[PORT1][63:32];
-      4'hB: base_word = address[PORT1][31:0];
       default: base_word = 32'd0;
     endcase
   end
 
+  // Address halves come from the read port.
   always_comb begin
     case (field)
-      2'd0: id_word = address[{1'b0, id_index}][63:32];
-      2'd1: id_word = address[{1'b0, id_index}][31:0];
       2'd2: id_word = {29'd0, id_mask_q[id_index], id_valid_q[id_index]};
-      default: id_word = {27'd0, rank_q[{1'b0, id_index}]};
+      2'd3: id_word = {27'd0, rank_q[{1'b0, id_index}]};
+      default: id_word = 32'd0;
     endcase
   end
 
@@ -510,6 +586,9 @@ module scm_csr
   logic        bus_ack_q;
   logic        bus_error_q;
   logic [31:0] bus_rdata_q;
+  logic [31:0] table_half;
+
+  assign table_half = bus_addr[0] ? table_word[31:0] : table_word[63:32];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,9 +596,9 @@ module scm_csr
       bus_error_q <= 1'b0;
       bus_rdata_q <= 32'd0;
     end else begin
-      bus_ack_q <= bus_req;
+      bus_ack_q <= (bus_req & ~address_read) | register_read_q;
       bus_error_q <= bus_req & bus_write & ~write_accept;
-      bus_rdata_q <= read_word;
+      bus_rdata_q <= register_read_q ? table_half : read_word;
     end
   end
 

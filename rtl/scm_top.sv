@@ -135,6 +135,12 @@ module scm_top #(
   logic [3:0]            miss_phy;
   logic [63:0]           miss_addr;
 
+  // outbound address reads
+  logic [N_PHY-1:0]      addr_read_req;
+  logic [N_PHY*4-1:0]    addr_read_index;
+  logic [N_PHY-1:0]      addr_read_ack;
+  logic [63:0]           addr_read_data;
+
   scm_csr #(
     .N_CTX (N_CTX)
   ) u_csr (
@@ -169,17 +175,17 @@ module scm_top #(
     .ctx_level        (ctx_level),
     .miss_valid       (miss_valid),
     .miss_phy         (miss_phy),
-    .miss_addr        (miss_addr)
+    .miss_addr        (miss_addr),
+    .addr_read_req    (addr_read_req),
+    .addr_read_index  (addr_read_index),
+    .addr_read_ack    (addr_read_ack),
+    .addr_read_data   (addr_read_data)
   );
 
   // engine side of the allocator
   logic [N_PHY-1:0]      lookup_req;
   logic [N_PHY*64-1:0]   lookup_addr;
   logic [N_PHY-1:0]      lookup_ack;
-  logic [N_PHY-1:0]      addr_read_req;
-  logic [N_PHY*4-1:0]    addr_read_index;
-  logic [N_PHY-1:0]      addr_read_ack;
-  logic [127:0]          addr_read_data;
 
   logic [N_PHY-1:0]      in_req;
   logic [N_PHY*16-1:0]   in_req_awt;
@@ -271,7 +277,7 @@ module scm_top #(
       .addr_read_req    (addr_read_req[p]),
       .addr_read_index  (addr_read_index[4*p +: 4]),
       .addr_read_ack    (addr_read_ack[p]),
-      .addr_read_data   (addr_read_data[64*(p/4) +: 64]),
+      .addr_read_data   (addr_read_data),
       .in_req           (in_req[p]),
       .in_req_awt       (in_req_awt[16*p +: 16]),
       .in_req_blocked   (in_req_blocked[8*p +: 8]),
@@ -346,10 +352,6 @@ module scm_top #(
     .lookup_index     (lookup_index),
     .lookup_first     (lookup_first),
     .lookup_mask      (lookup_mask),
-    .addr_read_req    (addr_read_req),
-    .addr_read_index  (addr_read_index),
-    .addr_read_ack    (addr_read_ack),
-    .addr_read_data   (addr_read_data),
     .miss_valid       (miss_valid),
     .miss_phy         (miss_phy),
     .miss_addr        (miss_addr),
