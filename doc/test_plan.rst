@@ -28,7 +28,7 @@ Runs
 
 Each run is one plusargs entry of the bench, and the bench adds
 ``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns. All nine runs
-together take about 2 s of Verilator time on the RTL.
+together take about 5 s of Verilator time on the RTL.
 
 ===============  ================================================================  ===============
 Run              What it checks                                                    Finding
@@ -58,7 +58,14 @@ outbound         A context opens on port 0 first and on the lowest free phy.    
                  frame in progress. An inbound OPEN on the only free phy of a
                  port while a context asks for that port is accepted in 7
                  cycles, and the context opens later on the next freed phy with
-                 its wait time still counting.
+                 its wait time still counting. Six contexts then wait with their
+                 links down while phys 3 and 7 hold half an inbound OPEN, and the
+                 links come up around the ``_LO`` write of entry 8, to which two
+                 of them open. Every OPEN lands on its phy with the old or the
+                 new address of its entry (never a mix of halves, never the old
+                 after the new), starts at most 18 cycles later than in a round
+                 without a ranking and connects, and the two inbound OPENs that
+                 end in the same window are answered in 7 cycles.
 crossing         Crossing OPENs won by the block on address, lost on wait time     DR-5
                  and lost on address. An inbound SOAF four cycles and one cycle
                  before the block's own SOAF. Crossing OPENs from an initiator

@@ -591,13 +591,20 @@ package scm_ref_model;
       return {1'b0, 16'(wait_time), 5'(rank_of(16 + port)), 5'(31 - (8 + c))};
     endfunction
 
+    // While an entry is ranked, a destination read can be served on either side of the switch.
+    function bit destination_in_use(int entry, bit [63:0] destination);
+      if (address[entry] == destination)
+        return 1'b1;
+      return ranking && ranking_position == entry && ranking_address == destination;
+    endfunction
+
     // the context whose request a new outbound OPEN on phy p serves
     function int outbound_owner(int p, bit [63:0] destination, int cycle);
       int best = -1;
       for (int c = 0; c < CONTEXTS; c++) begin
         if (status[c] != S_OPENING || context_phy[c] >= 0)
           continue;
-        if (address[open_id[c]] != destination || !id_mask[open_id[c]][p / 4])
+        if (!destination_in_use(open_id[c], destination) || !id_mask[open_id[c]][p / 4])
           continue;
         if (best < 0 || outbound_key(c, p / 4, cycle) > outbound_key(best, p / 4, cycle))
           best = c;

@@ -237,6 +237,9 @@ module scm_tb;
   // csr requester
   int  ranking_ack_cycle;
 
+  // first OPEN to the new address of an entry being ranked
+  int  new_destination_soaf;
+
   localparam int ANSWER_ACCEPT = 0;
   localparam int ANSWER_REJECT = 1;
   localparam int ANSWER_NONE = 2;
@@ -1040,6 +1043,26 @@ module scm_tb;
       note($sformatf("phy %0d: the block's OPEN lost to the inbound OPEN", p));
       return;
     end
+
+    // destination read while its entry is ranked
+    if (model.ranking && model.ranking_position < IDS) begin
+      bit [63:0] old_address, new_address;
+      old_address = model.address[model.ranking_position];
+      new_address = model.ranking_address;
+      if (old_address[63:32] != new_address[63:32] && old_address[31:0] != new_address[31:0]
+          && (open.destination == {old_address[63:32], new_address[31:0]} || open.destination == {new_address[63:32], old_address[31:0]}))
+        fail($sformatf("phy %0d: the block's OPEN has destination %h, a mix of the old address %h and the new %h of entry %0d",
+                       p, open.destination, old_address, new_address, model.ranking_position));
+      else if (open.destination == old_address && old_address != new_address && new_destination_soaf >= 0
+               && dut_soaf_cycle[p] > new_destination_soaf)
+        fail($sformatf("phy %0d: OPEN to the old address %h of entry %0d started in cycle %0d, after one to the new address in cycle %0d",
+                       p, old_address, model.ranking_position, dut_soaf_cycle[p], new_destination_soaf));
+      else if (open.destination == new_address && old_address != new_address && new_destination_soaf < 0)
+        new_destination_soaf = dut_soaf_cycle[p];
+      if (open.destination == old_address || open.destination == new_address)
+        note($sformatf("phy %0d: OPEN to entry %0d during its ranking, to the %s address", p, model.ranking_position,
+                       open.destination == new_address ? "new" : "old"));
+    end
     c = model.outbound_owner(p, open.destination, cycle);
     if (c < 0) begin
       fail($sformatf("phy %0d: OPEN to %h from the block with no context asking for it", p, open.destination));
@@ -1291,6 +1314,7 @@ module scm_tb;
 
   task automatic csr_write_begin(bit [9:0] addr, bit [31:0] data);
     settle_ranking();
+    new_destination_soaf = -1;
     write_error_expected = core_in_reset ? 1'b1 : model.write_register(addr, data);
     csr_begin(1'b1, addr, data);
   endtask
@@ -2159,6 +2183,115 @@ module scm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // outbound OPENs behind an address ranking
+  // ---------------------------------------------------------------------------
+
+  // Phys 3 and 7 hold half an inbound OPEN while the other links are down, so the six
+  // waiting contexts land on phys 0 to 2 and 4 to 6. Contexts 1 and 5 open to entry 8,
+  // the entry being rewritten.
+  int ranked_phy [6] = '{0, 1, 2, 4, 5, 6};
+  int ranked_entry [6] = '{3, 8, 7, 10, 2, 8};
+
+  // One round. The links come up lead cycles after csr_req of the _LO write rises, or
+  // -lead cycles before the write is begun, and start gives each phy's SOAF cycle counted
+  // from that link-up.
+  task automatic ranked_round(bit rewrite, bit [63:0] value, int lead, output int start [PHYS]);
+    open_frame_t held [PHYS];
+    int link_cycle;
+
+    // half an inbound OPEN on phys 3 and 7
+    for (int p = 0; p < PHYS; p++)
+      link_on[p] = p % 4 == 3;
+    tick(12);
+    held[3] = open_from(3, initiator_address(6));
+    held[7] = open_from(7, initiator_address(11));
+    send_open_head(3, held[3]);
+    send_open_head(7, held[7]);
+    `WAIT_FOR(frames_sent(8'h88), 40, "the first halves of the held OPENs")
+
+    // six contexts wait for a phy
+    for (int k = 0; k < 6; k++) begin
+      open_pulse[k] = 1'b1;
+      open_pulse_id[k] = ranked_entry[k];
+      expect_phy_of[k] = ranked_phy[k];
+    end
+    tick();
+    if (rewrite)
+      csr_write_checked(A_ID_BASE + 10'(4 * 8), value[63:32]);
+    while (cycle < open_taken_cycle[0] + 2 * CYCLES_PER_US + 40)
+      tick();
+
+    // links up around the _LO write, held OPENs ending in the same window
+    if (rewrite && lead >= 0) begin
+      csr_write_begin(A_ID_BASE + 10'(4 * 8 + 1), value[31:0]);
+      `WAIT_FOR(csr_req === 1'b1, 20, "csr_req of the _LO write")
+      tick(lead);
+    end
+    link_cycle = cycle;
+    for (int p = 0; p < PHYS; p++)
+      link_on[p] = 1'b1;
+    if (rewrite && lead < 0) begin
+      tick(-lead);
+      csr_write_begin(A_ID_BASE + 10'(4 * 8 + 1), value[31:0]);
+    end
+    while (cycle < link_cycle + 8)
+      tick();
+    send_open_tail(3, held[3]);
+    send_open_tail(7, held[7]);
+    for (int k = 0; k < 6; k++)
+      wait_status(k, S_CONNECTED, 300, $sformatf("context %0d to connect", k));
+    `WAIT_FOR(answers_done(8'h88), 40, "the answers to the held OPENs")
+    if (rewrite)
+      csr_write_end();
+    for (int p = 0; p < PHYS; p++)
+      start[p] = dut_soaf_cycle[p] - link_cycle;
+    check_contexts("outbound OPENs during a ranking");
+
+    // a frame each way on every connection
+    for (int k = 0; k < 6; k++) begin
+      transmit_frame(k, 3 + k);
+      send_frame(ranked_phy[k], 4 + k);
+    end
+    send_frame(3, 6);
+    send_frame(7, 7);
+    wait_quiet();
+    close_all();
+    tick(20);
+    check_contexts("closed after the ranking");
+  endtask
+
+  task automatic run_ranked_opens();
+    int base [PHYS], start [PHYS];
+    int leads [3] = '{-1, 2, -4};
+    int waited;
+    bit [63:0] original;
+    original = model.address[8];
+    waited = 0;
+    ranked_round(1'b0, 64'h0, 0, base);
+    for (int round = 0; round < 3; round++) begin
+      ranked_round(1'b1, round != 1 ? 64'h5000_0C6F_0001_8000 : original, leads[round], start);
+      for (int k = 0; k < 6; k++) begin
+        int p = ranked_phy[k];
+        note($sformatf("phy %0d: SOAF %0d cycles after the links came up, %0d without a ranking", p, start[p], base[p]));
+        if (start[p] > base[p] + 18)
+          fail($sformatf("phy %0d: OPEN started %0d cycles after the links came up during a ranking, %0d without one",
+                         p, start[p], base[p]));
+        if (start[p] > base[p])
+          waited++;
+      end
+    end
+    if (waited == 0)
+      fail("no outbound OPEN waited for a ranking");
+    settle_ranking();
+    csr_check(A_ID_BASE + 10'(4 * 8));
+    csr_check(A_ID_BASE + 10'(4 * 8 + 1));
+    write_address(8, original);
+    settle_ranking();
+    csr_check(A_ID_BASE + 10'(4 * 8 + 1));
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // crossing OPENs
   // ---------------------------------------------------------------------------
 
@@ -2919,6 +3052,7 @@ module scm_tb;
     window_open = 1'b0;
     window_dwords = 0;
     ranking_ack_cycle = 0;
+    new_destination_soaf = -1;
     table_uncertain = 1'b0;
     new_table_seen = 1'b0;
     reset_grace_until = 0;
@@ -3032,6 +3166,7 @@ module scm_tb;
   initial begin
     wait (run_index == 3);
     run_outbound();
+    run_ranked_opens();
     finish_run();
   end
 
