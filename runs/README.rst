@@ -40,9 +40,17 @@ groute_5e  031782b   global      -1.622    --         --        296,335   --    
 place_8    774b570   placement   -0.137    --         +0.047    --        --     676,237
 groute_6   774b570   global      --        --         --        293,688   --     --
                      route
+groute_7   (port)    global      +0.246    --         --        262,200   --     --
+                     route
+place_9    4a9fd7a   placement   +0.160    --         +0.047    --        --     663,695
+groute_8   4a9fd7a   global      --        --         --        188,543   --     --
+                     route
+cts_2      4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
-cts_1 is timed with propagated clocks, the other rows with ideal clocks. The
+cts_1 and cts_2 are timed with propagated clocks, the other rows with ideal
+clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
+which was never a commit of its own. The
 WNS of the groute_5 rows is that of their placement. place_6 used the
 placer's routability mode and its run log only, and the floorplans and
 settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
@@ -63,3 +71,5 @@ Records
 - groute_5.rst: band height, density and router derates, and the nets that
   crowd the worst routing cells
 - groute_6.rst: a copy of the ID table beside each lookup unit
+- groute_8.rst: one read port on the address table, with groute_7
+- cts_2.rst: the clock tree on the current netlist

@@ -1,0 +1,35 @@
+Clock tree on commit 4a9fd7a
+============================
+
+flow/cts.tcl on the placement of groute_8 (commit 4a9fd7a, eight threads,
+262 s), run so that the clock tree's reports come from the current netlist
+although routing has to wait. Trees for ``core_clk`` and ``reg_clk``, the
+SRAM clock pins moved onto leaves of the register tree, the constraints read
+again, slew and capacitance repair, setup repair at ss_100C_1v60 and hold
+repair at ff_n40C_1v95. Timing with placement parasitics and propagated
+clocks::
+
+    stage 5_cts, mode func
+    setup slow  WNS    0.021 ns  TNS      0.000 ns
+    hold  fast  WNS    0.076 ns  TNS      0.000 ns
+    stage 5_cts, mode shift
+    setup slow  WNS   18.974 ns  TNS      0.000 ns
+    hold  fast  WNS    0.002 ns  TNS      0.000 ns
+
+The register tree of ``core_clk`` has 1,190 buffers and seven or eight
+levels. Its registers are clocked 5.219 ns after the port at ss on average
+(2.067 ns at ff), and the 16 SRAM clock pins between 5.147 and 5.754 ns. The
+``reg_clk`` tree was delayed by four delay cells, from 1.623 to 5.084 ns, so
+that the crossing into ``core_clk`` in shift mode keeps its hold. Repair
+resized 53 cells, added 7 buffers for slew and 1,094 hold buffers (1,091
+endpoints, most of them scan hops).
+
+Five clock pins are still over the 1.0 ns slew limit: context 4's two SRAM
+clock pins (1.15 and 1.02 ns), which the leaf choice hung on one leaf 600 and
+1,028 um away, and the root (1.08 ns at the port, ahead of the first buffer).
+The leaf choice needs a distance limit for the SRAM pins, and the root a
+larger first buffer. The worst setup skew pair is a register-block flop at
+5.61 ns against a table-copy clock gate at 3.73 ns.
+
+Not judged: routed parasitics and sign-off's port skew limits, since the
+design is not routed.

@@ -10,9 +10,10 @@ sky130hd with a restricted cell list at 80 MHz.
 
 ![scm_top after global placement](doc/scm_top_placed.png)
 
-The picture (made by `make image`, scripts/layout_image.py, from the placed database of commit 031782b, run place_7) shows the eight SRAMs in two rows (contexts 0 to
-3 below, 4 to 7 above), the engines, crossbars, arbiter, allocator and
-register block in the south band, the context logic beside its macro rows,
+The picture (made by `make image`, scripts/layout_image.py, from the placed database of commit 4a9fd7a, run place_9) shows the eight SRAMs in two rows (contexts 0 to
+3 below, 4 to 7 above), the engines (blue), crossbars (orange), arbiter and
+allocator (red, with the two ID table copies at the south edge) and register
+block (purple) in the south band, the context logic beside its macro rows,
 the soft blockages in the channels, and the fuse-bank keep-out at the
 north-east corner.
 
@@ -21,30 +22,31 @@ north-east corner.
 The RTL, the testbench, the protocol models and the flow through global
 placement are in place. All nine bench runs pass, line and branch coverage
 and the mutant score meet sign-off's bars, and the placed design meets
-timing at ss with ideal clocks. The block is **not signed off**: global
-routing still overflows in the middle of the south band, so no clock tree,
-detailed routing or GDS has been built on the current placement. The
+timing at ss, with ideal clocks and after the clock tree. The block is **not
+signed off**: global routing still overflows in the middle of the south band,
+so detailed routing, the GDS and the hand-off views have not been built. The
 congestion comes from the netlist rather than the flow's settings (see
-runs/groute_5.rst). A copy of the ID table beside each lookup unit took a
-quarter of it away (runs/groute_6.rst), and the next work is on the other
-wide buses through the middle of the south band. Every known miss is listed in
+runs/groute_5.rst). A copy of the ID table beside each lookup unit and one
+shared read port on the register block's table took half of it away
+(runs/groute_8.rst). The next work is the logic inside the units, which is
+2.3 times the planned cell count, and the transmit path. Every known miss is listed in
 `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit 928ebbc |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit 928ebbc |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit 928ebbc |
-| core_clk 80 MHz at ss_100C_1v60 | placed WNS -0.137 ns, ideal clocks (within the 5% placement margin) | open until routed | place_8, commit 774b570 (runs/groute_6.rst) |
-| hold at ff_n40C_1v95 | placed WNS +0.047 ns, ideal clocks | open until routed | place_8, commit 774b570 |
-| scan shift 20 MHz | placed WNS +18.657 ns | open until the tree | place_7, commit 031782b |
-| starting utilization 45% | 45.0% | met | floorplan report, commit 774b570 |
-| outline 3:2 | core 3,184.1 x 2,121.6 um (1.501) | met | floorplan report, commit 774b570 |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit b2f7c25 |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit b2f7c25 |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit b2f7c25 |
+| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.160 ns with ideal clocks; +0.021 ns after the clock tree, placement parasitics | open until routed | place_9 and cts_2, commit 4a9fd7a (runs/cts_2.rst) |
+| hold at ff_n40C_1v95 | +0.076 ns after the clock tree (shift +0.002 ns) | open until routed | cts_2, commit 4a9fd7a |
+| scan shift 20 MHz | WNS +18.974 ns after the clock tree | open until routed | cts_2, commit 4a9fd7a |
+| starting utilization 45% | 45.05% | met | floorplan report, commit 4a9fd7a |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, commit 4a9fd7a |
 | eight balanced chains | 1,524 flops each (chain 7 1,525 with its falling-edge retiming flop); shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_7, commit 031782b |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit ce25376 |
-| routing on met1 to met4 | global route overflow 293,688 | open | groute_6, commit 774b570 (runs/groute_4.rst to groute_6.rst) |
+| routing on met1 to met4 | global route overflow 188,543 | open | groute_8, commit 4a9fd7a (runs/groute_4.rst to groute_8.rst) |
 | static IR drop 3% per rail | not run | open | |
-| about 38,000 cells | 88,220 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 774b570 |
+| about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
 Figures marked estimates rest on the SRAM's typical-only timing model.
 
