@@ -4,6 +4,9 @@
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set memory_clock_pins {clk0 clk1}
+# An SRAM clock pin farther than this from its leaf gets a buffer of its own.
+set memory_clock_reach 300.0
+set memory_clock_buffer sky130_fd_sc_hd__clkbuf_16
 # Delay cells for balancing trees, with their delay at the slow corner in ns.
 set balance_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.87

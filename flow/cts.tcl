@@ -39,6 +39,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The root wires from the clock ports are buffered every 600 um, since the
+# builder's own repair left core_clk's root at 1.08 ns of slew.
+repair_clock_nets -max_wire_length 600
+estimate_parasitics -placement
+
 # Nets reached from a clock port through buffers only, which stops at clock gates.
 proc tree_nets {net} {
   set nets [list $net]
@@ -125,6 +130,24 @@ foreach port {core_clk reg_clk} {
   dict set leaves_of $port $leaves
 }
 
+# An SRAM pin far from every leaf gets a clock buffer of its own beside the
+# leaf's driver, which then drives the long wire. Hung on the leaf itself,
+# context 4's pins, 600 and 1,028 um away, broke the clock slew limit.
+proc buffered_leaf {net name} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [$driver getLocation] x y
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::memory_clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
 set hookups {}
 foreach entry $memory_clocks {
   lassign $entry iterm port
@@ -144,6 +167,9 @@ foreach entry $memory_clocks {
     }
   }
   lassign $best net distance
+  if {$distance > $memory_clock_reach} {
+    set net [buffered_leaf $net [regsub -all {[^A-Za-z0-9_]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer" _]]
+  }
   $iterm connect $net
   lappend hookups [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName] $distance]
 }

@@ -24,12 +24,32 @@ that the crossing into ``core_clk`` in shift mode keeps its hold. Repair
 resized 53 cells, added 7 buffers for slew and 1,094 hold buffers (1,091
 endpoints, most of them scan hops).
 
-Five clock pins are still over the 1.0 ns slew limit: context 4's two SRAM
+Five clock pins were over the 1.0 ns slew limit: context 4's two SRAM
 clock pins (1.15 and 1.02 ns), which the leaf choice hung on one leaf 600 and
 1,028 um away, and the root (1.08 ns at the port, ahead of the first buffer).
-The leaf choice needs a distance limit for the SRAM pins, and the root a
-larger first buffer. The worst setup skew pair is a register-block flop at
-5.61 ns against a table-copy clock gate at 3.73 ns.
+The worst setup skew pair is a register-block flop at 5.61 ns against a
+table-copy clock gate at 3.73 ns.
+
+cts_3: the two slew fixes
+-------------------------
+
+The tree stage now buffers the root wires from the clock ports every 600 um
+(``repair_clock_nets``, which inserted 31 buffers on 20 nets), and an SRAM
+clock pin more than 300 um from its chosen leaf gets a ``clkbuf_16`` of its own
+beside the leaf's driver. Rerun on the same placement (261 s)::
+
+    stage 5_cts, mode func
+    setup slow  WNS   -0.003 ns  TNS     -0.003 ns
+    hold  fast  WNS    0.071 ns  TNS      0.000 ns
+    stage 5_cts, mode shift
+    setup slow  WNS   18.996 ns  TNS      0.000 ns
+    hold  fast  WNS    0.051 ns  TNS      0.000 ns
+
+No pin is over the slew or capacitance limits any more. Context 4's SRAM
+clock pins, now behind their own buffer, arrive at 5.54 and 5.60 ns against
+the registers' mean of 5.09 ns. Hold repair needed 922 buffers instead of
+1,094. Setup is 3 ps short on one path with placement parasitics, which the
+repair at global route is there to take up.
 
 Not judged: routed parasitics and sign-off's port skew limits, since the
 design is not routed.
