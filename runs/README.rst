@@ -46,9 +46,10 @@ place_9    4a9fd7a   placement   +0.160    --         +0.047    --        --    
 groute_8   4a9fd7a   global      --        --         --        188,543   --     --
                      route
 cts_2      4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
+cts_3      c3d73af   clock tree  -0.003    -0.003     +0.071    --        --     --
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
-cts_1 and cts_2 are timed with propagated clocks, the other rows with ideal
+cts_1 to cts_3 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
 which was never a commit of its own. The
 WNS of the groute_5 rows is that of their placement. place_6 used the
@@ -72,4 +73,4 @@ Records
   crowd the worst routing cells
 - groute_6.rst: a copy of the ID table beside each lookup unit
 - groute_8.rst: one read port on the address table, with groute_7
-- cts_2.rst: the clock tree on the current netlist
+- cts_2.rst: the clock tree on the current netlist, and its slew fixes (cts_3)

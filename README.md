@@ -37,9 +37,9 @@ shared read port on the register block's table took half of it away
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit b2f7c25 |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit b2f7c25 |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit b2f7c25 |
-| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.160 ns with ideal clocks; +0.021 ns after the clock tree, placement parasitics | open until routed | place_9 and cts_2, commit 4a9fd7a (runs/cts_2.rst) |
-| hold at ff_n40C_1v95 | +0.076 ns after the clock tree (shift +0.002 ns) | open until routed | cts_2, commit 4a9fd7a |
-| scan shift 20 MHz | WNS +18.974 ns after the clock tree | open until routed | cts_2, commit 4a9fd7a |
+| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.160 ns with ideal clocks; -0.003 ns after the clock tree, placement parasitics | open until routed | place_9 (commit 4a9fd7a) and cts_3 (commit c3d73af), runs/cts_2.rst |
+| hold at ff_n40C_1v95 | +0.071 ns after the clock tree (shift +0.051 ns) | open until routed | cts_3, commit c3d73af |
+| scan shift 20 MHz | WNS +18.996 ns after the clock tree | open until routed | cts_3, commit c3d73af |
 | starting utilization 45% | 45.05% | met | floorplan report, commit 4a9fd7a |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, commit 4a9fd7a |
 | eight balanced chains | 1,524 flops each (chain 7 1,525 with its falling-edge retiming flop); shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_7, commit 031782b |
