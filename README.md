@@ -42,7 +42,7 @@ shared read port on the register block's table took half of it away
 | scan shift 20 MHz | WNS +18.996 ns after the clock tree | open until routed | cts_3, commit c3d73af |
 | starting utilization 45% | 45.05% | met | floorplan report, commit 4a9fd7a |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, commit 4a9fd7a |
-| eight balanced chains | 1,524 flops each (chain 7 1,525 with its falling-edge retiming flop); shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_7, commit 031782b |
+| eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_9, commit 4a9fd7a |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit ce25376 |
 | routing on met1 to met4 | global route overflow 188,543 | open | groute_8, commit 4a9fd7a (runs/groute_4.rst to groute_8.rst) |
 | static IR drop 3% per rail | not run | open | |
