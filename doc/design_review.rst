@@ -75,10 +75,11 @@ The tests are the runs of the top-level testbench (see the test plan).
      - Each macro row is crossed by about 630 wires, and 60 um channels leave
        about 560 usable tracks.
      - serious
-     - Channels of about 90 um and about 320 um of free width a row, with a
-       track budget per channel and layer in the floorplan.
-     - the first global routes (runs/groute_1.rst); still open, the route
-       overflows
+     - Channels of about 110 um and 40 um edge margins, with a track budget
+       per channel and layer in the floorplan and a channel report at every
+       global route.
+     - the global routes in runs/ (groute_1 to groute_8); still open, the
+       route overflows, mostly in the south band beside the lower row
    * - DR-8
      - Fewer than eight contexts cannot carry 2,400 MB/s, and ten contexts do
        not fit two rows of five macros at 45%.

@@ -190,15 +190,21 @@ Track budget
 
 The macros block met1 to met3 and most of met4, so everything that crosses a
 macro row goes through the channels or the edge margins. Four macros take
-2,732 um of a row of about 3,150, which leaves about 420 um of free width. The
+2,732 um of a row of about 3,180, which leaves about 445 um of free width. The
 first floorplan gave it to three 90 um channels and two 72 um margins, and its
 global route filled the channels' met4 (up to 105%) while the margins stayed
-below 60%. The margins are now about 40 um, enough for the outer macros' side
-pins, and the channels about 110 um. On met2 (pitch 0.46 um) that is about 240
-tracks a channel and on met4 (pitch 0.92 um) about 110 less the grid's straps.
-Each row is crossed by about 630 wires: 296 transmit crossbar lanes going
-south, about 150 write or read lanes of the other row, about 110
-connection-control wires and the context pointers.
+below 60%. The margins are now about 45 um, enough for the outer macros' side
+pins. Of the remaining width the middle channel takes 40% and the outer two
+30% each (145 and 104 um), because the crossbars and the allocator sit below
+the middle of the row: with three equal channels the lower row's middle
+channel carried 99% of its met2 tracks and the outer ones about 70%. On met2
+(pitch 0.46 um) the middle channel has about 315 tracks and an outer one 225,
+and on met4 (pitch 0.92 um) about 130 and 94 less the grid's straps. Each row
+is crossed by about 630 wires: 296 transmit crossbar lanes going south, about
+150 write or read lanes of the other row, about 110 connection-control wires
+and the context pointers. The global routes count more (about 1,050 guides
+across the lower row), since they also carry the reset, scan and repair
+buffer nets and the detours round the busy middle of the south band.
 
 The row gap carries the wires that turn from a channel to the lower row's
 read pins or the upper row's write pins, besides the cells of both. At 100 um

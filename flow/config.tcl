@@ -45,6 +45,10 @@ set die_margin 10.0
 # outer macros, and give the rest of the free width to the three channels,
 # where the crossing wires go.
 set edge_margin 40.0
+# The middle channels take the larger share, since the crossbars and the
+# allocator sit below them and the first global routes filled the middle
+# channel of the lower row while the outer ones stayed near 70%.
+set channel_shares {0.3 0.4 0.3}
 set row_gap 180.0
 set north_strip 300.0
 set macro_halo 5.0
@@ -84,8 +88,8 @@ set fanout_group 48
 set fanout_buffer sky130_fd_sc_hd__buf_8
 
 # placement
-# The global route is short of tracks over the whole core rather than in one
-# spot, so the logic is packed closer to shorten its wires.
+# At 0.40 the global route left 12% less overflow, but the placed setup slack
+# fell from +0.275 to -0.646 ns, so the logic stays packed at 0.50.
 set place_density 0.50
 set place_pad_left 0
 set place_pad_right 0

@@ -60,9 +60,10 @@ set memory_height [um [[[lindex $memories 0] getMaster] getHeight]]
 # is a multiple of. A macro edge part way into a grid cell, next to an
 # obstruction already at zero tracks, wraps that edge's capacity round to
 # 65,534 tracks (GRT-0113), and the router's resource table is then void.
-set channel_width [snap [expr {($core_width - 4 * $memory_width - 2 * $edge_margin) / 3}] $macro_grid]
+set channel_free [expr {$core_width - 4 * $memory_width - 2 * $edge_margin}]
+set channel_widths [lmap share $channel_shares {snap [expr {$share * $channel_free}] $macro_grid}]
 set first_x [expr {ceil(($margin_x + $edge_margin) / $macro_grid - 1e-9) * $macro_grid}]
-set east_margin [expr {$margin_x + $core_width - $first_x - 4 * $memory_width - 3 * $channel_width}]
+set east_margin [expr {$margin_x + $core_width - $first_x - 4 * $memory_width - [tcl::mathop::+ {*}$channel_widths]}]
 if {min($first_x - $margin_x, $east_margin) < $tap_distance} {
   error "edge margins of [format %.1f [expr {$first_x - $margin_x}]] and [format %.1f $east_margin] um leave no room for taps beside the SRAM rows"
 }
@@ -71,14 +72,15 @@ if {min($first_x - $margin_x, $east_margin) < $tap_distance} {
 # transmit lanes, about 150 lanes of the other row, 110 control wires and the
 # pointers). The SRAMs obstruct met1 to met3 and most of met4, so every vertical
 # wire runs on met2 or met4 in a channel or an edge margin. At the 45% outline
-# the channels come to about 110 um:
+# the free width of about 360 um gives:
 #   region          width    met2 (0.46 um)   met4 (0.92 um)
-#   channel, each   110 um   240 tracks       120 less 4 straps = 108 tracks
-#   margin, each     40 um    87 tracks        43 less 2 straps =  37 tracks
-# About 1,200 tracks a row, and the channels hold no cells, so met2 there keeps
-# nearly all of its tracks (groute.tcl derates it less). The first global route
-# (90 um channels) filled the channels' met4 and spilled over the macros, while
-# the edge margins stayed below 60%.
+#   middle channel  145 um   315 tracks       157 less 4 straps = 153 tracks
+#   outer channel   104 um   225 tracks       112 less 4 straps = 108 tracks
+#   margin, each     45 um    98 tracks        49 less 2 straps =  47 tracks
+# About 1,370 tracks a row, and the channels hold no cells. With equal 117 um
+# channels the global route filled the lower row's middle channel (99% of met2)
+# and spilled over the macros beside it, while the outer channels stayed near
+# 70%, since the crossbars and the allocator sit below the middle of the row.
 # The row gap carries the wires that turn from a channel to the lower row's
 # read pins or the upper row's write pins, besides the cells of both. At 100 um
 # its horizontal tracks overflowed, so it is 180 um: about 290 met1 and 240 met3
@@ -91,7 +93,7 @@ foreach inst $memories {
     error "cannot tell the context of [$inst getName]"
   }
   set column [expr {$context % 4}]
-  set x [expr {$first_x + $column * ($memory_width + $channel_width)}]
+  set x [expr {$first_x + $column * $memory_width + [tcl::mathop::+ 0 {*}[lrange $channel_widths 0 [expr {$column - 1}]]]}]
   set y [expr {$context < 4 ? $lower_y : $upper_y}]
   $inst setOrient R0
   $inst setLocation [dbu $x] [dbu $y]
@@ -243,7 +245,8 @@ puts $handle [format "core       %.2f x %.2f um, aspect %.3f" $core_width $core_
 puts $handle [format "cells      %.0f um2 synthesized, %.0f um2 added by scan twins" $cell_area $scan_area]
 puts $handle [format "macros     %.0f um2" $macro_area]
 puts $handle [format "utilization %.2f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
-puts $handle [format "edge margins %.2f and %.2f um, channels %.2f um" [expr {$first_x - $margin_x}] $east_margin $channel_width]
+puts $handle [format "edge margins %.2f and %.2f um, channels %s um" [expr {$first_x - $margin_x}] $east_margin \
+  [join [lmap width $channel_widths {format %.2f $width}] ", "]]
 for {set context 0} {$context < 8} {incr context} {
   puts $handle [format "context %d  SRAM at (%.2f, %.2f) R0" $context {*}$macro_place($context)]
 }
