@@ -47,11 +47,20 @@ groute_8   4a9fd7a   global      --        --         --        188,543   --    
                      route
 cts_2      4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
 cts_3      c3d73af   clock tree  -0.003    -0.003     +0.071    --        --     --
+groute_9a  (derate)  global      +0.160    --         --        53,026    --     --
+                     route
+groute_9b  (dens.)   global      +0.230    --         --        132,974   --     --
+                     route
+groute_9c  2246d8f   global      +0.275    --         --        47,726    --     --
+                     route
+groute_9d  (dens.)   global      -0.646    --         --        41,795    --     --
+                     route
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
 cts_1 to cts_3 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
-which was never a commit of its own. The
+which was never a commit of its own, and groute_9a, 9b and 9d ran the
+netlist of 4a9fd7a with the settings in groute_9.rst. The
 WNS of the groute_5 rows is that of their placement. place_6 used the
 placer's routability mode and its run log only, and the floorplans and
 settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
@@ -74,3 +83,4 @@ Records
 - groute_6.rst: a copy of the ID table beside each lookup unit
 - groute_8.rst: one read port on the address table, with groute_7
 - cts_2.rst: the clock tree on the current netlist, and its slew fixes (cts_3)
+- groute_9.rst: router derate, density and channel shares on that netlist
