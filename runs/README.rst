@@ -55,9 +55,10 @@ groute_9c  2246d8f   global      +0.275    --         --        47,726    --    
                      route
 groute_9d  (dens.)   global      -0.646    --         --        41,795    --     --
                      route
+cts_4      2246d8f   clock tree  +0.019    0.0        +0.057    --        --     --
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
-cts_1 to cts_3 are timed with propagated clocks, the other rows with ideal
+cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
 which was never a commit of its own, and groute_9a, 9b and 9d ran the
 netlist of 4a9fd7a with the settings in groute_9.rst. The
@@ -82,5 +83,5 @@ Records
   crowd the worst routing cells
 - groute_6.rst: a copy of the ID table beside each lookup unit
 - groute_8.rst: one read port on the address table, with groute_7
-- cts_2.rst: the clock tree on the current netlist, and its slew fixes (cts_3)
+- cts_2.rst: the clock tree on the current netlist, and its slew fixes (cts_3) and the tree on the committed placement (cts_4)
 - groute_9.rst: router derate, density and channel shares on that netlist

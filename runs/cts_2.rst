@@ -53,3 +53,22 @@ repair at global route is there to take up.
 
 Not judged: routed parasitics and sign-off's port skew limits, since the
 design is not routed.
+
+cts_4: the tree on the committed placement
+------------------------------------------
+
+The same stage on the placement that the landing check builds at commit
+2246d8f (groute_9c's placement, the same HPWL of 6,426,983 um), 254 s::
+
+    stage 5_cts, mode func
+    setup slow  WNS    0.019 ns  TNS      0.000 ns
+    hold  fast  WNS    0.057 ns  TNS      0.000 ns
+    stage 5_cts, mode shift
+    setup slow  WNS   18.959 ns  TNS      0.000 ns
+    hold  fast  WNS    0.055 ns  TNS      0.000 ns
+
+The registers' mean ``core_clk`` arrival is 5.171 ns at ss, and hold repair
+added 1,113 buffers. One signal net is over the slew limit after the stage
+(1.29 ns): an ``inv_1`` that drives a 581 um wire to two loads, left after the
+first ``repair_design`` by the timing repair and legalization that follow
+it. The stage needs a second slew repair after the hold repair.

@@ -21,8 +21,8 @@ north-east corner.
 
 The RTL, the testbench, the protocol models and the flow through global
 placement are in place. All nine bench runs pass, line and branch coverage
-and the mutant score meet sign-off's bars, and the placed design meets
-timing at ss, with ideal clocks and after the clock tree. The block is **not
+and the mutant score meet sign-off's bars. The placed design meets timing at
+ss with ideal clocks and after the clock tree, with placement parasitics. The block is **not
 signed off**: global routing still overflows in the middle of the south band,
 so detailed routing, the GDS and the hand-off views have not been built. The
 congestion comes from the netlist rather than the flow's settings (see
@@ -32,26 +32,26 @@ shared read port on the register block's table took half of it away
 channel most of the rest, down to 47,726 overflows (runs/groute_9.rst). What
 remains sits in the middle of the south band. The next work is the logic
 inside the units, which is 2.3 times the planned cell count, and the transmit
-path. Every known miss is listed in
-`signoff/pending`, with its figure.
+path. Every known miss is listed in `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit b2f7c25 |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit b2f7c25 |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit b2f7c25 |
-| core_clk 80 MHz at ss_100C_1v60 | placed WNS +0.275 ns with ideal clocks (groute_9c's placement); -0.003 ns after the clock tree on place_9, placement parasitics | open until routed | commit 2246d8f (runs/groute_9.rst); cts_3, commit c3d73af (runs/cts_2.rst) |
-| hold at ff_n40C_1v95 | +0.071 ns after the clock tree (shift +0.051 ns) | open until routed | cts_3, commit c3d73af |
-| scan shift 20 MHz | WNS +18.996 ns after the clock tree | open until routed | cts_3, commit c3d73af |
+| core_clk 80 MHz at ss_100C_1v60 | estimate: placed WNS +0.275 ns with ideal clocks; +0.019 ns after the clock tree, placement parasitics | open until routed | groute_9c's placement and cts_4, commit 2246d8f (runs/groute_9.rst, runs/cts_2.rst) |
+| hold at ff_n40C_1v95 | estimate: +0.057 ns after the clock tree (shift +0.055 ns) | open until routed | cts_4, commit 2246d8f |
+| scan shift 20 MHz | WNS +18.959 ns after the clock tree | open until routed | cts_4, commit 2246d8f |
 | starting utilization 45% | 45.05% | met | floorplan report, commit 4a9fd7a |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, commit 4a9fd7a |
 | eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_9, commit 4a9fd7a |
-| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit ce25376 |
+| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit d398270 |
 | routing on met1 to met4 | global route overflow 47,726 | open | groute_9c, commit 2246d8f (runs/groute_4.rst to groute_9.rst) |
 | static IR drop 3% per rail | not run | open | |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
-Figures marked estimates rest on the SRAM's typical-only timing model.
+Figures marked estimates rest on the SRAM's typical-only timing model, which
+the flow derates by 10% at every corner, and on placement parasitics.
 
 ## Using it
 
