@@ -56,6 +56,8 @@ groute_9c  2246d8f   global      +0.275    --         --        47,726    --    
 groute_9d  (dens.)   global      -0.646    --         --        41,795    --     --
                      route
 cts_4      2246d8f   clock tree  +0.019    0.0        +0.057    --        --     --
+route_1    2246d8f   global      --        --         --        19,995    --     --
+                     route
 =========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -66,7 +68,8 @@ WNS of the groute_5 rows is that of their placement. place_6 used the
 placer's routability mode and its run log only, and the floorplans and
 settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
 comparable at the same number of congestion iterations: groute_1, groute_2
-and cts_1 used 10 or 30, groute_3 to groute_5 used 20.
+and cts_1 used 10 or 30, groute_3 to groute_9 used 20, and route_1 (the
+route stage's global route after the cts_4 tree) used 30.
 No run has reached detailed routing or a GDS, so there is no DRC count yet.
 
 Records
@@ -83,5 +86,7 @@ Records
   crowd the worst routing cells
 - groute_6.rst: a copy of the ID table beside each lookup unit
 - groute_8.rst: one read port on the address table, with groute_7
-- cts_2.rst: the clock tree on the current netlist, and its slew fixes (cts_3) and the tree on the committed placement (cts_4)
+- cts_2.rst: the clock tree on the current netlist, its slew fixes (cts_3),
+  the tree on the committed placement (cts_4) and the global route after it
+  (route_1)
 - groute_9.rst: router derate, density and channel shares on that netlist

@@ -72,3 +72,19 @@ added 1,113 buffers. One signal net is over the slew limit after the stage
 (1.29 ns): an ``inv_1`` that drives a 581 um wire to two loads, left after the
 first ``repair_design`` by the timing repair and legalization that follow
 it. The stage needs a second slew repair after the hold repair.
+
+The route stage (flow/route.tcl) then ran its global route on this tree, with
+the clock nets routed and 30 congestion iterations, and stopped before
+detailed routing, as it is written to do on overflow::
+
+    met1           1043163        503716           48.29%             9 /  1 / 4617
+    met2            918126        478714           52.14%             1 /  7 / 7611
+    met3            695992        260181           37.38%             5 /  1 / 5183
+    met4            436266        136525           31.29%             1 /  3 / 2584
+
+    [INFO GRT-0018] Total wirelength: 12508513 um
+
+That is 19,995 overflows, against 47,726 for the placement alone at 20
+iterations (groute_9c), so the extra iterations still paid here. Two thirds
+of the vertical overflow now lies over the lower row's middle macros and the
+horizontal overflow in the middle of the south band.
