@@ -1,11 +1,12 @@
 // Binding allocator
 //
 // Each wide port has a lookup unit that matches the source addresses of
-// inbound OPENs against its own copy of the ID table, one phy a cycle. In the allocation stage
-// the request at position k of its group's order takes the k-th free context
-// (inbound) or the k-th free phy of its port (outbound), so every request that
-// finds a resource is granted in the same cycle. The binding table then routes
-// the crossbars and the per-connection handshakes between phys and contexts.
+// inbound OPENs against its own copy of the ID table, one phy a cycle. In the
+// allocation stage the request at position k of its group's order takes the
+// k-th free context (inbound) or the k-th free phy of its port (outbound), so
+// every request that finds a resource is granted in the same cycle. The
+// binding table then routes the crossbars and the per-connection handshakes
+// between phys and contexts.
 module scm_bind_alloc
   import scm_pkg::*;
 #(
