@@ -21,6 +21,8 @@ groute_2   9419712   global      -1.85     -48.6      --        123,631   --    
                      route
 place_4    8b05c19   placement   -0.185    -1.28      +0.047    --        --     --
 cts_1      9419712   clock tree  -0.011    -0.016     +0.072    --        --     --
+place_5    a2bfc53   global      --        --         --        void      --     --
+                     route
 place_6    a2bfc53   placement   -1.338    --         --        --        --     --
 groute_3   a2bfc53   global      --        --         --        366,566   --     --
                      route
@@ -64,7 +66,8 @@ cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
 which was never a commit of its own, and groute_9a, 9b and 9d ran the
 netlist of 4a9fd7a with the settings in groute_9.rst. The
-WNS of the groute_5 rows is that of their placement. place_6 used the
+WNS of the groute_5 rows is that of their placement. place_5's global
+route printed a void resource table (GRT-0113) and was stopped. place_6 used the
 placer's routability mode and its run log only, and the floorplans and
 settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
 comparable at the same number of congestion iterations: groute_1, groute_2

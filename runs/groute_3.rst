@@ -47,3 +47,12 @@ The routability mode is now off and the density is 0.5 (place_7).
 
 Not checked: detailed routing, which waits for a global route without
 overflow.
+
+Lost runs
+---------
+
+Two runs of that session gave no figures, because the machine was replaced
+while they ran: a global route of place_7 with the clock net skipped, and a
+placement and global route of the same netlist in an outline at 35%
+utilization, started only to see whether a larger outline would route. Both
+were repeated or dropped in the next session (groute_4).

@@ -4,7 +4,10 @@ Logic packed at a density of 0.5
 place_7 and groute_4, commit 031782b: the floorplan with macros on the
 router's grid, 110 um channels and a 180 um row gap, timing-driven global
 placement at a target density of 0.5 without the routability mode, and a
-global route that skips the unbuilt ``core_clk`` net. Eight threads.
+global route that skips the unbuilt ``core_clk`` net. Eight threads. The
+first global route of this placement, with ``core_clk`` still in it, stopped
+at the clock pin of SRAM 3 every time (GRT-0228, an edge usage wrapped round
+to 65,535), which is why the stage now skips nets of more than 1,000 pins.
 
 Placement met timing with ideal clocks::
 

@@ -47,7 +47,7 @@ path. Every known miss is listed in `signoff/pending`, with its figure.
 | eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_9, commit 4a9fd7a |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit d398270 |
 | routing on met1 to met4 | global route overflow 47,726 after placement, 19,995 after the clock tree (30 iterations) | open | groute_9c and route_1, commit 2246d8f (runs/groute_9.rst, runs/cts_2.rst) |
-| static IR drop 3% per rail | not run | open | |
+| static IR drop 3% per rail | not run: needs the routed design's power | open | no run yet (signoff/pending, scm_top:ir) |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
 Figures marked estimates rest on the SRAM's typical-only timing model, which
