@@ -53,17 +53,21 @@ $(S)/scan: flow/scan.tcl flow/setup.tcl flow/config.tcl FORCE
 	$(content_stamp)
 $(S)/place: flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
 	$(content_stamp)
+$(S)/cells: scripts/cell_list.py FORCE
+	$(content_stamp)
+$(S)/macros: scripts/macro_views.py FORCE
+	$(content_stamp)
 $(S)/groute: flow/groute.tcl flow/routing_resources.tcl flow/setup.tcl flow/config.tcl flow/constraints/func.sdc FORCE
 	$(content_stamp)
 
 # approved cells and SRAM views
 cells: $(B)/cells/approved.txt
-$(B)/cells/approved.txt: scripts/cell_list.py
+$(B)/cells/approved.txt: $(S)/cells
 	python3 scripts/cell_list.py --liberty $(PDK_LIB) \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --out $(B)/cells
 
 macros: $(B)/macros/$(SRAM_NAME).lef
-$(B)/macros/$(SRAM_NAME).lef: scripts/macro_views.py
+$(B)/macros/$(SRAM_NAME).lef: $(S)/macros
 	python3 scripts/macro_views.py --lef $(SRAM)/lef/$(SRAM_NAME).lef \
 	  --liberty $(SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib --out $(B)/macros
 

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before the RTL was written, by reading the
 requirements and the plan and working concrete cases through them. The first
 review produced DR-1 to DR-11. The second produced DR-12 to DR-17, after the
-first fixes were in. Each row gives the failing case as found, its severity,
+first fixes were in. DR-18 comes from the global routes of the first
+floorplan, and DR-19 to DR-23 from a review of the column floorplan that
+replaced it, made in the same way. Each row gives the failing case as found, its severity,
 the fix that went into the specification, and the test or run that covers it.
 The tests are the runs of the top-level testbench (see the test plan).
 
@@ -78,8 +80,8 @@ The tests are the runs of the top-level testbench (see the test plan).
      - Channels of about 110 um and 40 um edge margins, with a track budget
        per channel and layer in the floorplan and a channel report at every
        global route.
-     - the global routes in runs/ (groute_1 to groute_8); still open, the
-       route overflows, mostly in the south band beside the lower row
+     - the global routes in runs/ (groute_1 to groute_9); the rows kept
+       overflowing and were replaced by columns (DR-18)
    * - DR-8
      - Fewer than eight contexts cannot carry 2,400 MB/s, and ten contexts do
        not fit two rows of five macros at 45%.
@@ -90,8 +92,9 @@ The tests are the runs of the top-level testbench (see the test plan).
    * - DR-9
      - A 257 um north strip leaves context 7's read pins under the keep-out.
      - moderate
-     - A north strip of about 300 um.
-     - the floorplan check; the layout picture
+     - A north strip of about 300 um. With the columns, the east column ends
+       44.8 um below the keep-out and its top gap carries those pins.
+     - the floorplan check; the layout picture; groute_10
    * - DR-10
      - Single-bit transport handshakes cannot stall one context or say which
        context asks.
@@ -139,8 +142,8 @@ The tests are the runs of the top-level testbench (see the test plan).
      - serious
      - The ``core_clk`` segment of that chain ends in a falling-edge flop,
        which gives about half a scan period of margin.
-     - the scan shift simulation with ``reg_clk`` a quarter period late;
-       still open, the stitching has no falling-edge flop yet
+     - the scan shift simulation with ``reg_clk`` a quarter period late, and
+       ``make scan-retime-case``, in which chain 7 fails without that flop
    * - DR-16
      - Recomputing ranks after an address write makes opens wait well past
        the 9-cycle limit.
@@ -159,3 +162,61 @@ The tests are the runs of the top-level testbench (see the test plan).
        requests are ordered by blocked count, then rank, then index.
      - run ``test=open_answers`` (larger blocked count wins against a larger
        wait time)
+   * - DR-18
+     - Two rows of four macros leave 445 um of each row for the wires between
+       the south band and the north. The lower row's channels fill over their
+       whole height and the global route spills over 7,563 grid edges across
+       the macros, 47,726 overflows at 20 iterations (groute_9c).
+     - serious
+     - Two columns of four along the west and east edges, with the logic in
+       the 1,725 um middle, so that no wire crosses a macro.
+     - groute_10 (8,389 overflows at a density of 0.50 and 15 at 0.40, none
+       over a macro)
+   * - DR-19
+     - The east gaps are drawn at 42.6, 38.9, 45.8, 38.9 and 44.8 um, not
+       equal, and each inner gap carries 81 wires, not 75: a 38.9 um gap has
+       91 met1 and 46 met3 tracks after the derates, so 35 wires run on met1
+       through rows that hold cells.
+     - moderate
+     - The plan states the drawn gaps and counts. Equal inner gaps of 45.8 um
+       (top edges 462.3 um apart) would give each 108 and 54 tracks; not
+       drawn, because the global route leaves no overflow in any gap.
+     - groute_10 and its gap report; the detailed route's DRC count
+   * - DR-20
+     - The plan derived the outline from 0.5 mm2 of logic (6.2 mm2), while
+       the first synthesis gives 0.753 mm2 (6.72 mm2). At the plan's outline
+       the east gaps would be 24.6 um. The east column needs a core at least
+       2,090 um high, so 11% less logic at 45% would break it.
+     - moderate
+     - The plan gives the measured outline and the minimum height. The
+       outline is fixed at RTL freeze, and a later cut in the logic lowers
+       the utilization.
+     - the floorplan report; the floorplan check
+   * - DR-21
+     - ``core_clk`` enters on the west edge at y = 161 um, about 4.8 mm of
+       wire from context 7's ``clk1``, and the port budgets give the whole
+       external delay's remainder to one register and its wire.
+     - minor
+     - None in the floorplan: the SDC counts the port budgets from the mean
+       clock arrival at the registers, so the insertion delay is outside
+       them. Moving the pin to the south edge would shorten the trunk to
+       about 1.1 mm.
+     - the clock-tree reports (cts_5); port budgets in sign-off's timing check
+   * - DR-22
+     - Ten contexts were compared against the eight-context outline. At 45%
+       ten give 2,070 um below the keep-out against 2,083 um for five macros
+       without gaps, nine leave the west column 67 um short, and seven carry
+       2,223 MB/s.
+     - minor
+     - The plan says that the sizing rule leaves exactly eight contexts, and
+       what ten would need (a core 2,555 um high, about 37% utilization).
+     - the plan's sizing section
+   * - DR-23
+     - The plan said that a macro edge part way into a grid cell voided the
+       router's table (GRT-0113), yet every top and bottom edge is drawn part
+       way into one. The track budget quoted 8,389 overflows, the run at a
+       density that the flow does not use.
+     - minor
+     - The plan states the condition as found (a vertical edge off the grid,
+       next to an obstruction at zero tracks) and quotes the run at 0.40.
+     - groute_10

@@ -160,63 +160,89 @@ used, and a crossbar lane is an AND-OR of ``a22oi`` and ``nand4`` or a tree of
 Floorplan
 ---------
 
-The eight macros (683.1 x 416.5 um each, 2.28 mm2 together) set the outline.
-Utilization counts cells and macros over the core, so with the logic at about
-0.5 mm2 after scan, 45% gives a core of about 6.2 mm2, or about 3,040 x
-2,030 um at 3:2. The measured figures replace these at RTL freeze.
+The eight macros (683.1 x 416.5 um each, 2.28 mm2 together) and the
+synthesized logic set the outline. Utilization counts cells and macros over
+the core, flops at the size of their scan twins. The first synthesis at eight
+contexts gives 0.753 mm2 of logic (0.664 mm2 of cells and 0.089 mm2 more for
+the scan flops), so 45% gives a core of 6.72 mm2 at 3:2: 3,177.2 x 2,116.2 um
+inside a die of 3,197.5 x 2,137.9 um.
+
+The macros stand in two columns of four, along the west and east edges, and
+the logic fills the middle between them. Data enters from the phys on the
+south edge, passes the engines and crossbars, is written into a context's
+frame buffer at the side, and is read out toward the transport pins on the
+north edge, so no wire has to cross a macro.
 
 ==========================  ====================================================
 Region                      Contents
 ==========================  ====================================================
-south band (about 800 um)   phy pins 0 to 7, west to east, each engine above its
-                            phy, the crossbars, arbiter and allocator in the
-                            middle, the CSR and ID table toward the west
-two macro rows              four SRAMs a row in R0, contexts 0 to 3 below and 4
-                            to 7 above, west to east; the write port (south
-                            edge) faces the crossbar and the read port (north
-                            edge) faces the transport edge
-north strip (about 300 um)  transport pins in context order, read registers and
-                            stream buffers of the upper row
+middle (1,725 um)           phy pins 0 to 7 on the south edge, west to east, with
+                            the engines above them and the crossbars, arbiter and
+                            allocator further up; transport pins in context
+                            order on the north edge
+west column                 contexts 0 to 3, south to north, mirrored (MY), above
+                            a 200 um band at the south-west corner for the
+                            register port and the CSR block
+east column                 contexts 4 to 7, south to north, in R0, below the
+                            keep-out
 north-east corner           300 x 250 um keep-out for the fuse bank, free of
                             cells, pins and met1 to met3 routing
-west edge                   register port, clocks, resets and scan pins
+west edge                   register port, clocks, resets and scan pins, below
+                            the west column
 ==========================  ====================================================
 
-The south band holds the engines and crossbars, so the north strip of 300 um
-keeps context 7's read pins 50 um clear of the keep-out.
+Each macro turns its write port's side pins (``addr0[8:2]``, ``csb0``,
+``web0``, ``clk0``) to the middle, which is why the west column is mirrored.
+The read port's ``addr1[6:2]`` and ``csb1`` then face the die edge and run up
+or down the 40 um edge margin into the gap beside them. The write data of one
+macro (``din0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]`` on its south
+edge) and the read data of the macro below (``dout1``, ``clk1`` and
+``addr1[1:0]`` on its north edge) share the gap between them. With the six side
+wires that is 81 wires in every inner gap, entering from the middle and
+running up to 683 um along it.
+
+The east column must stay below the keep-out, whose lower edge is 1,877 um
+above the core's. Four macros take 1,666 um of that and leave 211 um for five
+gaps, the top one under the keep-out for context 7's read pins. Each macro's
+top edge sits on the router's grid (see below), so the gaps come out at 42.6,
+38.9, 45.8, 38.9 and 44.8 um from south to north. A 38.9 um gap has 91 met1
+and 46 met3 tracks after the router's derates for its 81 wires, so about 35
+of them run on met1 through rows that hold cells. The west column has 450 um
+to spare. The register port band takes 201 um and the four gaps above it 60
+to 66 um.
+
+The east column sets a floor on the outline: it needs a core at least about
+2,090 um high, which at 45% and 3:2 needs at least 0.67 mm2 of logic. The
+outline is fixed at RTL freeze, so a later cut in the logic lowers the
+utilization and leaves the height.
+
+The clock and reset pins are on the west edge with the register port, so the
+``core_clk`` root is about 4.8 mm of wire from the farthest SRAM clock pin.
+The port budgets count from the mean clock arrival at the registers, so this
+insertion delay does not eat into them.
 
 Track budget
 ~~~~~~~~~~~~
 
-The macros block met1 to met3 and most of met4, so everything that crosses a
-macro row goes through the channels or the edge margins. Four macros take
-2,732 um of a row of about 3,180, which leaves about 445 um of free width. The
-first floorplan gave it to three 90 um channels and two 72 um margins, and its
-global route filled the channels' met4 (up to 105%) while the margins stayed
-below 60%. The margins are now about 45 um, enough for the outer macros' side
-pins. Of the remaining width the middle channel takes 40% and the outer two
-30% each (145 and 104 um), because the crossbars and the allocator sit below
-the middle of the row: with three equal channels the lower row's middle
-channel carried 99% of its met2 tracks and the outer ones about 70%. On met2
-(pitch 0.46 um) the middle channel has about 315 tracks and an outer one 225,
-and on met4 (pitch 0.92 um) about 130 and 94 less the grid's straps. Each row
-is crossed by about 630 wires: 296 transmit crossbar lanes going south, about
-150 write or read lanes of the other row, about 110 connection-control wires
-and the context pointers. The global routes count more (about 1,050 guides
-across the lower row), since they also carry the reset, scan and repair
-buffer nets and the detours round the busy middle of the south band.
-
-The row gap carries the wires that turn from a channel to the lower row's
-read pins or the upper row's write pins, besides the cells of both. At 100 um
-its horizontal tracks overflowed in the first global routes, so it is 180 um,
-about 290 met1 and 240 met3 tracks after the router's derates. The south band
-gives up the 80 um.
+The macros block met1 to met3 and most of met4. The first floorplan placed
+them in two rows of four across the core, where four macros took 2,732 um of
+each 3,177 um row and left 445 um of channels and margins for every wire
+between the south band and the north. Each row was crossed by about 630 wires
+by count and about 1,050 global-route guides, and the route filled the lower
+row's channels over their whole height and spilled over 7,563 grid edges
+across the macros (47,726 overflows at 20 iterations). The columns leave the
+middle free from edge to edge. With the logic packed to the same density of
+0.50 the same netlist routed with no guide over a macro and 8,389 overflows,
+all in the south half of the middle, where the phy pins pull the logic. At
+0.40 the logic spreads further north, and 15 overflows remain.
 
 The global router works on a 6.9 um grid, and the macro's width (683.1 um) is
-exactly 99 cells of it. Every macro edge is placed on that grid in x, and each
-top edge 0.8 um above a grid line in y. A macro edge part way into a grid
-cell wrapped the capacity of some blocked edges round to 65,534 tracks
+exactly 99 cells of it. Every vertical macro edge is placed on that grid. A
+vertical edge part way into a grid cell, next to an obstruction already at
+zero tracks, wrapped the capacity of some blocked edges round to 65,534 tracks
 (GRT-0113 in the verbose log), and the router's resource table was then void.
+The horizontal edges are not on the grid (each top edge is 0.8 um above a grid
+line and each bottom edge 5.16 um above one), and they have not caused it.
 
 Power
 -----
@@ -230,7 +256,10 @@ Sizing
 ------
 
 The number of contexts moves the size most. Eight carry 2,541 MB/s at most and
-six only 1,906, so fewer than eight cannot meet the throughput. Ten need two
-rows of five macros, 3,416 um of macro width plus channels, which a 45%
-outline of this logic does not give. N_CTX is set from the first synthesis's
+six only 1,906 (seven 2,223), so fewer than eight cannot meet the
+throughput. Nine or ten do not fit two columns at 45%: ten contexts give a
+core of about 3,463 x 2,309 um, with 2,070 um below the keep-out against
+2,083 um for five macros without gaps, and nine leave the west column 67 um
+short. Ten would need a core at least 2,555 um high, about 37% utilization.
+So the sizing rule leaves exactly eight. N_CTX is set from the first synthesis's
 count by unit (see the run records).

@@ -41,16 +41,11 @@ set aspect_ratio 1.5
 set site unithd
 set row_height 2.72
 set die_margin 10.0
-# The SRAM rows keep narrow edge margins, for the west and east pins of the
-# outer macros, and give the rest of the free width to the three channels,
-# where the crossing wires go.
+# The SRAM columns keep narrow edge margins, for the read port's side pins,
+# which face the die edge. The west column starts above a band for the register
+# port pins and the CSR block.
 set edge_margin 40.0
-# The middle channels take the larger share, since the crossbars and the
-# allocator sit below them and the first global routes filled the middle
-# channel of the lower row while the outer ones stayed near 70%.
-set channel_shares {0.3 0.4 0.3}
-set row_gap 180.0
-set north_strip 300.0
+set west_band 200.0
 set macro_halo 5.0
 # SRAM top edges sit this far above a multiple of the grid below, where the
 # stacked macros routed cleanly on this kit.
@@ -88,9 +83,10 @@ set fanout_group 48
 set fanout_buffer sky130_fd_sc_hd__buf_8
 
 # placement
-# At 0.40 the global route left 12% less overflow, but the placed setup slack
-# fell from +0.275 to -0.646 ns, so the logic stays packed at 0.50.
-set place_density 0.50
+# The logic gathers in the south half of the middle, where the phy pins pull it.
+# At 0.50 it left 8,389 overflows there and at 0.40 only 15, for 0.2 ns of
+# placed setup slack.
+set place_density 0.40
 set place_pad_left 0
 set place_pad_right 0
 set slew_margin 20

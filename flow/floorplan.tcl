@@ -45,81 +45,78 @@ source $platform_dir/make_tracks.tcl
 # Kept on the block so that the floorplan check can judge utilization as it was sized.
 odb::dbDoubleProperty_create $block floorplan_cell_area [expr {$cell_area + $scan_area}]
 
-# SRAM rows
-# Two rows of four, R0, so that each write port (din0 on the south edge, addr0 on
-# the west) faces the crossbars in the south band and each read port (dout1 on the
-# north edge) faces the transport pins. Contexts 0-3 are in the lower row and 4-7
-# in the upper one, west to east. The north strip holds the upper row's read
-# registers and keeps rows under the keep-out for context 7's read side.
+# SRAM columns
+# Two columns of four along the west and east edges, contexts 0-3 in the west
+# column and 4-7 in the east one, south to north. The logic between them then
+# reaches the phy pins on the south edge and the transport pins on the north
+# edge without crossing a macro. With two rows of four across the core, the
+# channels between the lower row's macros filled over their whole height and
+# the global route spilled 7,563 grid edges over the macros.
+# The east column is R0 and the west column MY, so that both turn the write
+# port's side pins (addr0, csb0, web0, clk0) to the middle. The read port's
+# addr1[6:2] and csb1 then face the die edge and run in the edge margin. The
+# write data (south edge) and read data (north edge) of neighbouring macros
+# share the gap between them.
 if {[llength $memories] != 8} {
   error "expected 8 SRAM instances, found [llength $memories]"
 }
 set memory_width [um [[[lindex $memories 0] getMaster] getWidth]]
 set memory_height [um [[[lindex $memories 0] getMaster] getHeight]]
+
 # Macro edges sit on the global router's 6.9 um grid, which the macro's width
 # is a multiple of. A macro edge part way into a grid cell, next to an
 # obstruction already at zero tracks, wraps that edge's capacity round to
 # 65,534 tracks (GRT-0113), and the router's resource table is then void.
-set channel_free [expr {$core_width - 4 * $memory_width - 2 * $edge_margin}]
-set channel_widths [lmap share $channel_shares {snap [expr {$share * $channel_free}] $macro_grid}]
-set first_x [expr {ceil(($margin_x + $edge_margin) / $macro_grid - 1e-9) * $macro_grid}]
-set east_margin [expr {$margin_x + $core_width - $first_x - 4 * $memory_width - [tcl::mathop::+ {*}$channel_widths]}]
-if {min($first_x - $margin_x, $east_margin) < $tap_distance} {
-  error "edge margins of [format %.1f [expr {$first_x - $margin_x}]] and [format %.1f $east_margin] um leave no room for taps beside the SRAM rows"
-}
+set west_x [expr {ceil(($margin_x + $edge_margin) / $macro_grid - 1e-9) * $macro_grid}]
+set east_x [expr {floor(($margin_x + $core_width - $edge_margin - $memory_width) / $macro_grid + 1e-9) * $macro_grid}]
 
-# Track budget per row. Each SRAM row is crossed by about 630 wires (296
-# transmit lanes, about 150 lanes of the other row, 110 control wires and the
-# pointers). The SRAMs obstruct met1 to met3 and most of met4, so every vertical
-# wire runs on met2 or met4 in a channel or an edge margin. At the 45% outline
-# the free width of about 360 um gives:
-#   region          width    met2 (0.46 um)   met4 (0.92 um)
-#   middle channel  145 um   315 tracks       157 less 4 straps = 153 tracks
-#   outer channel   104 um   225 tracks       112 less 4 straps = 108 tracks
-#   margin, each     45 um    98 tracks        49 less 2 straps =  47 tracks
-# About 1,370 tracks a row, and the channels hold no cells. With equal 117 um
-# channels the global route filled the lower row's middle channel (99% of met2)
-# and spilled over the macros beside it, while the outer channels stayed near
-# 70%, since the crossbars and the allocator sit below the middle of the row.
-# The row gap carries the wires that turn from a channel to the lower row's
-# read pins or the upper row's write pins, besides the cells of both. At 100 um
-# its horizontal tracks overflowed, so it is 180 um: about 290 met1 and 240 met3
-# tracks after the router's derates.
-set upper_top [expr {$margin_y + $core_height - $north_strip}]
-set upper_y [expr {[snap $upper_top $macro_grid] + $macro_top_offset - $memory_height}]
-set lower_y [expr {[snap [expr {$upper_y - $row_gap}] $macro_grid] + $macro_top_offset - $memory_height}]
+# The east column stays below the keep-out, with equal gaps, the last one
+# under the keep-out for context 7's read pins. The west column leaves a band
+# at the south-west corner for the register port pins and the CSR block.
+set keepout_y1 [expr {$die_height - $keepout_height}]
+set east_gap [expr {($keepout_y1 - $margin_y - 4 * $memory_height) / 5}]
+set west_gap [expr {($core_height - $west_band - 4 * $memory_height) / 4}]
+proc column_tops {bottom gap} {
+  set tops {}
+  for {set index 0} {$index < 4} {incr index} {
+    set top [expr {$bottom + ($index + 1) * $::memory_height + $index * $gap}]
+    lappend tops [expr {round(($top - $::macro_top_offset) / $::macro_grid) * $::macro_grid + $::macro_top_offset}]
+  }
+  return $tops
+}
+set west_tops [column_tops [expr {$margin_y + $west_band}] $west_gap]
+set east_tops [column_tops [expr {$margin_y + $east_gap}] $east_gap]
+if {[lindex $east_tops end] > $keepout_y1 - 0.8 * $east_gap} {
+  error "the east column reaches [format %.1f [lindex $east_tops end]] um, too close to the keep-out at [format %.1f $keepout_y1] um"
+}
 foreach inst $memories {
   if {![regexp {g_context\\?\[(\d+)\\?\]} [$inst getName] -> context]} {
     error "cannot tell the context of [$inst getName]"
   }
-  set column [expr {$context % 4}]
-  set x [expr {$first_x + $column * $memory_width + [tcl::mathop::+ 0 {*}[lrange $channel_widths 0 [expr {$column - 1}]]]}]
-  set y [expr {$context < 4 ? $lower_y : $upper_y}]
-  $inst setOrient R0
+  if {$context < 4} {
+    set x $west_x
+    set top [lindex $west_tops $context]
+    set orient MY
+  } else {
+    set x $east_x
+    set top [lindex $east_tops [expr {$context - 4}]]
+    set orient R0
+  }
+  set y [expr {$top - $memory_height}]
+  $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
-  set macro_place($context) [list $x $y]
+  set macro_place($context) [list $x $y $orient]
 }
-puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%, south band %.1f um, row gap %.1f um, north strip %.1f um" \
+set middle_x1 [expr {$west_x + $memory_width}]
+set middle_x2 $east_x
+puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%, middle %.1f um wide, gaps %.1f um west and %.1f um east" \
   $core_width $core_height [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {$lower_y - $margin_y}] [expr {$upper_y - $lower_y - $memory_height}] \
-  [expr {$margin_y + $core_height - $upper_y - $memory_height}]]
-
-# Soft blockages keep the global placer out of the channels between SRAMs,
-# whose mouths otherwise overflow, while repair buffers may still go there.
-foreach row {0 4} {
-  set y [lindex $macro_place($row) 1]
-  for {set column 0} {$column < 3} {incr column} {
-    set left [expr {[lindex $macro_place([expr {$row + $column}]) 0] + $memory_width + $macro_halo}]
-    set right [expr {[lindex $macro_place([expr {$row + $column + 1}]) 0] - $macro_halo}]
-    set channel [odb::dbBlockage_create $block [dbu $left] [dbu $y] [dbu $right] [dbu [expr {$y + $memory_height}]]]
-    $channel setSoft
-  }
-}
+  [expr {$middle_x2 - $middle_x1}] $west_gap $east_gap]
 
 # keep-out
 # Reserved for the chip's fuse bank: no cells, no met1 to met3 wires and no pins.
-set keepout [list [expr {$die_width - $keepout_width}] [expr {$die_height - $keepout_height}] $die_width $die_height]
+set keepout [list [expr {$die_width - $keepout_width}] $keepout_y1 $die_width $die_height]
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 odb::dbBlockage_create $block [dbu $keepout_x1] [dbu $keepout_y1] [dbu $keepout_x2] [dbu $keepout_y2]
 foreach layer_name {met1 met2 met3} {
@@ -176,7 +173,7 @@ proc bits {name low high} {
   return $names
 }
 
-# phy groups on the south edge, phy 0 to 7 west to east
+# phy groups on the south edge, phy 0 to 7 west to east, between the columns
 set south {}
 for {set phy 0} {$phy < 8} {incr phy} {
   lappend south {*}[bits phy_rx_dword [expr {32 * $phy}] [expr {32 * $phy + 31}]]
@@ -186,9 +183,9 @@ for {set phy 0} {$phy < 8} {incr phy} {
   lappend south {*}[bits phy_tx_kchar [expr {4 * $phy}] [expr {4 * $phy + 3}]]
   lappend south {*}[bits phy_tx_dword [expr {32 * $phy}] [expr {32 * $phy + 31}]]
 }
-place_edge $south south [expr {$margin_x + 20}] [expr {$die_width - $margin_x - 20}]
+place_edge $south south [expr {$middle_x1 + 20}] [expr {$middle_x2 - 20}]
 
-# transport groups on the north edge, context 0 to 7 west to east, clear of the keep-out
+# transport groups on the north edge, context 0 to 7 west to east, between the columns
 set north {}
 for {set context 0} {$context < 8} {incr context} {
   lappend north {*}[bits tp_rx_data [expr {32 * $context}] [expr {32 * $context + 31}]]
@@ -200,13 +197,13 @@ for {set context 0} {$context < 8} {incr context} {
   lappend north "tp_tx_ready\[$context\]" "tp_tx_valid\[$context\]" "tp_tx_last\[$context\]"
   lappend north {*}[bits tp_tx_data [expr {32 * $context}] [expr {32 * $context + 31}]]
 }
-place_edge $north north [expr {$margin_x + 20}] [expr {$keepout_x1 - 20}]
+place_edge $north north [expr {$middle_x1 + 20}] [expr {$middle_x2 - 20}]
 
-# register port, clocks, resets and scan on the west edge, beside the CSR block in the south band
+# register port, clocks, resets and scan on the west edge, below the west column
 set west [concat [bits csr_rdata 0 31] csr_error csr_ack [bits csr_wdata 0 31] [bits csr_addr 0 9] \
   csr_write csr_req reg_rst_n reg_clk core_clk core_rst_n scan_mode scan_en \
   [bits scan_in 0 7] [bits scan_out 0 7]]
-place_edge $west west [expr {$margin_y + 20}] [expr {$lower_y - 20}]
+place_edge $west west [expr {$margin_y + 20}] [expr {[lindex $macro_place(0) 1] - 20}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -234,7 +231,7 @@ add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 define_pdn_grid -name memory_grid -voltage_domains CORE -macro -cells $memory_master \
-  -orient R0 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid memory_grid -layers {met4 met5}
 pdngen
 
@@ -245,10 +242,11 @@ puts $handle [format "core       %.2f x %.2f um, aspect %.3f" $core_width $core_
 puts $handle [format "cells      %.0f um2 synthesized, %.0f um2 added by scan twins" $cell_area $scan_area]
 puts $handle [format "macros     %.0f um2" $macro_area]
 puts $handle [format "utilization %.2f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
-puts $handle [format "edge margins %.2f and %.2f um, channels %s um" [expr {$first_x - $margin_x}] $east_margin \
-  [join [lmap width $channel_widths {format %.2f $width}] ", "]]
+puts $handle [format "edge margins %.2f and %.2f um, middle %.2f um, gaps %.2f um west and %.2f um east" \
+  [expr {$west_x - $margin_x}] [expr {$margin_x + $core_width - $east_x - $memory_width}] \
+  [expr {$middle_x2 - $middle_x1}] $west_gap $east_gap]
 for {set context 0} {$context < 8} {incr context} {
-  puts $handle [format "context %d  SRAM at (%.2f, %.2f) R0" $context {*}$macro_place($context)]
+  puts $handle [format "context %d  SRAM at (%.2f, %.2f) %s" $context {*}$macro_place($context)]
 }
 close $handle
 report_design_area

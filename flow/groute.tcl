@@ -1,4 +1,4 @@
-# Global route of the placed design, for overflow and the channel track budget
+# Global route of the placed design, for overflow and the gap track budget
 source flow/config.tcl
 set start_db $build_dir/4_place.odb
 source flow/setup.tcl
@@ -20,90 +20,51 @@ source flow/routing_resources.tcl
 global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
   -skip_large_fanout_nets $wide_net_pins -congestion_report_file $report_dir/groute_congestion.rpt
 
-# channel track budget
-# Every vertical wire across a SRAM row runs on met2 or met4 through a channel
-# or an edge margin. The guides that cross each row's middle are counted by
-# region and layer against the tracks there, less the met4 straps.
-set memories {}
+# gap track budget
+# The pins of stacked SRAMs are reached through the gaps between them, from the
+# middle. The guides that cross a column's inner edge inside each gap are
+# counted by layer against the horizontal tracks there.
+set columns [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
-}
-set memories [lmap entry [lsort -integer -index 0 [lmap inst $memories {list [[$inst getBBox] xMin] $inst}]] {lindex $entry 1}]
-set rows {}
-foreach inst $memories {
-  dict lappend rows [[$inst getBBox] yMin] $inst
+  if {[[$inst getMaster] isBlock]} { dict lappend columns [[$inst getBBox] xMin] $inst }
 }
 set core [$block getCoreArea]
-set pitch [dict create met2 [expr {round(0.46 * $dbu)}] met4 [expr {round(0.92 * $dbu)}]]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set pitch [dict create met1 [expr {round(0.34 * $dbu)}] met3 [expr {round(0.68 * $dbu)}]]
 
-set handle [open $report_dir/groute_channels.rpt w]
-puts $handle [format "%-6s %-12s %-5s %6s %6s %6s" row region layer wires tracks use]
-foreach row_y [lsort -integer [dict keys $rows]] {
-  set row_insts [dict get $rows $row_y]
-  set cut [expr {($row_y + [[[lindex $row_insts 0] getBBox] yMax]) / 2}]
-  set edges [list [$core xMin]]
-  foreach inst $row_insts {
-    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+set handle [open $report_dir/groute_gaps.rpt w]
+puts $handle [format "%-7s %-16s %-5s %6s %6s %6s" column gap layer wires tracks use]
+foreach column_x [lsort -integer [dict keys $columns]] {
+  set insts [lmap entry [lsort -integer -index 0 [lmap inst [dict get $columns $column_x] {list [[$inst getBBox] yMin] $inst}]] {lindex $entry 1}]
+  set box [[lindex $insts 0] getBBox]
+  set west [expr {[$box xMax] < $core_middle}]
+  set edge [expr {$west ? [$box xMax] : [$box xMin]}]
+  set bounds [list [$core yMin]]
+  foreach inst $insts {
+    lappend bounds [[$inst getBBox] yMin] [[$inst getBBox] yMax]
   }
-  lappend edges [$core xMax]
-  set regions {}
-  foreach {left right} $edges {
-    lappend regions [list $left $right]
-  }
-  set names [list west channel_1 channel_2 channel_3 east]
+  lappend bounds [$core yMax]
 
-  set used [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {$layer ni {met2 met4}} continue
-      set box [$guide getBox]
-      if {[$box yMin] >= $cut || [$box yMax] <= $cut} continue
-      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach region $regions name $names {
-        if {$middle >= [lindex $region 0] && $middle < [lindex $region 1]} {
-          dict incr used "$name,$layer"
-        }
-      }
-    }
-  }
-
-  # met4 straps crossing the cut take about three tracks each.
-  set straps [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "met4" || [$box yMin] >= $cut || [$box yMax] <= $cut} continue
-        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-        foreach region $regions name $names {
-          if {$middle >= [lindex $region 0] && $middle < [lindex $region 1]} {
-            dict incr straps $name
+  foreach {low high} $bounds {
+    foreach layer {met1 met3} {
+      set wires 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+          if {[[$guide getLayer] getName] ne $layer} continue
+          set guide_box [$guide getBox]
+          set middle [expr {([$guide_box yMin] + [$guide_box yMax]) / 2}]
+          if {[$guide_box xMin] < $edge && [$guide_box xMax] > $edge && $middle > $low && $middle < $high} {
+            incr wires
           }
         }
       }
-    }
-  }
-
-  set row_wires 0
-  set row_tracks 0
-  foreach region $regions name $names {
-    set width [expr {[lindex $region 1] - [lindex $region 0]}]
-    foreach layer {met2 met4} {
-      set tracks [expr {$width / [dict get $pitch $layer]}]
-      if {$layer eq "met4" && [dict exists $straps $name]} {
-        set tracks [expr {$tracks - 3 * [dict get $straps $name]}]
-      }
-      set wires [expr {[dict exists $used "$name,$layer"] ? [dict get $used "$name,$layer"] : 0}]
-      incr row_wires $wires
-      incr row_tracks $tracks
-      puts $handle [format "%-6.1f %-12s %-5s %6d %6d %5.0f%%" [expr {double($row_y) / $dbu}] $name $layer \
+      set tracks [expr {($high - $low) / [dict get $pitch $layer]}]
+      puts $handle [format "%-7s %-16s %-5s %6d %6d %5.0f%%" [expr {$west ? "west" : "east"}] \
+        [format "%.0f-%.0f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]] $layer \
         $wires $tracks [expr {100.0 * $wires / max($tracks, 1)}]]
     }
   }
-  puts $handle [format "%-6.1f %-12s %-5s %6d %6d %5.0f%%" [expr {double($row_y) / $dbu}] total both \
-    $row_wires $row_tracks [expr {100.0 * $row_wires / max($row_tracks, 1)}]]
 }
 close $handle
 

@@ -22,13 +22,11 @@ proc write_summary {path title} {
 
 # global route
 source flow/routing_resources.tcl
-# Without -allow_congestion the router stops on overflow, and detailed routing
-# is never started on a congested guide set.
-if {[catch {global_route -congestion_iterations $congestion_iterations -verbose \
-    -congestion_report_file $report_dir/6_groute_congestion.rpt} message]} {
-  puts "route: global route left overflow, see the congestion report"
-  error $message
-}
+# The route goes on with overflow left, because the floorplan's channels have
+# not yet carried every crossing wire: the detailed router then shows where
+# the guides are short, and the overflow stands in the stage's report.
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing
 write_summary $report_dir/6_groute_func.summary.rpt "stage 6_groute, mode func, global-route parasitics"

@@ -186,30 +186,31 @@ verdict [expr {[llength $high] == 0}] "no signal guide on met5 ([lrange $high 0 
 
 # SRAMs
 verdict [expr {[llength $memories] == 8}] "eight SRAMs ([llength $memories])"
-set lower {}
-set upper {}
+set west {}
+set east {}
 foreach inst $memories {
   set name [$inst getName]
   regexp {g_context\\?\[(\d+)\\?\]} $name -> context
-  verdict [expr {[$inst getOrient] eq "R0"}] "SRAM of context $context is R0 ([$inst getOrient])"
+  set orient [expr {$context < 4 ? "MY" : "R0"}]
+  verdict [expr {[$inst getOrient] eq $orient}] "SRAM of context $context is $orient ([$inst getOrient])"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "SRAM of context $context is fixed ([$inst getPlacementStatus])"
   set box [$inst getBBox]
   verdict [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
     "SRAM of context $context inside the core"
   set top_offset [expr {fmod([um [$box yMax]], $macro_grid)}]
   verdict [expr {abs($top_offset - $macro_top_offset) < 0.01}] [format "SRAM of context %d top edge %.2f um above the %.1f um grid" $context $top_offset $macro_grid]
-  if {$context < 4} { lappend lower [list $context [$box xMin] [$box yMin] [$box yMax]] } else { lappend upper [list $context [$box xMin] [$box yMin] [$box yMax]] }
+  if {$context < 4} { lappend west [list $context [$box xMin] [$box yMin] [$box xMax]] } else { lappend east [list $context [$box xMin] [$box yMin] [$box xMax]] }
 }
-foreach row [list $lower $upper] first {0 4} {
-  set row [lsort -integer -index 0 $row]
-  set contexts [lmap entry $row {lindex $entry 0}]
-  set ys [lsort -unique [lmap entry $row {lindex $entry 2}]]
-  set xs [lmap entry $row {lindex $entry 1}]
-  verdict [expr {$contexts eq [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] && [llength $ys] == 1 && $xs eq [lsort -integer $xs]}] \
-    "contexts $first to [expr {$first + 3}] in one row, west to east"
+foreach column [list $west $east] first {0 4} {
+  set column [lsort -integer -index 0 $column]
+  set contexts [lmap entry $column {lindex $entry 0}]
+  set xs [lsort -unique [lmap entry $column {lindex $entry 1}]]
+  set ys [lmap entry $column {lindex $entry 2}]
+  verdict [expr {$contexts eq [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] && [llength $xs] == 1 && $ys eq [lsort -integer $ys]}] \
+    "contexts $first to [expr {$first + 3}] in one column, south to north"
 }
-if {[llength $lower] && [llength $upper]} {
-  verdict [expr {[lindex $upper 0 2] > [lindex $lower 0 3]}] "contexts 4 to 7 above contexts 0 to 3"
+if {[llength $west] && [llength $east]} {
+  verdict [expr {[lindex $east 0 1] > [lindex $west 0 3]}] "contexts 4 to 7 east of contexts 0 to 3"
 }
 
 set overlapping 0
