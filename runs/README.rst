@@ -8,59 +8,66 @@ global route's parasitics. Overflow is the global router's total. Area is
 the synthesized cell area, or the placer's standard-cell area after repair;
 a dash is a figure that was not recorded.
 
-=========  ========  ==========  ========  =========  ========  ========  =====  ==========
-Run        Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
-=========  ========  ==========  ========  =========  ========  ========  =====  ==========
-synth_1    eda1454   synthesis   --        --         --        --        --     616,337
-place_1    eda1454   placement   -2.132    -504.2     +0.046    --        --     --
-place_2    5b181fc   placement   -0.983    -36.0      +0.047    --        --     --
-groute_1   5b181fc   global      --        --         --        156,032   --     --
-                     route
-place_3    9419712   placement   -0.971    -6.0       +0.046    --        --     781,777
-groute_2   9419712   global      -1.85     -48.6      --        123,631   --     --
-                     route
-place_4    8b05c19   placement   -0.185    -1.28      +0.047    --        --     --
-cts_1      9419712   clock tree  -0.011    -0.016     +0.072    --        --     --
-place_5    a2bfc53   global      --        --         --        void      --     --
-                     route
-place_6    a2bfc53   placement   -1.338    --         --        --        --     --
-groute_3   a2bfc53   global      --        --         --        366,566   --     --
-                     route
-place_7    031782b   placement   +0.331    0.0        +0.046    --        --     --
-groute_4   031782b   global      --        --         --        394,859   --     --
-                     route
-groute_5a  031782b   global      -0.787    --         --        425,728   --     --
-                     route
-groute_5b  031782b   global      -0.684    --         --        373,957   --     --
-                     route
-groute_5c  031782b   global      -0.787    --         --        266,599   --     --
-                     route
-groute_5d  031782b   global      +0.331    --         --        295,759   --     --
-                     route
-groute_5e  031782b   global      -1.622    --         --        296,335   --     --
-                     route
-place_8    774b570   placement   -0.137    --         +0.047    --        --     676,237
-groute_6   774b570   global      --        --         --        293,688   --     --
-                     route
-groute_7   (port)    global      +0.246    --         --        262,200   --     --
-                     route
-place_9    4a9fd7a   placement   +0.160    --         +0.047    --        --     663,695
-groute_8   4a9fd7a   global      --        --         --        188,543   --     --
-                     route
-cts_2      4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
-cts_3      c3d73af   clock tree  -0.003    -0.003     +0.071    --        --     --
-groute_9a  (derate)  global      +0.160    --         --        53,026    --     --
-                     route
-groute_9b  (dens.)   global      +0.230    --         --        132,974   --     --
-                     route
-groute_9c  2246d8f   global      +0.275    --         --        47,726    --     --
-                     route
-groute_9d  (dens.)   global      -0.646    --         --        41,795    --     --
-                     route
-cts_4      2246d8f   clock tree  +0.019    0.0        +0.057    --        --     --
-route_1    2246d8f   global      --        --         --        19,995    --     --
-                     route
-=========  ========  ==========  ========  =========  ========  ========  =====  ==========
+==========  ========  ==========  ========  =========  ========  ========  =====  ==========
+Run         Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
+==========  ========  ==========  ========  =========  ========  ========  =====  ==========
+synth_1     eda1454   synthesis   --        --         --        --        --     616,337
+place_1     eda1454   placement   -2.132    -504.2     +0.046    --        --     --
+place_2     5b181fc   placement   -0.983    -36.0      +0.047    --        --     --
+groute_1    5b181fc   global      --        --         --        156,032   --     --
+                      route
+place_3     9419712   placement   -0.971    -6.0       +0.046    --        --     781,777
+groute_2    9419712   global      -1.85     -48.6      --        123,631   --     --
+                      route
+place_4     8b05c19   placement   -0.185    -1.28      +0.047    --        --     --
+cts_1       9419712   clock tree  -0.011    -0.016     +0.072    --        --     --
+place_5     a2bfc53   global      --        --         --        void      --     --
+                      route
+place_6     a2bfc53   placement   -1.338    --         --        --        --     --
+groute_3    a2bfc53   global      --        --         --        366,566   --     --
+                      route
+place_7     031782b   placement   +0.331    0.0        +0.046    --        --     --
+groute_4    031782b   global      --        --         --        394,859   --     --
+                      route
+groute_5a   031782b   global      -0.787    --         --        425,728   --     --
+                      route
+groute_5b   031782b   global      -0.684    --         --        373,957   --     --
+                      route
+groute_5c   031782b   global      -0.787    --         --        266,599   --     --
+                      route
+groute_5d   031782b   global      +0.331    --         --        295,759   --     --
+                      route
+groute_5e   031782b   global      -1.622    --         --        296,335   --     --
+                      route
+place_8     774b570   placement   -0.137    --         +0.047    --        --     676,237
+groute_6    774b570   global      --        --         --        293,688   --     --
+                      route
+groute_7    (port)    global      +0.246    --         --        262,200   --     --
+                      route
+place_9     4a9fd7a   placement   +0.160    --         +0.047    --        --     663,695
+groute_8    4a9fd7a   global      --        --         --        188,543   --     --
+                      route
+cts_2       4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
+cts_3       c3d73af   clock tree  -0.003    -0.003     +0.071    --        --     --
+groute_9a   (derate)  global      +0.160    --         --        53,026    --     --
+                      route
+groute_9b   (dens.)   global      +0.230    --         --        132,974   --     --
+                      route
+groute_9c   2246d8f   global      +0.275    --         --        47,726    --     --
+                      route
+groute_9d   (dens.)   global      -0.646    --         --        41,795    --     --
+                      route
+cts_4       2246d8f   clock tree  +0.019    0.0        +0.057    --        --     --
+route_1     2246d8f   global      --        --         --        19,995    --     --
+                      route
+groute_10a  (dens.)   global      +0.587    --         +0.046    8,389     --     --
+                      route
+groute_10b  (6 thr.)  global      +0.382    --         +0.046    15        --     --
+                      route
+groute_10   0ca3a34   global      +0.382    --         +0.046    15        --     --
+                      route
+cts_5       0ca3a34   clock tree  +0.069    0.0        +0.090    --        --     --
+==========  ========  ==========  ========  =========  ========  ========  =====  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
@@ -71,9 +78,11 @@ route printed a void resource table (GRT-0113) and was stopped. place_6 used the
 placer's routability mode and its run log only, and the floorplans and
 settings of the groute_5 runs are in groute_5.rst. Overflow totals are only
 comparable at the same number of congestion iterations: groute_1, groute_2
-and cts_1 used 10 or 30, groute_3 to groute_9 used 20, and route_1 (the
-route stage's global route after the cts_4 tree) used 30.
-No run has reached detailed routing or a GDS, so there is no DRC count yet.
+and cts_1 used 10 or 30, groute_3 to groute_10 used 20, and route_1 (the
+route stage's global route after the cts_4 tree) used 30. From groute_10 on
+the SRAMs stand in two columns (runs/groute_10.rst); groute_10a placed at a
+density of 0.50 and groute_10b at six threads, both with the settings of
+0ca3a34 otherwise.
 
 Records
 -------
@@ -91,5 +100,6 @@ Records
 - groute_8.rst: one read port on the address table, with groute_7
 - cts_2.rst: the clock tree on the current netlist, its slew fixes (cts_3),
   the tree on the committed placement (cts_4) and the global route after it
+- groute_10.rst: the SRAMs in two columns instead of two rows
   (route_1)
 - groute_9.rst: router derate, density and channel shares on that netlist
