@@ -35,7 +35,10 @@ Placement and supply
 The outline is a 3:2 rectangle (width to height) fixed at RTL freeze. The
 phy pins are on the south edge in phy order 0 to 7 from west to east, the
 transport pins on the north edge in context order, and the register port,
-clocks, resets and scan pins on the west edge. Nothing is placed and no met1
+clocks, resets and scan pins on the west edge. The SRAMs stand in two columns
+along the west and east edges, so the phy and transport pins span only the
+middle between them (x from 760 to 2,442 um), and the west-edge pins lie below
+the west column (y from 32 to 191 um). Nothing is placed and no met1
 to met3 routing runs in the 300 x 250 um corner at the north-east, which is
 left for the fuse bank. The chip may route met4 and met5 across it.
 
@@ -69,9 +72,11 @@ Group              Clock           Budget outside the block
 ``scan_``          either          40% of the period in either mode
 =================  ==============  ===========================================
 
-Every input is registered right behind its pin and every output comes from a
-register. The constraints assume a ``buf_4`` driving each input and 10 fF on
-each output.
+Every output comes from a register, and every input is registered right
+behind its pin except the two ready inputs of the valid/ready streams
+(``phy_tx_ready`` and ``tp_rx_ready``). Each of those drives the load enable
+of its stream's output register in the same cycle. The constraints assume a
+``buf_4`` driving each input and 10 fF on each output.
 
 Test
 ----

@@ -17,14 +17,16 @@ define backend_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(L)/$(2).memory) / 1024 )) MB" | tee -a $(R)/runtimes.txt
 endef
 
-.PHONY: backend cts route finish views backend-reports
+.PHONY: backend cts route eco finish views backend-reports
 
 backend: views backend-reports
 
 # content stamps
 $(S)/cts: flow/cts.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/route: flow/route.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/route: flow/route.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+	$(content_stamp)
+$(S)/eco: flow/eco.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/finish: flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(content_stamp)
@@ -44,8 +46,15 @@ $(B)/6_route.odb: $(B)/5_cts.odb $(S)/route
 	  sed -n '/Final congestion report/$(COMMA)/^Total/p' $(L)/route.log > $(R)/6_groute_overflow.rpt;)
 	@cat $(R)/6_groute_overflow.rpt $(R)/6_route_func.summary.rpt
 
+# Repair on the routed database's own parasitics, then only the changed nets
+# are routed again.
+eco: $(B)/7_eco.odb
+$(B)/7_eco.odb: $(B)/6_route.odb $(S)/eco
+	$(call backend_stage,$(OPENROAD) flow/eco.tcl,eco)
+	@cat $(R)/7_eco_before_func.summary.rpt $(R)/7_eco_func.summary.rpt
+
 finish: $(B)/scm_top.gds
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/scm_top.gds &: $(B)/6_route.odb $(S)/finish
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/scm_top.gds &: $(B)/7_eco.odb $(S)/finish
 	$(call backend_stage,$(OPENROAD) flow/finish.tcl,finish)
 
 # hand-off views, one session for each corner's timing
@@ -58,7 +67,7 @@ $(V)/scm_top_%.lib $(V)/scm_top_%.spef &: $(B)/final.odb $(S)/views
 
 # Each mode in a session of its own, shift from the shift constraints. The tree
 # and route stages write the functional summaries themselves.
-BACKEND_REPORTS := $(R)/5_cts_shift.summary.rpt $(R)/6_route_shift.summary.rpt
+BACKEND_REPORTS := $(R)/5_cts_shift.summary.rpt $(R)/6_route_shift.summary.rpt $(R)/7_eco_shift.summary.rpt
 backend-reports: $(BACKEND_REPORTS)
 $(BACKEND_REPORTS): $(R)/%_shift.summary.rpt: $(B)/%.odb flow/backend_report.tcl flow/constraints/shift.sdc
 	$(call backend_stage,env REPORT_STAGE=$* REPORT_MODE=shift $(OPENROAD) flow/backend_report.tcl,report_$*_shift)

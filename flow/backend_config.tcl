@@ -19,7 +19,11 @@ set setup_margin 0.0
 set hold_margin 0.10
 
 # global route
-set congestion_iterations 30
+# Ten rounds of congestion repair leave a few hundred overflows for the
+# detailed router. Thirty left 181, but pushed nets through the busy middle
+# round detours of up to 2.5 mm (one select net went from 0.09 to 0.57 pF),
+# and setup at global route fell from about -0.8 to -4.0 ns.
+set congestion_iterations 10
 
 # Detailed routing is not started further than this from setup closure.
 set route_slack_floor -0.5

@@ -1,4 +1,4 @@
-# Timing of a back-end database in one mode: REPORT_STAGE (5_cts, 6_route or final)
+# Timing of a back-end database in one mode: REPORT_STAGE (5_cts, 6_route, 7_eco or final)
 # and REPORT_MODE (func or shift) in the environment. Routed stages read the
 # extracted parasitics that route.tcl wrote, one file a corner.
 source flow/config.tcl
@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set spef_stage [expr {$stage eq "final" ? "6_route" : $stage}]
+set spef_stage [expr {$stage eq "final" ? "7_eco" : $stage}]
 if {[file exists $build_dir/${spef_stage}_slow.spef]} {
   set parasitics "extracted parasitics"
   foreach scene {slow fast} {

@@ -1,6 +1,6 @@
 # Fill, final checks, final database, netlist, DEF and GDS
 source flow/config.tcl
-set start_db $build_dir/6_route.odb
+set start_db $build_dir/7_eco.odb
 source flow/setup.tcl
 source flow/backend_config.tcl
 

@@ -1,0 +1,121 @@
+# Repair of the routed database on its extracted parasitics
+source flow/config.tcl
+set start_db $build_dir/6_route.odb
+source flow/setup.tcl
+source flow/backend_config.tcl
+source flow/routed.tcl
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/routing_resources.tcl
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/6_route_$scene.spef
+}
+write_summary $report_dir/7_eco_before_func.summary.rpt "stage 6_route, mode func, extracted parasitics"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_before_func.electrical.rpt
+
+# netlist and placement before repair
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc pin_list {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins([$net getName]) [pin_list $net]
+}
+
+global_route -start_incremental
+
+# tied inverters and buffers
+# Units are mapped one by one, so a constant that leaves one unit (bit 2 of
+# each engine's reject reason) still drives inverters in the next. Repair
+# leaves such constant nets alone, and some ran 600 um over the slew limit.
+# Each is replaced by a tie cell, which is then copied beside every load.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set replaced 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(inv|buf|clkinv|clkbuf)_} $master kind]} continue
+  set input [$inst findITerm A]
+  set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $tie_master} continue
+  set out_net [$output getNet]
+  if {[llength [$out_net getBTerms]]} continue
+  set level [[$driver getMTerm] getName]
+  if {[string match *inv* $kind]} { set level [expr {$level eq "LO" ? "HI" : "LO"}] }
+  set tie [odb::dbInst_create $block $tie_master "${tie_cell}_[$inst getName]"]
+  $tie setLocation {*}[$inst getLocation]
+  $tie setPlacementStatus PLACED
+  odb::dbInst_destroy $inst
+  [$tie findITerm $level] connect $out_net
+  incr replaced
+}
+repair_tie_fanout $tie_cell/HI
+repair_tie_fanout $tie_cell/LO
+puts "eco: $replaced tied inverters and buffers replaced by tie cells"
+
+# repair
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells are legalized, so that the routed cells around
+# them keep their places and wires.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A net whose pins changed or moved loses its wires and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins($name)] || $pins($name) ne [pin_list $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set changed [expr {![info exists placed($inst_name)] ||
+      $placed($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+detailed_route_with_antennas $report_dir/7_eco
+
+write_db $build_dir/7_eco.odb
+write_parasitics 7_eco
+write_summary $report_dir/7_eco_func.summary.rpt "stage 7_eco, mode func, extracted parasitics"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $report_dir/7_eco_func.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $report_dir/7_eco_func.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_func.electrical.rpt
+report_design_area
