@@ -17,7 +17,7 @@ define backend_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(L)/$(2).memory) / 1024 )) MB" | tee -a $(R)/runtimes.txt
 endef
 
-.PHONY: backend cts route eco finish views backend-reports
+.PHONY: backend cts groute-tree route eco finish views backend-reports
 
 backend: views backend-reports
 
@@ -25,6 +25,8 @@ backend: views backend-reports
 $(S)/cts: flow/cts.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/route: flow/route.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+	$(content_stamp)
+$(S)/droute: flow/droute.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/eco: flow/eco.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
@@ -39,12 +41,18 @@ $(B)/5_cts.odb: $(B)/4_place.odb $(S)/cts
 	$(call backend_stage,$(OPENROAD) flow/cts.tcl,cts)
 	@cat $(R)/5_cts_func.summary.rpt
 
-# The router's overflow table is kept even when global routing stops on it.
-route: $(B)/6_route.odb
-$(B)/6_route.odb: $(B)/5_cts.odb $(S)/route
+# Global route after the tree, and detailed route, each with its own database.
+# The router's overflow table is kept even when the stage stops.
+groute-tree: $(B)/6_groute.odb
+$(B)/6_groute.odb: $(B)/5_cts.odb $(S)/route
 	$(call backend_stage,$(OPENROAD) flow/route.tcl,route,\
 	  sed -n '/Final congestion report/$(COMMA)/^Total/p' $(L)/route.log > $(R)/6_groute_overflow.rpt;)
-	@cat $(R)/6_groute_overflow.rpt $(R)/6_route_func.summary.rpt
+	@cat $(R)/6_groute_overflow.rpt $(R)/6_groute_repair_func.summary.rpt
+
+route: $(B)/6_route.odb
+$(B)/6_route.odb: $(B)/6_groute.odb $(S)/droute
+	$(call backend_stage,$(OPENROAD) flow/droute.tcl,droute)
+	@cat $(R)/6_route_func.summary.rpt
 
 # Repair on the routed database's own parasitics, then only the changed nets
 # are routed again.

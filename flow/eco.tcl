@@ -12,12 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/routing_resources.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-foreach scene {slow fast} {
-  read_spef -corner $scene $build_dir/6_route_$scene.spef
-}
-write_summary $report_dir/7_eco_before_func.summary.rpt "stage 6_route, mode func, extracted parasitics"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_before_func.electrical.rpt
-
 # netlist and placement before repair
 array set placed {}
 foreach inst [$block getInsts] {
@@ -64,12 +58,32 @@ repair_tie_fanout $tie_cell/HI
 repair_tie_fanout $tie_cell/LO
 puts "eco: $replaced tied inverters and buffers replaced by tie cells"
 
+# parasitics
+# Read after the netlist edits above, since repair stops on parasitics that
+# an edit made through the database left stale (EST-0104). The new tie nets
+# are not in the files and are estimated.
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/6_route_$scene.spef
+}
+write_summary $report_dir/7_eco_before_func.summary.rpt "stage 6_route with tie cells, mode func, extracted parasitics"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_before_func.electrical.rpt
+
 # repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# In shift mode one tester clock drives both clock pins, so the paths between
+# core_clk and reg_clk need hold there (the request synchronizer missed by
+# 0.088 ns after the tree). The two functional clocks also rise together at
+# time 0, so hold repair drops their crossing exceptions for the while and
+# sees the same edges.
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Only new and resized cells are legalized, so that the routed cells around
 # them keep their places and wires.
@@ -107,7 +121,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $report_dir/7_eco_congestion.rpt
 detailed_route_with_antennas $report_dir/7_eco
 
 write_db $build_dir/7_eco.odb

@@ -1,4 +1,4 @@
-# Global route, antenna repair, detailed route and routed timing
+# Global route after the clock tree, with timing repair
 source flow/config.tcl
 set start_db $build_dir/5_cts.odb
 source flow/setup.tcl
@@ -34,7 +34,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_groute_repair_congestion.rpt
+# Each global_route call sets the congestion rounds again, 50 unless given.
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $report_dir/6_groute_repair_congestion.rpt
 estimate_parasitics -global_routing
 write_summary $report_dir/6_groute_repair_func.summary.rpt "stage 6_groute after repair, mode func, global-route parasitics"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
@@ -45,23 +47,9 @@ if {[sta::worst_slack -max] < $route_slack_floor} {
 }
 
 # antennas
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
+# Repaired after detailed routing only. At global route the repair found 2,830
+# violations, inserted 5,390 diodes and 1,470 jumpers, and its reroute of the
+# touched nets had not ended after 25 minutes.
 check_antennas -report_file $report_dir/6_groute_antennas.rpt
 write_db $build_dir/6_groute.odb
 
-# detailed route
-detailed_route_with_antennas $report_dir/6_route
-
-write_db $build_dir/6_route.odb
-
-# routed timing
-write_parasitics 6_route
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
-  -digits 3 > $report_dir/6_route_func.setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
-  -digits 3 > $report_dir/6_route_func.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_route_func.electrical.rpt
-write_summary $report_dir/6_route_func.summary.rpt "stage 6_route, mode func, extracted parasitics"
-report_clock_skew -setup -digits 3 > $report_dir/6_route_skew.rpt
-report_design_area

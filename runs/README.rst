@@ -8,66 +8,72 @@ global route's parasitics. Overflow is the global router's total. Area is
 the synthesized cell area, or the placer's standard-cell area after repair;
 a dash is a figure that was not recorded.
 
-==========  ========  ==========  ========  =========  ========  ========  =====  ==========
-Run         Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
-==========  ========  ==========  ========  =========  ========  ========  =====  ==========
-synth_1     eda1454   synthesis   --        --         --        --        --     616,337
-place_1     eda1454   placement   -2.132    -504.2     +0.046    --        --     --
-place_2     5b181fc   placement   -0.983    -36.0      +0.047    --        --     --
-groute_1    5b181fc   global      --        --         --        156,032   --     --
+==========  ========  ==========  ========  =========  ========  ========  =======  ==========
+Run         Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC      Area (um2)
+==========  ========  ==========  ========  =========  ========  ========  =======  ==========
+synth_1     eda1454   synthesis   --        --         --        --        --       616,337
+place_1     eda1454   placement   -2.132    -504.2     +0.046    --        --       --
+place_2     5b181fc   placement   -0.983    -36.0      +0.047    --        --       --
+groute_1    5b181fc   global      --        --         --        156,032   --       --
                       route
-place_3     9419712   placement   -0.971    -6.0       +0.046    --        --     781,777
-groute_2    9419712   global      -1.85     -48.6      --        123,631   --     --
+place_3     9419712   placement   -0.971    -6.0       +0.046    --        --       781,777
+groute_2    9419712   global      -1.85     -48.6      --        123,631   --       --
                       route
-place_4     8b05c19   placement   -0.185    -1.28      +0.047    --        --     --
-cts_1       9419712   clock tree  -0.011    -0.016     +0.072    --        --     --
-place_5     a2bfc53   global      --        --         --        void      --     --
+place_4     8b05c19   placement   -0.185    -1.28      +0.047    --        --       --
+cts_1       9419712   clock tree  -0.011    -0.016     +0.072    --        --       --
+place_5     a2bfc53   global      --        --         --        void      --       --
                       route
-place_6     a2bfc53   placement   -1.338    --         --        --        --     --
-groute_3    a2bfc53   global      --        --         --        366,566   --     --
+place_6     a2bfc53   placement   -1.338    --         --        --        --       --
+groute_3    a2bfc53   global      --        --         --        366,566   --       --
                       route
-place_7     031782b   placement   +0.331    0.0        +0.046    --        --     --
-groute_4    031782b   global      --        --         --        394,859   --     --
+place_7     031782b   placement   +0.331    0.0        +0.046    --        --       --
+groute_4    031782b   global      --        --         --        394,859   --       --
                       route
-groute_5a   031782b   global      -0.787    --         --        425,728   --     --
+groute_5a   031782b   global      -0.787    --         --        425,728   --       --
                       route
-groute_5b   031782b   global      -0.684    --         --        373,957   --     --
+groute_5b   031782b   global      -0.684    --         --        373,957   --       --
                       route
-groute_5c   031782b   global      -0.787    --         --        266,599   --     --
+groute_5c   031782b   global      -0.787    --         --        266,599   --       --
                       route
-groute_5d   031782b   global      +0.331    --         --        295,759   --     --
+groute_5d   031782b   global      +0.331    --         --        295,759   --       --
                       route
-groute_5e   031782b   global      -1.622    --         --        296,335   --     --
+groute_5e   031782b   global      -1.622    --         --        296,335   --       --
                       route
-place_8     774b570   placement   -0.137    --         +0.047    --        --     676,237
-groute_6    774b570   global      --        --         --        293,688   --     --
+place_8     774b570   placement   -0.137    --         +0.047    --        --       676,237
+groute_6    774b570   global      --        --         --        293,688   --       --
                       route
-groute_7    (port)    global      +0.246    --         --        262,200   --     --
+groute_7    (port)    global      +0.246    --         --        262,200   --       --
                       route
-place_9     4a9fd7a   placement   +0.160    --         +0.047    --        --     663,695
-groute_8    4a9fd7a   global      --        --         --        188,543   --     --
+place_9     4a9fd7a   placement   +0.160    --         +0.047    --        --       663,695
+groute_8    4a9fd7a   global      --        --         --        188,543   --       --
                       route
-cts_2       4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --     --
-cts_3       c3d73af   clock tree  -0.003    -0.003     +0.071    --        --     --
-groute_9a   (derate)  global      +0.160    --         --        53,026    --     --
+cts_2       4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --       --
+cts_3       c3d73af   clock tree  -0.003    -0.003     +0.071    --        --       --
+groute_9a   (derate)  global      +0.160    --         --        53,026    --       --
                       route
-groute_9b   (dens.)   global      +0.230    --         --        132,974   --     --
+groute_9b   (dens.)   global      +0.230    --         --        132,974   --       --
                       route
-groute_9c   2246d8f   global      +0.275    --         --        47,726    --     --
+groute_9c   2246d8f   global      +0.275    --         --        47,726    --       --
                       route
-groute_9d   (dens.)   global      -0.646    --         --        41,795    --     --
+groute_9d   (dens.)   global      -0.646    --         --        41,795    --       --
                       route
-cts_4       2246d8f   clock tree  +0.019    0.0        +0.057    --        --     --
-route_1     2246d8f   global      --        --         --        19,995    --     --
+cts_4       2246d8f   clock tree  +0.019    0.0        +0.057    --        --       --
+route_1     2246d8f   global      --        --         --        19,995    --       --
                       route
-groute_10a  (dens.)   global      +0.587    --         +0.046    8,389     --     --
+groute_10a  (dens.)   global      +0.587    --         +0.046    8,389     --       --
                       route
-groute_10b  (6 thr.)  global      +0.382    --         +0.046    15        --     --
+groute_10b  (6 thr.)  global      +0.382    --         +0.046    15        --       --
                       route
-groute_10   0ca3a34   global      +0.382    --         +0.046    15        --     --
+groute_10   0ca3a34   global      +0.382    --         +0.046    15        --       --
                       route
-cts_5       0ca3a34   clock tree  +0.069    0.0        +0.090    --        --     --
-==========  ========  ==========  ========  =========  ========  ========  =====  ==========
+cts_5       0ca3a34   clock tree  +0.069    0.0        +0.090    --        --       --
+route_2a    47f632b   global      -4.033    -77.84     -0.138    181       --       --
+                      route
+route_2c    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
+                      route
+route_2e    9a2f39a   detailed    --        --         --        433       95,139   --
+                      route
+==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
@@ -82,7 +88,10 @@ and cts_1 used 10 or 30, groute_3 to groute_10 used 20, and route_1 (the
 route stage's global route after the cts_4 tree) used 30. From groute_10 on
 the SRAMs stand in two columns (runs/groute_10.rst); groute_10a placed at a
 density of 0.50 and groute_10b at six threads, both with the settings of
-0ca3a34 otherwise.
+0ca3a34 otherwise. The route_2 rows are timed with global-route parasitics
+after the route stage's repair (route_2a before it), and route_2e's DRC
+figure is the detailed router's count after its second pass; that route had
+not finished (runs/route_2.rst).
 
 Records
 -------
@@ -101,5 +110,7 @@ Records
 - cts_2.rst: the clock tree on the current netlist, its slew fixes (cts_3),
   the tree on the committed placement (cts_4) and the global route after it
 - groute_10.rst: the SRAMs in two columns instead of two rows
+- route_2.rst: the clock tree and route of the column floorplan (cts_5,
+  route_2a to route_2e)
   (route_1)
 - groute_9.rst: router derate, density and channel shares on that netlist

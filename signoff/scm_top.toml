@@ -1,6 +1,10 @@
 include = "signoff/scm_top.limits.toml"
 design = "design.json"
 
+# Flat, with about 106,000 cells after the tree and repair, so gate-level runs,
+# extraction and the decks get three times the default time-outs.
+patience = 3
+
 # The final database and GDS from the flow's finish stage
 [files]
 synth = "build/flow/synth/scm_top.v"

@@ -20,11 +20,17 @@ macros, and the fuse-bank keep-out at the north-east corner.
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow through the clock
-tree are in place. All nine bench runs pass, and line and branch coverage
+The RTL is frozen: from here an RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed with it, at 45% utilization
+and 3:2 from the synthesized area (0.664 mm2 of cells, 0.089 mm2 more for the
+scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
+(6,723,506 um2) inside a die of 3,197.46 x 2,137.92 um (6,835,914 um2).
+
+The RTL, the testbench, the protocol models and the flow through global
+routing are in place. All nine bench runs pass, and line and branch coverage
 and the mutant score meet sign-off's bars. The block is **not signed off**:
-detailed routing, the GDS, the hand-off views and a whole sign-off run have
-not been recorded yet.
+there is no detailed route yet, so no GDS, hand-off views or whole sign-off
+run either.
 
 The SRAMs first stood in two rows of four across the core, and the global
 route never came below 47,726 overflows (runs/groute_9.rst), because each row
@@ -32,8 +38,13 @@ left only 445 um of its width for the wires between the south and the north.
 In two columns along the west and east edges, with the logic in the middle,
 the same netlist routes globally with 15 overflows (runs/groute_10.rst). After
 the clock tree, setup slack is +0.069 ns at ss_100C_1v60 and hold slack
-+0.090 ns at ff_n40C_1v95, with placement parasitics (cts_5). Every known miss
-is listed in `signoff/pending`, with its figure.
++0.090 ns at ff_n40C_1v95, with placement parasitics (cts_5). The route
+stage's global route after the tree leaves 433 overflows, and its repair
+brings setup to -0.040 ns and hold to -0.076 ns with global-route parasitics
+(route_2e, runs/route_2.rst). The first detailed route of the full design
+started from there; its first two passes left 136,998 and about 100,000
+violations, and it had not finished when this status was written. Every known
+miss is listed in `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
@@ -45,9 +56,9 @@ is listed in `signoff/pending`, with its figure.
 | scan shift 20 MHz | not yet timed on the column floorplan (+18.959 ns after the rows' clock tree, cts_4) | open until routed | cts_4, commit 2246d8f |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10 |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, groute_10 |
-| eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on place_9, commit 4a9fd7a |
+| eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on the placement of groute_10, commit 0ca3a34 |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit d398270 |
-| routing on met1 to met4 | global route overflow 15 after placement (20 iterations); not yet detail-routed | open | groute_10 (runs/groute_10.rst) |
+| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route not finished | open | groute_10 and route_2e (runs/groute_10.rst, runs/route_2.rst) |
 | static IR drop 3% per rail | not run: needs the routed design's power | open | no run yet (signoff/pending, scm_top:ir) |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
@@ -67,6 +78,7 @@ and `FLOW_HOME` where they are installed.
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run` on every check, and the project's own scan, reset, compliance and floorplan checks (hours) |
 | `make place` | synthesis, floorplan, scan and global placement into `build/flow` |
 | `make groute` | global route of the placed design |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | the back-end stages: clock tree, global and detailed route, repair on the routed database, fill and GDS, hand-off views, each from the database of the one before |
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `make scan-check`, `make xcheck` | scan shift simulation through every chain; four-state reset simulation |
 
