@@ -77,19 +77,49 @@ started the first detailed route of the full design, at eight threads::
     [INFO DRT-0199]   Number of violations = 136998.
     [INFO DRT-0267] cpu time = 02:47:07, elapsed time = 00:21:38, memory = 9380.33 (MB), peak = 9467.06 (MB)
     [INFO DRT-0199]   Number of violations = 95139.
+    [INFO DRT-0199]   Number of violations = 91523.
+    [INFO DRT-0199]   Number of violations = 32219.
+    [INFO DRT-0199]   Number of violations = 15035.
 
-The first pass took 22 minutes and the second about 20, and each cut the
-violations by about 30%. At that rate the route needs some hours, more than
-was left in the session, and it had not finished when this record was
-written. So there is no routed database yet, and the routed repair stage,
-the GDS and the sign-off run have not run.
+=========  ==============  ==========
+Pass       Violations      Time (min)
+=========  ==============  ==========
+0          136,998         22
+1          95,139          about 20
+2          91,523          about 20
+3          32,219          about 10
+4          15,035          about 10
+5          about 13,000    about 4
+=========  ==============  ==========
+
+The first three passes cut little, and the fourth cut two thirds. From then
+on each pass took about half of what was left, in a few minutes. The route had not finished when the session
+had to end, which stopped it, so there is no routed database yet, and the
+routed repair stage, the GDS and the sign-off run have not run.
 
 With the flat layer derate of 0.2, the global route puts 37% of met1's
 tracks to use, and met1 is also where the detailed router must reach the
-cells' pins. A global route of the same tree with derates of 0.6, 0.45, 0.2
-and 0.15 on met1 to met4 was started, to judge whether keeping the global
-route off met1 and met2 helps the detailed router (its result is below if it
-finished in time).
+cells' pins. Global routes with derates of 0.6, 0.45, 0.2 and 0.15 on met1 to
+met4, which on other blocks of this kit halved the detailed route, show how
+crowded the middle really is:
+
+============  ==============  ========  ==========  ========
+Run           Placement       Clock     Overflow    Rounds
+                              nets
+============  ==============  ========  ==========  ========
+route_2f      0.40 (cts_5)    routed    42,968      10
+groute_11a    0.40            skipped   157,904     20
+groute_11b    0.30            skipped   60,118      20
+============  ==============  ========  ==========  ========
+
+With these derates the overflow covers the whole south half of the middle
+(x 600 to 2,000 um, y 0 to 1,000 um), and the nets named most in its report
+are the reset and scan enable buffer trees, the lookup address buses, the
+allocator's table copies and their clock gates, the receive lanes and the
+arbiter's keys. A density of 0.30 takes away 62% of that overflow, but
+costs 0.77 ns of placed setup slack (-0.392 ns against +0.382 ns). The flow
+keeps the flat 0.2 and a density of 0.40 until the detailed route's result
+is known.
 
 The stage is now split in two: a global route after the tree, which saves
 6_groute.odb, and a detailed route that starts from it, so that the detailed
