@@ -71,7 +71,7 @@ route_2a    47f632b   global      -4.033    -77.84     -0.138    181       --   
                       route
 route_2c    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
                       route
-route_2e    9a2f39a   detailed    --        --         --        433       15,035   --
+route_2e    9a2f39a   detailed    --        --         --        433       4,332    --
                       route
 route_2f    (derate)  global      -1.404    --         -0.191    42,968    --       --
                       route
@@ -96,7 +96,7 @@ the SRAMs stand in two columns (runs/groute_10.rst); groute_10a placed at a
 density of 0.50 and groute_10b at six threads, both with the settings of
 0ca3a34 otherwise. The route_2 rows are timed with global-route parasitics
 after the route stage's repair (route_2a and route_2f before repair), and
-route_2e's DRC figure is the detailed router's count after its fifth pass;
+route_2e's DRC figure is the detailed router's count after its ninth pass;
 that route had not finished (runs/route_2.rst). route_2f, groute_11a and
 groute_11b used met1 to met4 derates of 0.6, 0.45, 0.2 and 0.15, and
 groute_11b placed at a density of 0.30 (placed WNS -0.392 ns).

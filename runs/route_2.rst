@@ -80,6 +80,8 @@ started the first detailed route of the full design, at eight threads::
     [INFO DRT-0199]   Number of violations = 91523.
     [INFO DRT-0199]   Number of violations = 32219.
     [INFO DRT-0199]   Number of violations = 15035.
+    ...
+    [INFO DRT-0199]   Number of violations = 4332.
 
 =========  ==============  ==========
 Pass       Violations      Time (min)
@@ -89,11 +91,16 @@ Pass       Violations      Time (min)
 2          91,523          about 20
 3          32,219          about 10
 4          15,035          about 10
-5          about 13,000    about 4
+5          9,111           about 7
+6          6,541           about 7
+7          5,208           about 5
+8          4,332           about 5
 =========  ==============  ==========
 
-The first three passes cut little, and the fourth cut two thirds. From then
-on each pass took about half of what was left, in a few minutes. The route had not finished when the session
+The first three passes cut little, and the fourth cut two thirds. The next
+two took about a third of what was left each, and by the ninth pass each
+took only a sixth. The violations that remain are the hard core of the
+crowded middle, and the route may end its 64 passes with some of them left. The route had not finished when the session
 had to end, which stopped it, so there is no routed database yet, and the
 routed repair stage, the GDS and the sign-off run have not run.
 

@@ -43,9 +43,8 @@ stage's global route after the tree leaves 433 overflows, and its repair
 brings setup to -0.040 ns and hold to -0.076 ns with global-route parasitics
 (route_2e, runs/route_2.rst). The first detailed route of the full design
 started from there. Its first three passes cut little (136,998 to 91,523
-violations), and from the fourth on each pass took about half of what was
-left (15,035 after the fifth), but it had not finished when this status was
-written. Every known miss is listed in `signoff/pending`, with its figure.
+violations), the fourth cut two thirds, and the later ones less each time
+(4,332 after the ninth). It had not finished when this status was written. Every known miss is listed in `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
@@ -59,7 +58,7 @@ written. Every known miss is listed in `signoff/pending`, with its figure.
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, groute_10 |
 | eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on the placement of groute_10, commit 0ca3a34 |
 | zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit d398270 |
-| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route not finished (15,035 violations after five passes) | open | groute_10 and route_2e (runs/groute_10.rst, runs/route_2.rst) |
+| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route not finished (4,332 violations after nine passes) | open | groute_10 and route_2e (runs/groute_10.rst, runs/route_2.rst) |
 | static IR drop 3% per rail | not run: needs the routed design's power | open | no run yet (signoff/pending, scm_top:ir) |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
