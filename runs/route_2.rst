@@ -100,9 +100,11 @@ Pass       Violations      Time (min)
 The first three passes cut little, and the fourth cut two thirds. The next
 two took about a third of what was left each, and by the ninth pass each
 took only a sixth. The violations that remain are the hard core of the
-crowded middle, and the route may end its 64 passes with some of them left. The route had not finished when the session
-had to end, which stopped it, so there is no routed database yet, and the
-routed repair stage, the GDS and the sign-off run have not run.
+crowded middle, and the route may end its 64 passes with some of them
+left. The route was stopped after its ninth pass, before it finished, so
+there is no routed database yet, and the routed repair stage, the GDS and
+the sign-off run have not run. The global route after the tree is saved
+(6_groute.odb), and the detailed route starts again from it.
 
 With the flat layer derate of 0.2, the global route puts 37% of met1's
 tracks to use, and met1 is also where the detailed router must reach the

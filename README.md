@@ -44,7 +44,9 @@ brings setup to -0.040 ns and hold to -0.076 ns with global-route parasitics
 (route_2e, runs/route_2.rst). The first detailed route of the full design
 started from there. Its first three passes cut little (136,998 to 91,523
 violations), the fourth cut two thirds, and the later ones less each time
-(4,332 after the ninth). It had not finished when this status was written. Every known miss is listed in `signoff/pending`, with its figure.
+(4,332 after the ninth). It was stopped there, before it finished, and starts
+again from the saved global route. Every known miss is listed in
+`signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
