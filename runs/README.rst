@@ -69,7 +69,11 @@ groute_10   0ca3a34   global      +0.382    --         +0.046    15        --   
 cts_5       0ca3a34   clock tree  +0.069    0.0        +0.090    --        --       --
 route_2a    47f632b   global      -4.033    -77.84     -0.138    181       --       --
                       route
+route_2b    47f632b   global      --        --         --        181       --       --
+                      route
 route_2c    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
+                      route
+route_2d    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
                       route
 route_2e    9a2f39a   detailed    --        --         --        433       4,332    --
                       route
@@ -99,7 +103,12 @@ after the route stage's repair (route_2a and route_2f before repair), and
 route_2e's DRC figure is the detailed router's count after its ninth pass;
 that route had not finished (runs/route_2.rst). route_2f, groute_11a and
 groute_11b used met1 to met4 derates of 0.6, 0.45, 0.2 and 0.15, and
-groute_11b placed at a density of 0.30 (placed WNS -0.392 ns).
+groute_11b placed at a density of 0.30 (placed WNS -0.392 ns). route_2b (repair_design on
+global-route parasitics) and route_2d (antenna repair at global route) were
+stopped before detailed routing. Two runs were stopped without a figure: a
+detailed route of the row floorplan's cts_4 tree, stopped in its global
+route once the columns had routed, and a clock tree of groute_10a's
+placement at a density of 0.50, stopped when 0.40 was chosen.
 
 Records
 -------

@@ -12,6 +12,19 @@ constant, synthesis maps the units one at a time, and the inverter behind
 that port survives. Repair leaves constant nets alone. The routed repair
 stage replaces such inverters with tie cells (see below).
 
+In the shift mode (one tester clock on both clock pins), the tree gives a
+setup WNS of +19.536 ns and a hold WNS of -0.088 ns at ff_n40C_1v95, on the
+path from ``u_csr_bridge.request_q`` (reg_clk) to the first stage of the
+request synchronizer (core_clk)::
+
+    2.241   data required time
+   -2.153   data arrival time
+   -0.088   slack (VIOLATED)
+
+That path is a crossing in the functional mode and is not repaired there.
+The routed repair stage is written to repair its hold, but has not yet run
+on a routed database.
+
 Global route after the tree
 ---------------------------
 

@@ -53,14 +53,14 @@ again from the saved global route. Every known miss is listed in
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit b2f7c25 |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit b2f7c25 |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit b2f7c25 |
-| core_clk 80 MHz at ss_100C_1v60 | estimate: placed WNS +0.382 ns with ideal clocks; +0.069 ns after the clock tree, placement parasitics | open until routed | groute_10 and cts_5 (runs/groute_10.rst) |
-| hold at ff_n40C_1v95 | estimate: +0.090 ns after the clock tree | open until routed | cts_5 |
-| scan shift 20 MHz | not yet timed on the column floorplan (+18.959 ns after the rows' clock tree, cts_4) | open until routed | cts_4, commit 2246d8f |
-| starting utilization 45% | 45.05% | met | floorplan report, groute_10 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, groute_10 |
+| core_clk 80 MHz at ss_100C_1v60 | estimate: placed WNS +0.382 ns with ideal clocks; +0.069 ns after the clock tree, placement parasitics | open until routed | groute_10 and cts_5, commit 0ca3a34 (runs/groute_10.rst, runs/route_2.rst) |
+| hold at ff_n40C_1v95 | estimate: +0.090 ns after the clock tree, placement parasitics | open until routed | cts_5, commit 0ca3a34 |
+| scan shift 20 MHz | estimate: setup WNS +19.536 ns after the clock tree; shift hold -0.088 ns at ff_n40C_1v95 (the register request synchronizer, for the routed repair stage) | open | cts_5, commit 0ca3a34 |
+| starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, groute_10, commit 0ca3a34 |
 | eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on the placement of groute_10, commit 0ca3a34 |
-| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit d398270 |
-| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route not finished (4,332 violations after nine passes) | open | groute_10 and route_2e (runs/groute_10.rst, runs/route_2.rst) |
+| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit 738321f |
+| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route not finished (4,332 violations after nine passes) | open | groute_10 (commit 0ca3a34) and route_2e (commit 9a2f39a) (runs/groute_10.rst, runs/route_2.rst) |
 | static IR drop 3% per rail | not run: needs the routed design's power | open | no run yet (signoff/pending, scm_top:ir) |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
