@@ -85,8 +85,11 @@ set fanout_buffer sky130_fd_sc_hd__buf_8
 # placement
 # The logic gathers in the south half of the middle, where the phy pins pull it.
 # At 0.50 it left 8,389 overflows there and at 0.40 only 15, for 0.2 ns of
-# placed setup slack.
-set place_density 0.40
+# placed setup slack, but the detailed route did not clear the crowded part.
+# With the SRAM columns under soft blockages, 0.30 spreads the middle further:
+# after the tree, no 100 um square holds more than 46% of cell area (61% at
+# 0.40), and the global route leaves 132 overflows instead of 433 (groute_13).
+set place_density 0.30
 set place_pad_left 0
 set place_pad_right 0
 set slew_margin 20

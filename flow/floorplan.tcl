@@ -235,6 +235,22 @@ define_pdn_grid -name memory_grid -voltage_domains CORE -macro -cells $memory_ma
 add_pdn_connect -grid memory_grid -layers {met4 met5}
 pdngen
 
+# soft placement blockages over the SRAM columns
+# The placer otherwise fills the gaps between a column's SRAMs with the logic
+# of their contexts, and the global route overflows where the gaps meet the
+# middle. A soft blockage keeps global placement out, while repair buffers may
+# still go there. The west column's covers its gaps from the lowest SRAM to the
+# core's top edge (the band below stays open for the register port), the east
+# column's from the core's bottom edge to the keep-out.
+set column_blockages [list \
+  [expr {$west_x - $macro_halo}] [expr {[lindex $macro_place(0) 1] - $macro_halo}] \
+  [expr {$west_x + $memory_width + $macro_halo}] [expr {$margin_y + $core_height}] \
+  [expr {$east_x - $macro_halo}] $margin_y [expr {$east_x + $memory_width + $macro_halo}] $keepout_y1]
+foreach {x1 y1 x2 y2} $column_blockages {
+  set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setSoft
+}
+
 # reports
 set handle [open $report_dir/floorplan.rpt w]
 puts $handle [format "die        %.2f x %.2f um" $die_width $die_height]
