@@ -93,6 +93,14 @@ groute_12a  (pad)     global      -0.226    -1.216     +0.046    84        --   
                       route
 groute_12b  (0.35)    global      +0.114    0.0        +0.046    833       --       --
                       route
+groute_13a  (region)  global      -0.052    -0.100     -0.007    1,783     --       --
+                      route
+groute_13b  (rd)      global      -0.324    -1.249     +0.083    456       --       --
+                      route
+groute_13c  3ed1f6e   global      -0.206    -0.319     +0.044    132       --       --
+                      route
+groute_13d  (0.25)    global      -0.205    -1.665     +0.079    76        --       --
+                      route
 signoff_0a  8bc71eb   sign-off    --        --         --        --        --       --
                       trial
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
@@ -136,10 +144,15 @@ the two saved parts of the detailed route with one pass each
 (runs/route_3.rst). groute_12a and groute_12b ran the netlist of af47cbe
 with one site of cell padding on each side and with a placement density of
 0.35, and their WNS and hold are placed figures (runs/groute_12.rst).
-signoff_0a to signoff_0d ran sign-off checks on route_2e's global route
-without signal wires, taken through the finish stage (0a with the finish
-stage of 8bc71eb, the others after its rename of af47cbe); signoff_0c's DRC
-figure is for that GDS (runs/signoff_0.rst).
+The groute_13 rows ran the netlist of eaa025f with a placement region for the
+two ID tables and the address table (13a), the placer's routability mode
+(13b), soft blockages over the SRAM columns at a density of 0.30 (13c, adopted)
+and at 0.25 (13d); their timing is with global-route parasitics after the
+route stage's repair (runs/groute_13.rst). signoff_0a to signoff_0d ran
+sign-off checks on route_2e's global route without signal wires, taken
+through the finish stage (0a with the finish stage of 8bc71eb, the others
+after its rename of af47cbe); signoff_0c's DRC figure is for that GDS
+(runs/signoff_0.rst).
 
 Records
 -------
@@ -164,6 +177,8 @@ Records
 - route_3.rst: the detailed route from the saved global route
 - groute_12.rst: cell padding and a lower density against the crowded south
   half of the middle
+- groute_13.rst: four placements against the crowded south half of the middle;
+  soft blockages over the SRAM columns and a density of 0.30 adopted
 - signoff_0.rst: the finish stage and sign-off checks tried on the global
   route without wires
 - groute_9.rst: router derate, density and channel shares on that netlist
