@@ -46,7 +46,8 @@ xcheck-case:
 # views. It then runs every check of sign-off in both modes and our own checks
 # on the routed result. Each check runs even when an earlier one failed, and
 # the target fails at the end if any did. Sign-off judges the files that
-# signoff/scm_top.toml names, which are those of build/flow.
+# signoff/scm_top.toml names, which are those of build/flow, and writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 FINAL_CHECKS := $(B)/checks
 FINAL_RUNS := signoff scan xcheck compliance floorplan
@@ -81,7 +82,7 @@ signoff: views
 final-signoff:
 	@grep -q '^odb = "$(B)/final.odb"' signoff/scm_top.toml \
 	  || { echo "signoff/scm_top.toml does not name $(B)/final.odb"; exit 1; }
-	signoff run signoff/scm_top.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/scm_top.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) --record
 
 # The routed database, with its clock tree and hold buffers, in both clock arrangements
 final-scan:
