@@ -11,12 +11,13 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top after global placement](doc/scm_top_placed.png)
 
 The picture (made by `make image`, scripts/layout_image.py, from the placed
-database of run groute_10) shows the eight SRAMs in two columns (contexts 0
-to 3 in the west column and 4 to 7 in the east one, south to north), the
-engines (blue) above the phy pins on the south edge, the crossbars (orange),
-the arbiter and allocator (red, with the two ID table copies at the south
-edge), the register block (purple), the context logic (green) beside its
-macros, and the fuse-bank keep-out at the north-east corner.
+database of run groute_13c) shows the eight SRAMs in two columns (contexts 0
+to 3 in the west column and 4 to 7 in the east one, south to north), each
+column under a soft placement blockage (hatched), the engines (blue) above the
+phy pins on the south edge, the crossbars (orange), the arbiter and allocator
+(red, with the two ID table copies at the south edge), the register block
+(purple), the context logic (green) beside its macros, and the fuse-bank
+keep-out (hatched) at the north-east corner.
 
 ## Status
 
