@@ -123,7 +123,7 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/7_eco_congestion.rpt
-detailed_route_with_antennas $report_dir/7_eco
+detailed_route_with_antennas $report_dir/7_eco eco
 
 write_db $build_dir/7_eco.odb
 write_parasitics 7_eco

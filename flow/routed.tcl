@@ -10,15 +10,59 @@ proc write_summary {path title} {
   close $handle
 }
 
+# A detailed route that starts from saved wires can stop with DRT-1231, a pin
+# without an access point, on a net that the stage did not touch (seen on the
+# reset pins of scan flops). The error carries only its number, so the pins
+# are read back from the stage's log; the wires of every net on those pins'
+# cells are removed and the route starts again, up to route_access_attempts
+# times.
+set route_access_attempts 30
+proc detailed_route_saved {stage route_args} {
+  set block [ord::get_db_block]
+  set log $::build_dir/logs/$stage.log
+  set seen 0
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt > $::route_access_attempts || ![file exists $log]} {
+      error $message
+    }
+    set handle [open $log r]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set cleared 0
+    set cells 0
+    foreach {line pin} [lrange $pins [expr {2 * $seen}] end] {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]
+          || [set inst [$block findInst $inst_name]] eq "NULL"} {
+        error "DRT-1231 on a pin that cannot be found: $pin"
+      }
+      incr cells
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$cells == 0} {
+      error "DRT-1231 without a pin in $log"
+    }
+    set seen [expr {[llength $pins] / 2}]
+    puts "route: attempt $attempt, $cells pins without an access point, wires of $cleared nets removed, route started again"
+  }
+}
+
 # Rerouted nets can break the antenna rule again, so diodes are added and the
 # touched nets routed again for a few rounds.
-proc detailed_route_with_antennas {prefix} {
+proc detailed_route_with_antennas {prefix stage} {
   set route_args [list -output_drc $prefix.drc.rpt -droute_end_iter $::route_end_iteration \
     -drc_report_iter_step 10 -verbose 1]
-  detailed_route {*}$route_args
+  detailed_route_saved $stage $route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     if {![repair_antennas $::diode_cell]} break
-    detailed_route {*}$route_args
+    detailed_route_saved $stage $route_args
   }
   check_antennas -report_file $prefix.antennas.rpt
 }
