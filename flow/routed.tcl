@@ -11,16 +11,35 @@ proc write_summary {path title} {
 }
 
 # A detailed route that starts from saved wires can stop with DRT-1231, a pin
-# without an access point, on a net that the stage did not touch (seen on the
-# reset pins of scan flops). The error carries only its number, so the pins
-# are read back from the stage's log; the wires of every net on those pins'
-# cells are removed and the route starts again, up to route_access_attempts
-# times.
+# without an access point, on a net that the stage did not touch. On this
+# block they were flops' RESET_B pins, found one to three an attempt, so the
+# nets on those pins lose their wires before the session's first route (later
+# routes in the same session, after antenna repair, need none of this). Should
+# the error come again, the pins are read back from the stage's log, since the
+# error carries only its number; the wires of every net on those pins' cells
+# are removed and the route starts again, up to route_access_attempts times.
 set route_access_attempts 30
+set route_saved_clear_pins {RESET_B}
+set route_saved_cleared 0
 proc detailed_route_saved {stage route_args} {
   set block [ord::get_db_block]
   set log $::build_dir/logs/$stage.log
   set seen 0
+  set cleared 0
+  foreach net [expr {$::route_saved_cleared ? {} : [$block getNets]}] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in $::route_saved_clear_pins} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        break
+      }
+    }
+  }
+  if {$cleared} {
+    puts "route: wires of $cleared nets on [join $::route_saved_clear_pins {, }] pins removed before routing from saved wires"
+  }
+  set ::route_saved_cleared 1
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
