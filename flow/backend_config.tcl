@@ -34,7 +34,14 @@ set antenna_margin 30
 set antenna_iterations 5
 
 # detailed route
-set route_end_iteration 64
+# The last stage of the detailed route (after two saved parts of ten passes)
+# came down to about 110 violations in eight passes and then held there, at
+# 45 s a pass, so it stops after 24 passes; a route after antenna repair,
+# which reroutes only the nets that gained diodes, stops after 10. What the
+# router leaves stays in its report (reports/6_route.drc.rpt) and goes to the
+# sign-off DRC.
+set route_end_iteration 23
+set antenna_route_end_iteration 9
 
 # extraction
 # The kit's calibre-derived rules, max for the slow corner and min for the fast one.

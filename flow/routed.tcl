@@ -79,6 +79,7 @@ proc detailed_route_with_antennas {prefix stage} {
   set route_args [list -output_drc $prefix.drc.rpt -droute_end_iter $::route_end_iteration \
     -drc_report_iter_step 10 -verbose 1]
   detailed_route_saved $stage $route_args
+  set route_args [lreplace $route_args 3 3 $::antenna_route_end_iteration]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     if {![repair_antennas $::diode_cell]} break
     detailed_route_saved $stage $route_args
