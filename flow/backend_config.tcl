@@ -29,9 +29,13 @@ set congestion_iterations 10
 set route_slack_floor -0.5
 
 # antennas
+# After the detailed route, diodes need the legalizer, which moved cells and
+# took a clean route (0 violations) back to 67,338, still 4,660 after seven
+# passes (route_4). Jumpers change only the wires of the nets that they mend,
+# so the routed stages repair with jumpers alone, in one round.
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_margin 30
-set antenna_iterations 5
+set antenna_rounds 1
+set antenna_repair_args {-jumper_only}
 
 # detailed route
 # The last stage of the detailed route (after two saved parts of ten passes)

@@ -73,15 +73,15 @@ proc detailed_route_saved {stage route_args} {
   }
 }
 
-# Rerouted nets can break the antenna rule again, so diodes are added and the
-# touched nets routed again for a few rounds.
+# Antenna repair after the route, and the touched nets routed again, for the
+# rounds that backend_config.tcl sets.
 proc detailed_route_with_antennas {prefix stage} {
   set route_args [list -output_drc $prefix.drc.rpt -droute_end_iter $::route_end_iteration \
     -drc_report_iter_step 10 -verbose 1]
   detailed_route_saved $stage $route_args
   set route_args [lreplace $route_args 3 3 $::antenna_route_end_iteration]
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    if {![repair_antennas $::diode_cell]} break
+  for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
+    if {![repair_antennas $::diode_cell {*}$::antenna_repair_args]} break
     detailed_route_saved $stage $route_args
   }
   check_antennas -report_file $prefix.antennas.rpt
