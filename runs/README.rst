@@ -101,6 +101,10 @@ groute_13c  3ed1f6e   global      -0.206    -0.319     +0.044    132       --   
                       route
 groute_13d  (0.25)    global      -0.205    -1.665     +0.079    76        --       --
                       route
+route_4     b300e1d   detailed    -1.155    -40.93     +0.055    132       0        --
+                      route
+eco_1       b300e1d   routed      -13.650   -133.22    +0.095    --        0        --
+                      repair
 signoff_0a  8bc71eb   sign-off    --        --         --        --        --       --
                       trial
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
@@ -148,7 +152,10 @@ The groute_13 rows ran the netlist of eaa025f with a placement region for the
 two ID tables and the address table (13a), the placer's routability mode
 (13b), soft blockages over the SRAM columns at a density of 0.30 (13c, adopted)
 and at 0.25 (13d); their timing is with global-route parasitics after the
-route stage's repair (runs/groute_13.rst). signoff_0a to signoff_0d ran
+route stage's repair (runs/groute_13.rst). route_4 is the detailed route of
+groute_13c in its saved stages and eco_1 the routed repair after it, both
+timed with extracted parasitics; their DRC figure is the router's count at
+the end (runs/route_4.rst). signoff_0a to signoff_0d ran
 sign-off checks on route_2e's global route without signal wires, taken
 through the finish stage (0a with the finish stage of 8bc71eb, the others
 after its rename of af47cbe); signoff_0c's DRC figure is for that GDS
@@ -175,6 +182,8 @@ Records
 - route_2.rst: the clock tree and route of the column floorplan (cts_5,
   route_2a to route_2e)
 - route_3.rst: the detailed route from the saved global route
+- route_4.rst: the detailed route of the spread placement and the routed
+  repair after it
 - groute_12.rst: cell padding and a lower density against the crowded south
   half of the middle
 - groute_13.rst: four placements against the crowded south half of the middle;
