@@ -105,6 +105,7 @@ route_4     b300e1d   detailed    -1.155    -40.93     +0.055    132       0    
                       route
 eco_1       b300e1d   routed      -13.650   -133.22    +0.095    --        0        --
                       repair
+signoff_1   b300e1d   sign-off    -13.658   --         +0.069    --        0        1,034,200
 signoff_0a  8bc71eb   sign-off    --        --         --        --        --       --
                       trial
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
@@ -159,7 +160,10 @@ the end (runs/route_4.rst). signoff_0a to signoff_0d ran
 sign-off checks on route_2e's global route without signal wires, taken
 through the finish stage (0a with the finish stage of 8bc71eb, the others
 after its rename of af47cbe); signoff_0c's DRC figure is for that GDS
-(runs/signoff_0.rst).
+(runs/signoff_0.rst). signoff_1 is the first whole sign-off run, on the
+final database and GDS of route_4 and eco_1; its hold is the worst over every
+corner and mode, its DRC figure is the deck's on the GDS and its area the
+final cell area (runs/signoff_1.rst, runs/signoff.csv).
 
 Records
 -------
@@ -190,4 +194,5 @@ Records
   soft blockages over the SRAM columns and a density of 0.30 adopted
 - signoff_0.rst: the finish stage and sign-off checks tried on the global
   route without wires
+- signoff_1.rst: the first whole sign-off run of the routed block
 - groute_9.rst: router derate, density and channel shares on that netlist

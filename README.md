@@ -27,57 +27,53 @@ and 3:2 from the synthesized area (0.664 mm2 of cells, 0.089 mm2 more for the
 scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
 (6,723,506 um2) inside a die of 3,197.46 x 2,137.92 um (6,835,914 um2).
 
-The RTL, the testbench, the protocol models and the flow through global
-routing are in place. All nine bench runs pass, and line and branch coverage
-and the mutant score meet sign-off's bars. The block is **not signed off**:
-no detailed route has finished yet, so there is no GDS, no hand-off views
-and no whole sign-off run either.
+The RTL, the testbench, the protocol models and the flow to GDS and the
+hand-off views are in place. All nine bench runs pass, and line and branch
+coverage and the mutant score meet sign-off's bars. The block is **not signed
+off**: the first whole sign-off run of the routed block (signoff_1, flow of
+commit b300e1d, runs/signoff_1.rst) fails on setup, slew and capacitance after
+the routed repair, on the antenna rule and on clock slew at the typical
+corner.
 
 The SRAMs first stood in two rows of four across the core, and the global
-route never came below 47,726 overflows (runs/groute_9.rst), because each row
-left only 445 um of its width for the wires between the south and the north.
-In two columns along the west and east edges, with the logic in the middle,
-the same netlist routes globally with 15 overflows (runs/groute_10.rst). After
-the clock tree, setup slack is +0.069 ns at ss_100C_1v60 and hold slack +0.090
-ns at ff_n40C_1v95, with placement parasitics (cts_5). The route stage's
-global route after the tree leaves 433 overflows, and its repair brings setup
-to -0.040 ns and hold to -0.076 ns with global-route parasitics (route_2e,
-runs/route_2.rst). The detailed route started from there (route_3,
-runs/route_3.rst). Its first passes cut 136,998 violations to 4,332 after
-nine, but from then on each pass took longer and cut less. The count was 451
-after pass 16 and 1,166 after pass 17, when the route was stopped before it
-finished. The rest sit in the south half of the middle, where engines 2 and 3
-and the register block's counter banks crowd met1, and where the global route
-had left most of its overflow. Padding the cells or a lower placement density
-only moved that crowding (runs/groute_12.rst). A trial showed that a detailed
-route can go on from saved wires, and the detailed route now runs in three
-stages that each save their database, so that a stopped route need not start
-again from the global route (runs/route_3.rst). The finish stage, the GDS
-stream and the sign-off checks that need no wires were tried on the global
-route without its detailed route: placement, macros, grid, logic equivalence
-with the synthesized netlist and the RTL, structure, crossings, the gate-level
-bench and the DRC deck pass there (runs/signoff_0.rst), which is no sign-off
-of the block. Every known miss is listed in `signoff/pending`, with its
-figure.
+route never came below 47,726 overflows (runs/groute_9.rst). In two columns
+along the west and east edges, with the logic in the middle, the same netlist
+routes globally (runs/groute_10.rst), but the placer packed the logic towards
+the phy pins on the south edge, and the detailed route of that placement
+(route_3) did not end in a working day: 451 violations were left after pass
+16, in the crowded south half of the middle (runs/route_3.rst). Soft
+placement blockages over both SRAM columns and a placement density of 0.30
+spread the middle: no 100 um square holds more than 46% of cell area (61%
+before), and the global route after the tree leaves 132 overflows instead of
+433 (groute_13c, runs/groute_13.rst). That placement routes to 0 violations
+in three saved stages of 55, 14 and 22 minutes at eight threads (route_4,
+runs/route_4.rst). With extracted parasitics, setup WNS is then -1.155 ns at
+ss_100C_1v60 and hold WNS +0.055 ns at ff_n40C_1v95. The routed repair stage
+(eco_1) brought setup to -0.089 ns on its own timing, but timed the nets it
+had changed without parasitics; after the route it left two `clkbuf_1`
+repeaters on a 0.94 pF net, and setup WNS fell to -13.650 ns. Antenna repair
+with diodes after the route unsettled the clean route (67,338 violations),
+and with jumpers alone it inserted nothing, so 1,463 nets break the antenna
+rule. Every known miss is listed in `signoff/pending`, with its figure.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload`, commit b2f7c25 |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload`, commit b2f7c25 |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload`, commit b2f7c25 |
-| core_clk 80 MHz at ss_100C_1v60 | estimate: placed WNS +0.382 ns with ideal clocks; +0.069 ns after the clock tree, placement parasitics | open until routed | groute_10 and cts_5, commit 0ca3a34 (runs/groute_10.rst, runs/route_2.rst) |
-| hold at ff_n40C_1v95 | estimate: +0.090 ns after the clock tree, placement parasitics | open until routed | cts_5, commit 0ca3a34 |
-| scan shift 20 MHz | estimate: setup WNS +19.536 ns after the clock tree; shift hold -0.088 ns at ff_n40C_1v95 (the register request synchronizer, for the routed repair stage) | open | cts_5, commit 0ca3a34 |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS -13.658 ns (75 of 28,889 endpoints) after the routed repair; -1.155 ns on the route before it | missed | signoff_1, flow of commit b300e1d (runs/signoff_1.rst, runs/route_4.rst) |
+| hold at ff_n40C_1v95 | met at every corner in both modes (worst +0.069 ns) | met | signoff_1, flow of commit b300e1d |
+| scan shift 20 MHz | shift mode's setup and hold items pass; the shift simulation through all eight chains passes on the routed netlist with aligned and skewed clocks | met | signoff_1 and `final-scan`, flow of commit b300e1d |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | floorplan report, groute_10, commit 0ca3a34 |
-| eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes with aligned and skewed clocks | met on the placed netlist | `make scan-check` on the placement of groute_10, commit 0ca3a34 |
-| zero cells outside the list | none outside the list | met (placed) | compliance report, CI run on commit 738321f |
-| routing on met1 to met4 | global route overflow 15 after placement (20 rounds), 433 after the clock tree (10 rounds); detailed route stopped unfinished (451 violations after pass 16, 1,166 after pass 17) | open | groute_10 (commit 0ca3a34), route_2e (commit 9a2f39a) and route_3 (flow of commit 738321f) (runs/groute_10.rst, runs/route_3.rst) |
-| static IR drop 3% per rail | not run: needs the routed design's power | open | no run yet (signoff/pending, scm_top:ir) |
+| eight balanced chains | 1,775 or 1,776 scan flops each (chain 7 holds 1,775 and its falling-edge retiming flop; 14,205 on chains); the shift simulation passes on the routed netlist | met | `final-scan` on the final database, flow of commit b300e1d |
+| zero cells outside the list | none outside the list in the routed netlist | met | `final-compliance`, flow of commit b300e1d |
+| routing on met1 to met4 | detailed route with 0 violations, DRC deck clean, LVS matched; 1,463 nets over the antenna ratio | antenna open | route_4, eco_1 and signoff_1, flow of commit b300e1d (runs/route_4.rst, runs/signoff_1.rst) |
+| static IR drop 3% per rail | 0.04% on VPWR and VGND, with the grid fed over every met5 strap (no pad points given) | met, weakly judged | signoff_1, flow of commit b300e1d |
 | about 38,000 cells | 86,013 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | synth, commit 4a9fd7a |
 
-Figures marked estimates rest on the SRAM's typical-only timing model, which
-the flow derates by 10% at every corner, and on placement parasitics.
+Timing rests on the SRAM's typical-only timing model, which the flow derates
+by 10% at every corner.
 
 ## Using it
 
