@@ -21,25 +21,39 @@ proc write_summary {path title} {
 set route_access_attempts 30
 set route_saved_clear_pins {RESET_B}
 set route_saved_cleared 0
+
+# Removes the wires of the given nets, skipping supplies and unrouted nets,
+# and returns how many lost their wires.
+proc clear_wires {nets} {
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
+}
+
 proc detailed_route_saved {stage route_args} {
   set block [ord::get_db_block]
   set log $::build_dir/logs/$stage.log
-  set seen 0
-  set cleared 0
-  foreach net [expr {$::route_saved_cleared ? {} : [$block getNets]}] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] in $::route_saved_clear_pins} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-        break
+  if {!$::route_saved_cleared} {
+    set nets {}
+    foreach net [$block getNets] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in $::route_saved_clear_pins} {
+          lappend nets $net
+          break
+        }
       }
     }
+    set cleared [clear_wires $nets]
+    if {$cleared} {
+      puts "route: wires of $cleared nets on [join $::route_saved_clear_pins {, }] pins removed before routing from saved wires"
+    }
+    set ::route_saved_cleared 1
   }
-  if {$cleared} {
-    puts "route: wires of $cleared nets on [join $::route_saved_clear_pins {, }] pins removed before routing from saved wires"
-  }
-  set ::route_saved_cleared 1
+  set seen 0
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
@@ -50,39 +64,38 @@ proc detailed_route_saved {stage route_args} {
     set handle [open $log r]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    set cleared 0
+    set nets {}
     set cells 0
     foreach {line pin} [lrange $pins [expr {2 * $seen}] end] {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]
+      if {![regexp {^(.*)/[^/]+$} $pin -> inst_name]
           || [set inst [$block findInst $inst_name]] eq "NULL"} {
         error "DRT-1231 on a pin that cannot be found: $pin"
       }
       incr cells
       foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+        if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
       }
     }
     if {$cells == 0} {
       error "DRT-1231 without a pin in $log"
     }
     set seen [expr {[llength $pins] / 2}]
-    puts "route: attempt $attempt, $cells pins without an access point, wires of $cleared nets removed, route started again"
+    puts "route: attempt $attempt, $cells pins without an access point, wires of [clear_wires $nets] nets removed, route started again"
   }
 }
 
 # Antenna repair after the route, and the touched nets routed again, for the
 # rounds that backend_config.tcl sets.
-proc detailed_route_with_antennas {prefix stage} {
-  set route_args [list -output_drc $prefix.drc.rpt -droute_end_iter $::route_end_iteration \
+proc route_args {prefix end_iteration} {
+  return [list -output_drc $prefix.drc.rpt -droute_end_iter $end_iteration \
     -drc_report_iter_step 10 -verbose 1]
-  detailed_route_saved $stage $route_args
-  set route_args [lreplace $route_args 3 3 $::antenna_route_end_iteration]
+}
+
+proc detailed_route_with_antennas {prefix stage} {
+  detailed_route_saved $stage [route_args $prefix $::route_end_iteration]
   for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
     if {![repair_antennas $::diode_cell {*}$::antenna_repair_args]} break
-    detailed_route_saved $stage $route_args
+    detailed_route_saved $stage [route_args $prefix $::antenna_route_end_iteration]
   }
   check_antennas -report_file $prefix.antennas.rpt
 }

@@ -35,12 +35,12 @@ corners, sdc, constrained, exceptions and routing passed their items.
 Checks
 ------
 
-The tool's check lines (the detail lines of the open checks are in
-signoff/pending and below)::
+The tool's check lines, with the lock line's folder name left out (the detail
+lines of the open checks are in signoff/pending and below)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the checkout, so nothing was compared)
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s
     FAIL  structure    7 of 8 items passed, 47 s
