@@ -101,6 +101,16 @@ groute_13c  3ed1f6e   global      -0.206    -0.319     +0.044    132       --   
                       route
 groute_13d  (0.25)    global      -0.205    -1.665     +0.079    76        --       --
                       route
+route_3c    eaa025f   detailed    --        --         --        433       117,285  --
+                      route
+route_4a    f5f0820   detailed    --        --         --        132       DRT-1231 --
+                      route
+route_4b    23b26e9   detailed    --        --         --        132       111      --
+                      route
+route_4c    9e604dc   detailed    --        --         --        132       4,660    --
+                      route
+route_4d    (one)     detailed    --        --         --        132       82,880   --
+                      route
 route_4     b300e1d   detailed    -1.155    -40.93     +0.055    132       0        --
                       route
 eco_1       b300e1d   routed      -13.650   -133.22    +0.095    --        0        --
@@ -156,7 +166,16 @@ and at 0.25 (13d); their timing is with global-route parasitics after the
 route stage's repair (runs/groute_13.rst). route_4 is the detailed route of
 groute_13c in its saved stages and eco_1 the routed repair after it, both
 timed with extracted parasitics; their DRC figure is the router's count at
-the end (runs/route_4.rst). signoff_0a to signoff_0d ran
+the end (runs/route_4.rst). Five detailed routes were stopped: route_3c,
+the saved-part route of route_2e's placement, in pass 1 of part 1 when
+groute_13c was adopted (its figure is the count at 60% of that pass);
+route_4a, part 2 of route_4, on DRT-1231 and then in its third restart when
+the reset nets were cleared beforehand instead; route_4b, route_4's last
+stage with 64 passes, after pass 7, when the pass limit was cut; route_4c,
+the last stage with diode repair, after the seventh pass of the route that
+followed the diodes; and route_4d, the whole detailed route in one run from
+groute_13c's global route (droute.tcl started from 6_groute.odb), in pass 2
+once route_4's part 2 had run clean (runs/route_4.rst). signoff_0a to signoff_0d ran
 sign-off checks on route_2e's global route without signal wires, taken
 through the finish stage (0a with the finish stage of 8bc71eb, the others
 after its rename of af47cbe); signoff_0c's DRC figure is for that GDS
