@@ -101,7 +101,7 @@ groute_13c  3ed1f6e   global      -0.206    -0.319     +0.044    132       --   
                       route
 groute_13d  (0.25)    global      -0.205    -1.665     +0.079    76        --       --
                       route
-route_3c    eaa025f   detailed    --        --         --        433       117,285  --
+route_3c    eaa025f   detailed    --        --         --        433       93,591   --
                       route
 route_4a    f5f0820   detailed    --        --         --        132       DRT-1231 --
                       route
@@ -167,8 +167,9 @@ route stage's repair (runs/groute_13.rst). route_4 is the detailed route of
 groute_13c in its saved stages and eco_1 the routed repair after it, both
 timed with extracted parasitics; their DRC figure is the router's count at
 the end (runs/route_4.rst). Five detailed routes were stopped: route_3c,
-the saved-part route of route_2e's placement, in pass 1 of part 1 when
-groute_13c was adopted (its figure is the count at 60% of that pass);
+the saved-part route of route_2e's placement, in pass 2 of part 1 when
+groute_13c was adopted (its figure is the count at 90% of that pass, after
+136,998 and 95,139, as in route_3);
 route_4a, part 2 of route_4, on DRT-1231 and then in its third restart when
 the reset nets were cleared beforehand instead; route_4b, route_4's last
 stage with 64 passes, after pass 7, when the pass limit was cut; route_4c,

@@ -58,8 +58,9 @@ run from the same global route (route_4d, droute.tcl started from
 6_groute.odb, eight threads), as a fallback should routes from saved wires
 keep failing. It repeated part 1's first passes (118,046, 82,880) and was
 stopped in pass 2 once part 2 ran. The route of route_2e's placement in saved
-parts (route_3c), started at the beginning of this work, was stopped in
-pass 1 of part 1 (117,285 at 60% of that pass) when groute_13c was adopted.
+parts (route_3c), started at the beginning of this work, repeated route_3
+(136,998, 95,139) and was stopped in pass 2 of part 1 (93,591 at 90% of that
+pass) when groute_13c was adopted.
 
 With the jumper-only round (b300e1d) the last stage ran again from part 2's
 saved wires (1,334 s, peak 7.9 GB) and repeated the passes above to 0
