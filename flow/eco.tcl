@@ -36,10 +36,13 @@ global_route -start_incremental
 # it did two clkbuf_1 repeaters on a 0.94 pF net in eco_1. The files are read
 # before any edit, since repair stops on parasitics that an edit made
 # through the database left stale (EST-0104).
-estimate_parasitics -placement
-foreach scene {slow fast} {
-  read_spef -corner $scene $build_dir/6_route_$scene.spef
+proc routed_parasitics {} {
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::build_dir/6_route_$scene.spef
+  }
 }
+routed_parasitics
 # Port budgets count from the registers' mean clock arrival, which the SDC
 # computes when it is read. Read before the parasitics, it took the tree
 # without its wires, and the input paths looked about 0.35 ns better than
@@ -59,14 +62,34 @@ set before [routed_figures $report_dir/6_route.drc.rpt]
 # tree before routing), so a leaf is split when a clock pin on it is over
 # 200 ps at the slow corner, 134 ps at typical by that ratio. Its sinks are
 # cut in halves along the longer side until each group spans at most
-# clock_split_span um (x plus y) and holds at most clock_split_loads pins,
-# and each group gets a clock buffer at its centre, so every sink of the leaf
-# keeps the same number of stages. A lone sink far from its driver gets a
-# buffer beside it.
+# clock_split_span um (x plus y) and holds at most clock_split_loads pins.
+# Each group gets a copy of the leaf's buffer at its centre, fed from the
+# net that feeds the leaf's buffer, so that its sinks keep the same number
+# of stages. A buffer below the leaf instead (the first form of this repair)
+# made the split leaves' registers later by a stage: on run 7's tree before
+# routing, 37 port registers of core_clk then lay beyond the 0.5 ns port-skew
+# window against 1 before (an uncommitted probe). A leaf driven by a clock
+# gate, which cannot be copied, gets the buffers below it. A leaf buffer left
+# without loads is removed with its net.
 set clock_pin_slew_slow 0.200
 set clock_split_span 150.0
 set clock_split_loads 12
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
+
+# A new cell goes on the row and site grid, since the legalizer left cells
+# placed off the site grid where they were (DPL-0006 on a probe of this
+# repair).
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] grid_x grid_y
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+proc place_on_grid {inst x y} {
+  set dbu $::dbu
+  set col [expr {round(($x * $dbu - $::grid_x) / double($::site_width))}]
+  set row [expr {round(($y * $dbu - $::grid_y) / double($::row_height))}]
+  $inst setLocation [expr {$::grid_x + $col * $::site_width}] [expr {$::grid_y + $row * $::row_height}]
+  $inst setPlacementStatus PLACED
+}
 
 proc split_groups {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -83,9 +106,24 @@ proc split_groups {sinks} {
     [split_groups [lrange $sorted $half end]]]
 }
 
+# The buffer that drives a net and the net that feeds it, or an empty list
+# when the driver is not a one-input buffer.
+proc leaf_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} { return {} }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return {} }
+    return [list $inst [$input getNet]]
+  }
+  return {}
+}
+
 set split_report [open $report_dir/7_eco_clock_split.rpt w]
-puts $split_report [format "%-40s %6s %9s %7s" net sinks "slew ns" groups]
+puts $split_report [format "%-40s %6s %9s %7s  %s" net sinks "slew ns" groups fed]
 set split_count 0
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set sinks {}
@@ -100,17 +138,24 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  if {$worst <= $clock_pin_slew_slow} continue
+  if {$worst > $clock_pin_slew_slow} {
+    lappend split_nets [list $net $sinks $worst]
+  }
+}
+foreach entry $split_nets {
+  lassign $entry net sinks worst
   set groups [split_groups $sinks]
-  puts $split_report [format "%-40s %6d %9.3f %7d" [$net getName] [llength $sinks] $worst [llength $groups]]
+  set leaf [leaf_buffer $net]
+  set feed [expr {[llength $leaf] ? [lindex $leaf 1] : $net}]
+  puts $split_report [format "%-40s %6d %9.3f %7d  %s" [$net getName] [llength $sinks] $worst \
+    [llength $groups] [expr {[llength $leaf] ? "beside the leaf buffer" : "below the leaf"}]]
   foreach group $groups {
     set name "clock_split_$split_count"
     incr split_count
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $name]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    place_on_grid $buffer $x $y
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach sink $group {
@@ -118,12 +163,100 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $output
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $output
+  }
+  if {[llength $leaf] && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [lindex $leaf 0]
+    odb::dbNet_destroy $net
   }
 }
 close $split_report
 puts "eco: $split_count clock buffers split long tree leaves"
+
+# SRAM clock wires
+# Each SRAM's clk1 pin sits at the far top corner of its macro, 800 to 2,000
+# um from the nearest tree leaf (reports/5_cts_memory_clocks.rpt). The clock
+# tree stage gives such a pin a clkbuf_16 beside a leaf's driver, and that
+# buffer drove the whole wire: clk1 of context 4 read 1.53 ns of slew after
+# the detailed route, against the SDC's 1.0 ns (route_6), and 0.42 to 1.22 ns
+# at the slow corner on placement estimates before routing. So a wire from
+# the buffer to an SRAM clock pin longer than memory_repeat_pitch um along an
+# L (first along y to the channel above the macro, then along x) gets
+# repeaters, evenly spaced at most that far apart, the last
+# memory_repeat_last um before the pin. A wire's delay grows with the square
+# of its length, so the SRAM's clock arrives about as early or earlier than
+# before, which the repair below then times.
+set memory_repeat_pitch 350.0
+set memory_repeat_last 30.0
+set memory_repeat_channel 3.0
+
+proc l_point {from to distance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set vertical [expr {abs($y1 - $y0)}]
+  if {$distance <= $vertical} {
+    return [list $x0 [expr {$y0 + ($y1 >= $y0 ? $distance : -$distance)}]]
+  }
+  set along [expr {$distance - $vertical}]
+  return [list [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}] $y1]
+}
+
+set repeat_report [open $report_dir/7_eco_memory_clocks.rpt w]
+puts $repeat_report [format "%-52s %8s %9s %9s" pin "wire um" repeaters "slew ns"]
+set repeat_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $memory_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { error "eco: [$inst getName]/$pin_name has no driver" }
+    lassign [$driver getLocation] x y
+    set from [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lassign [$iterm getAvgXY] found x y
+    set pin_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set to [list [lindex $pin_xy 0] [expr {[lindex $pin_xy 1] + $memory_repeat_channel}]]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set slew [get_property [sta::find_pin "[$inst getName]/$pin_name"] slew_max]
+    if {$length <= $memory_repeat_pitch} continue
+    set last [expr {$length - $memory_repeat_last}]
+    set count [expr {int(ceil($last / $memory_repeat_pitch))}]
+    $iterm disconnect
+    set base [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin_name}" _]
+    for {set k 1} {$k <= $count} {incr k} {
+      lassign [l_point $from $to [expr {$last * $k / $count}]] rx ry
+      set name "${base}_repeater_$k"
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $name]
+      place_on_grid $repeater $rx $ry
+      [$repeater findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [$repeater findITerm X] connect $net
+      incr repeat_count
+    }
+    $iterm connect $net
+    puts $repeat_report [format "%-52s %8.1f %9d %9.3f" "[$inst getName]/$pin_name" $length $count $slew]
+  }
+}
+close $repeat_report
+puts "eco: $repeat_count repeaters on SRAM clock wires"
+
+# The new clock cells are legalized at once, with every cell free to move.
+# With the routed cells locked, the legalizer left new cells on top of them
+# (DPL-0005 on a probe of this repair on run 7's tree); free, it moved 95
+# cells for 91 new ones. A moved cell's nets lose their wires below, as any
+# changed net does.
+detailed_placement
+# Edits made through the database leave the parasitics stale, which stops the
+# repair (EST-0104 on that probe), so the estimates and the extracted files
+# are read again, and the SDC after them. The new and changed clock nets keep
+# their placement estimates; the files name a few nets that no longer exist.
+routed_parasitics
+read_sdc $func_sdc
 # repair
 # The trees are left alone, and clock cells are not used as data repeaters.
 set clock_nets {}
@@ -170,7 +303,13 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# Should the legalizer leave a new cell on a locked one, as it did with the
+# clock cells above, every cell is freed and legalized once more.
+if {[catch {check_placement -verbose} message]} {
+  puts "eco: $message with the routed cells locked; legalized again with every cell free"
+  detailed_placement
+  check_placement -verbose
+}
 
 # A net whose pins changed or moved loses its wires and is routed again.
 set rerouted 0
