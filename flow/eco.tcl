@@ -369,13 +369,22 @@ proc worse_classes {before after} {
   return $worse
 }
 
+# A candidate whose route stops is left out, and the verdict says why: on
+# run 7 the detailed route after 720 diodes stopped on DRT-0352 (input route
+# guides congested).
 set candidates [list 7_eco_repair [candidate 7_eco_repair $report_dir/7_eco.drc.rpt]]
+set stopped {}
 if {[dict get [lindex $candidates 1] antenna_nets] > 0} {
-  set inserted [repair_antennas $diode_cell -diode_only -ratio_margin $antenna_ratio_margin]
-  puts "eco: antenna repair on the routed wires, result $inserted"
-  detailed_route_saved eco [route_args $report_dir/7_eco_diodes $eco_diode_route_end_iteration]
-  check_antennas -report_file $report_dir/7_eco_diodes.antennas.rpt
-  lappend candidates 7_eco_diodes [candidate 7_eco_diodes $report_dir/7_eco_diodes.drc.rpt]
+  if {[catch {
+    set inserted [repair_antennas $diode_cell -diode_only -ratio_margin $antenna_ratio_margin]
+    puts "eco: antenna repair on the routed wires, result $inserted"
+    detailed_route_saved eco [route_args $report_dir/7_eco_diodes $eco_diode_route_end_iteration]
+    check_antennas -report_file $report_dir/7_eco_diodes.antennas.rpt
+    lappend candidates 7_eco_diodes [candidate 7_eco_diodes $report_dir/7_eco_diodes.drc.rpt]
+  } message]} {
+    puts "eco: the diode candidate stopped: $message"
+    lappend stopped [format "%-14s %s" 7_eco_diodes "stopped: $message"]
+  }
 }
 
 # verdict
@@ -398,7 +407,7 @@ foreach key [dict keys $before] {
   foreach {name figures} $candidates { puts -nonewline $handle [format " %14s" [dict get $figures $key]] }
   puts $handle ""
 }
-puts $handle [join $lines \n]
+puts $handle [join [concat $lines $stopped] \n]
 if {$chosen ne ""} {
   puts $handle "taken: $chosen"
   puts $handle "accepted"
