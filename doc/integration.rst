@@ -9,13 +9,12 @@ chip the block is timed by its Liberty model. The ports, registers and protocol
 rules are in the interface specification, and how the block is built is in the
 implementation plan.
 
-Every figure below is from the routed database of run signoff_1 (flow of
-commit b300e1d). That block is not signed off, because setup, slew and
-capacitance after the routed repair, the antenna rule and clock slew at the
-typical corner are open. The closure run of commit 30b5608 (signoff_2,
-runs/signoff_2.rst) was signed off on a later build, whose database was lost
-with its machine before these figures could be read from it, so they are
-refreshed by the next closure run.
+Every figure below is from the final database of route_7, the build of
+the closure run signoff_3 and of release 1.0 (commit a1288f4,
+runs/route_7.rst and runs/signoff_3.rst), unless it names another run. That
+block is not signed off: setup on one register crossing, hold in the shift
+mode, slew on one ``reg_clk`` leaf, clock slew and port skew, and the antenna
+rule are open (``signoff/pending``).
 
 Views
 -----
@@ -137,11 +136,12 @@ The two nets alternate 13.6 um apart. Below met5 the block has met4 straps
 (1.6 um at a 27.14 um pitch) and met1 rails, which the chip does not reach.
 
 The static IR drop limit is 3% on each rail, which is the block's share, so the
-chip's own drop to the straps adds to it. Run signoff_1 (flow of commit b300e1d)
-measured 0.04% on ``VPWR`` and on ``VGND`` (0.755 mV and 0.757 mV). Sign-off
-computed it at the typical corner, in the functional mode, from the power of
-the bench workload (``test=workload``) on the final netlist, with 4 mW added
-for each SRAM (174.48 mW in all). No pad or bump points
+chip's own drop to the straps adds to it. Run signoff_3 measured 0.04% on
+``VPWR`` and on ``VGND`` (worst 0.755 mV and 0.757 mV). Sign-off computed it
+at the typical corner, in the functional mode, from the power of the bench
+workload (``test=workload``) on the final netlist: 176.54 mW in all, 67.66 mW
+of it in the SRAMs, whose power is only what their Liberty states, so power
+and drop are estimates. No pad or bump points
 were given, so sign-off fed each grid over every met5 strap, and the figure
 shows only the drop inside the block below the straps. The chip's grid has to
 be judged with the straps fed as they really are.
@@ -161,16 +161,23 @@ SRAM pins are ``clk0`` and ``clk1`` of the eight macros, all on ``core_clk``.
 ==============  ========  =========  =====  ========  =========  ========  =========
 Corner          Clock     Sinks      Pins   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 ==============  ========  =========  =====  ========  =========  ========  =========
-ss_100C_1v60    core_clk  registers  14118  4.775     5.185      5.439     0.663
-ss_100C_1v60    core_clk  SRAM       16     4.964     5.448      5.945     0.981
-ss_100C_1v60    reg_clk   registers  87     4.854     5.383      5.632     0.778
-tt_025C_1v80    core_clk  registers  14118  2.694     2.906      3.049     0.355
-tt_025C_1v80    core_clk  SRAM       16     2.805     3.084      3.421     0.616
-tt_025C_1v80    reg_clk   registers  87     2.714     3.011      3.152     0.439
-ff_n40C_1v95    core_clk  registers  14118  1.780     1.911      2.002     0.222
-ff_n40C_1v95    core_clk  SRAM       16     1.857     2.040      2.277     0.419
-ff_n40C_1v95    reg_clk   registers  87     1.792     1.986      2.078     0.286
+ss_100C_1v60    core_clk  registers  14118  5.022     5.729      6.824     1.802
+ss_100C_1v60    core_clk  SRAM       16     5.339     5.964      6.459     1.119
+ss_100C_1v60    reg_clk   registers  87     5.614     6.018      6.573     0.959
+tt_025C_1v80    core_clk  registers  14118  2.833     3.211      3.792     0.959
+tt_025C_1v80    core_clk  SRAM       16     3.013     3.365      3.643     0.630
+tt_025C_1v80    reg_clk   registers  87     3.154     3.407      3.778     0.625
+ff_n40C_1v95    core_clk  registers  14118  1.871     2.112      2.481     0.609
+ff_n40C_1v95    core_clk  SRAM       16     1.992     2.223      2.400     0.408
+ff_n40C_1v95    reg_clk   registers  87     2.095     2.269      2.530     0.435
 ==============  ========  =========  =====  ========  =========  ========  =========
+
+These are route_7's figures (``make clock-report`` in signoff_3's command).
+The skew is wider than signoff_1's (1.802 against 0.663 ns for ``core_clk`` at
+ss_100C_1v60): late gated trees and one early group of context leaves
+(runs/route_7.rst), which also break sign-off's port-skew window. The chip
+should budget its paths to the block's ports with the model's arcs, which
+hold these latencies, and not with a single latency figure.
 
 The smallest and largest of each clock, registers and SRAM pins together, match
 the model's minimum and maximum clock tree path arcs.
@@ -227,12 +234,14 @@ same timer, parasitics and constraints as the model, and they agree to
 0.1 ps. For the clock-to-output arcs the model takes the output buffer's delay
 into a lumped load from the buffer's own table, while the block sees the
 routed net to the pin with the load at its end. At 10 fF that leaves the model
-3 to 15 ps below the block (ss_100C_1v60 worst, ``csr_ack``). An error of
+2 to 10 ps below the block on route_7 (ss_100C_1v60 worst, ``csr_rdata[0]``;
+3 to 15 ps on signoff_1's block). An error of
 0.02 ns is under half the 0.05 ns hold uncertainty of the block's constraints
 and 0.4% of the tightest port budget, so it does not change what the budgets
 mean. A model from another corner (1 ns and more apart), a clock driver counted
 into every arc, or the output load counted twice (15 to 59 ps, found by this
-check and mended) are all larger. On the views of signoff_1 all 144 arcs pass,
+check and mended) are all larger. On the views of route_7 (signoff_3) all 144 arcs
+pass, 48 at each corner,
 and ``make timing-model-case`` shows the check failing on a copy of the typical
 model with one setup arc moved by 0.2 ns.
 
@@ -271,7 +280,7 @@ Chain  Ports                  Scan flops   Clock
 The chains hold 14,205 flops, the retiming flop among them. The retiming flop lets chain 7 tolerate skew
 between the two clock ports of up to about half a scan period. The shift
 simulation through all eight chains passed on the routed netlist with aligned
-and skewed clocks (``final-scan``, flow of commit b300e1d). The SRAM arrays are
+and skewed clocks (``final-scan`` in signoff_3, commit a1288f4). The SRAM arrays are
 not covered by scan.
 
 Checks

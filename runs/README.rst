@@ -133,6 +133,14 @@ signoff_2   30b5608   sign-off    -0.327    -1.897     -0.356    --        2    
 route_6     0be492b   detailed    +0.195    0.0        +0.072    177       3        --
                       route
 probe_6     (probe)   clock tree  --        --         --        --        --       --
+route_7     cb8b148   detailed    -0.104    -0.203     +0.044    183       0        --
+                      route
+probe_7     (probe)   clock tree  --        --         --        --        --       --
+eco_4       e569e39   routed      -3.055    -18.263    -0.124    --        0        --
+                      repair
+eco_5       a1288f4   routed      -3.055    -18.263    -0.124    --        0        --
+                      repair
+signoff_3   a1288f4   sign-off    -0.107    -0.211     -0.432    --        0        1,124,647
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
                       trial
 signoff_0c  af47cbe   sign-off    --        --         --        --        0        --
@@ -199,6 +207,13 @@ after its rename of af47cbe); signoff_0c's DRC figure is for that GDS
 final database and GDS of route_4 and eco_1; its hold is the worst over every
 corner and mode, its DRC figure is the deck's on the GDS and its area the
 final cell area (runs/signoff_1.rst, runs/signoff.csv).
+route_7's WNS and hold are the route stage's reading of its extraction
+(SDC read before the SPEF); eco_4 and eco_5 are the candidate of the routed
+repair on its own extraction, both rejected by its verdict, and their hold is
+at ff_n40C_1v95. signoff_3 is the sign-off of route_7's detailed route, its
+hold the worst over every corner and mode (shift, ss_100C_1v60), and its DRC
+figure is the deck's on the GDS. probe_7 is uncommitted scripts on route_7's
+databases (runs/route_7.rst).
 
 Records
 -------
@@ -240,3 +255,6 @@ Records
 - signoff_2.rst: the closure run's routed repair (eco_3), sign-off and the
   release run that the machine's shutdown cut off
 - route_6.rst: the closure flow with tie cells from synthesis, to the route
+- route_7.rst: the build of signoff_3, its two routed repairs (eco_4, eco_5)
+  and the port-skew probes (probe_7)
+- signoff_3.rst: sign-off of route_7's detailed route and release run 1.0
