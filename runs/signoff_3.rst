@@ -17,8 +17,9 @@ A release run (``signoff run ... --release -j 3``) was started beside it once
 the views were written. The machine then ran out of memory: the kernel killed
 one of sign-off's routing tile sessions (11.7 GB), and the routing check
 reported an error in place of a result. The release run was stopped, the
-routing check was run again alone (below), and the release run was made again
-on its own after the project's checks had finished.
+routing check was run again without it (below, beside the project's checks),
+and the release run was made again on its own after the project's checks had
+finished.
 
 Verdict
 -------
@@ -68,10 +69,11 @@ The misses:
   448.42 against 400.
 - routing: the error above, not a routing fault. ``signoff run
   signoff/scm_top.toml --only routing -j 3 --out build/signoff-routing`` on
-  the same build afterwards (428 s) passed every real item (6 of 7); its one
-  failure was the stale pending row of signoff_2's shorts ("nothing fails
-  under the pending row scm_top:routing: remove the row"). So the router's
-  checker finds no violation on route_7, as the DRC deck does.
+  the same build afterwards (428 s, beside the project's checks) passed every
+  real item (6 of 7); its one failure was the stale pending row of signoff_2's
+  shorts ("nothing fails under the pending row scm_top:routing: remove the
+  row"). So the router's checker finds no violation on route_7, as the DRC
+  deck does.
 
 Figures (runs/signoff.csv, written by this run): synthesized cells 86,005,
 cell area 1.1246e6 um2, power 176.54 mW, IR drop 0.042% (0.757 mV), wire
