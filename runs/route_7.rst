@@ -140,7 +140,18 @@ ungated mean of 6.10 ns, and the balance adds delay to early trees only. The
 14 ``reg_clk`` registers beyond are late ``u_csr_bridge`` registers. So the
 port-skew miss has two causes in the tree itself: late gated trees, which
 the tree stage cannot speed up, and early ungated leaves on the west side;
-a delay cell (``clkdlybuf4s15_2``, 0.35 ns at slow) ahead of each early
-leaf's buffer would bring the early ones inside the window, and the gated
-trees need their gates nearer the root or a lighter tree below them. Neither
-is in the flow yet.
+a delay cell ahead of each early leaf's buffer should bring the early ones
+inside the window, and the gated trees need their gates nearer the root or a
+lighter tree below them. Neither is in the flow yet.
+
+A further probe on the routed database put one ``clkdlybuf4s15_2`` (0.35 ns
+at slow) ahead of the buffer of each ungated ``core_clk`` leaf whose port
+registers all lie more than 0.40 ns early and would stay within +0.40 ns
+after it: 85 leaves. Timed again with the route's SPEF (the new short nets on
+placement estimates, no legalization, no reroute), 1 ``core_clk`` port
+register stays beyond the window, ``u_csr.address[473]`` at +1.066 ns, with
+the mean moved from 5.888 to 5.902 ns. The probe's ``reg_clk`` count uses the
+same 0.5 ns window, while sign-off allows ``reg_clk`` 3% of its 40 ns period
+(1.2 ns), which is why sign-off reports no ``reg_clk`` port skew; the probe's
+``core_clk`` count (118) is close to sign-off's (121) but not equal, since it
+finds the port registers by its own fan-in and fan-out search.
