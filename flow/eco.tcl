@@ -33,9 +33,9 @@ global_route -start_incremental
 # Placement estimates come first and the extracted files then replace them on
 # every routed net. The repair estimates each net that it creates or changes,
 # where it would otherwise time the net with wire-load models (EST-0027), as
-# it did two clkbuf_1 repeaters on a 0.94 pF net in eco_1. The files are read
-# before any edit, since repair stops on parasitics that an edit made
-# through the database left stale (EST-0104).
+# it did two clkbuf_1 repeaters on a 0.94 pF net in eco_1. An edit made
+# through the database leaves them stale, which stops the repair (EST-0104),
+# so they are read again after the clock edits below.
 proc routed_parasitics {} {
   estimate_parasitics -placement
   foreach scene {slow fast} {
@@ -218,8 +218,7 @@ foreach inst [$block getInsts] {
     lassign [$driver getLocation] x y
     set from [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     lassign [$iterm getAvgXY] found x y
-    set pin_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set to [list [lindex $pin_xy 0] [expr {[lindex $pin_xy 1] + $memory_repeat_channel}]]
+    set to [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $memory_repeat_channel}]]
     set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     set slew [get_property [sta::find_pin "[$inst getName]/$pin_name"] slew_max]
     if {$length <= $memory_repeat_pitch} continue
