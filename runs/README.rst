@@ -141,6 +141,10 @@ eco_4       e569e39   routed      -3.055    -18.263    -0.124    --        0    
 eco_5       a1288f4   routed      -3.055    -18.263    -0.124    --        0        --
                       repair
 signoff_3   a1288f4   sign-off    -0.107    -0.211     -0.432    --        0        1,124,647
+signoff_3r  a1288f4   sign-off    --        --         --        --        0        --
+                      routing
+release_0   a1288f4   release     --        --         --        --        --       --
+                      run
 release_1   26001e7   release     -0.107    -0.211     -0.432    --        0        1,124,647
                       run
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
@@ -215,7 +219,10 @@ repair on its own extraction, both rejected by its verdict, and their hold is
 at ff_n40C_1v95. signoff_3 is the sign-off of route_7's detailed route, its
 hold the worst over every corner and mode (shift, ss_100C_1v60), and its DRC
 figure is the deck's on the GDS; release_1 is the release run on the same
-build with signoff_3's pending list (runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
+build with signoff_3's pending list, release_0 the release run started
+beside signoff_3 and stopped after the machine ran out of memory, and
+signoff_3r the routing check on the same build afterwards, without it (router
+violations 0; runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
 databases (runs/route_7.rst).
 
 Records

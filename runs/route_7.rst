@@ -64,6 +64,17 @@ SRAM pin ``g_context[0]...u_macro/din0[3]`` and its repeater's input at
 The routed repair, first form (eco_4, commit e569e39)
 -----------------------------------------------------
 
+Before it ran, its clock edits were tried on route_7's clock-tree database
+(probe_7, below) and its first half, up to the legalization after the
+repair, on the global-route database, both as uncommitted copies of the
+stage (two to four threads). They found the three faults that commit e569e39
+mends before the stage ran: new cells left off the site grid (DPL-0006) and
+on locked cells (DPL-0005) by the legalizer, and the repair stopping on
+parasitics left stale by the edits (EST-0104). After the repair that test
+read setup +0.085 ns and hold +0.100 ns on placement estimates. The same
+front half of commit a1288f4's successor, run again, gave the same SRAM wires
+and repeater counts.
+
 - Clock leaves: 30 leaves with a clock pin over 0.200 ns at the slow corner,
   216 sinks, split into 61 groups, each under a ``clkbuf_8`` copy of the leaf
   buffer fed from the leaf buffer's input (reports/7_eco_clock_split.rpt).

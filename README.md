@@ -75,8 +75,8 @@ next to its `scan_out` pin, and puts diodes in at global route
 | scan shift 20 MHz | shift setup passes (+19.96 ns at ss); shift hold misses (row above); the shift simulation through all eight chains passes on the routed netlist with aligned and skewed clocks | hold open | signoff_3 and `final-scan`, commit a1288f4 |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
 | outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_3, commit a1288f4 |
-| eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan`, commit a1288f4 |
-| zero cells outside the list | 120,155 instances of 138 masters, none outside the list | met | `views` compliance report, commit a1288f4 |
+| eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan` in signoff_3, commit a1288f4 |
+| zero cells outside the list | 120,155 instances of 138 masters, none outside the list | met | compliance report of route_7's views and `final-compliance` in signoff_3, commit a1288f4 |
 | routing on met1 to met4 | router and DRC deck clean, LVS matched; 267 nets over the antenna ratio | antenna missed | signoff_3, commit a1288f4 |
 | static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 176.54 mW | met, weakly judged | signoff_3, commit a1288f4 |
 | about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_3, commit a1288f4 |
