@@ -71,9 +71,9 @@ stage (two to four threads). They found the three faults that commit e569e39
 mends before the stage ran: new cells left off the site grid (DPL-0006) and
 on locked cells (DPL-0005) by the legalizer, and the repair stopping on
 parasitics left stale by the edits (EST-0104). After the repair that test
-read setup +0.085 ns and hold +0.100 ns on placement estimates. The same
-front half of commit a1288f4's successor, run again, gave the same SRAM wires
-and repeater counts.
+read setup +0.085 ns and hold +0.100 ns on placement estimates. The front half
+of commit 61fe798 (a comment and one simplified line), run again the same
+way, gave the same SRAM wire lengths and repeater counts.
 
 - Clock leaves: 30 leaves with a clock pin over 0.200 ns at the slow corner,
   216 sinks, split into 61 groups, each under a ``clkbuf_8`` copy of the leaf
