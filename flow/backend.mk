@@ -22,15 +22,15 @@ endef
 backend: views backend-reports
 
 # content stamps
-$(S)/cts: flow/cts.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/cts: flow/cts.tcl flow/clock_edits.tcl flow/hold.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/route: flow/route.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/route: flow/route.tcl flow/hold.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/droute_part: flow/droute_part.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/droute: flow/droute.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/eco: flow/eco.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/eco: flow/eco.tcl flow/clock_edits.tcl flow/hold.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/finish: flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(content_stamp)

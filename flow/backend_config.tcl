@@ -7,6 +7,17 @@ set memory_clock_pins {clk0 clk1}
 # An SRAM clock pin farther than this from its leaf gets a buffer of its own.
 set memory_clock_reach 300.0
 set memory_clock_buffer sky130_fd_sc_hd__clkbuf_16
+# Long clock wires get clkbuf_8 repeaters at most this far apart (um), the
+# last one this far before an SRAM pin, in the channel this far above it.
+set clock_repeat_pitch 350.0
+set clock_repeat_buffer sky130_fd_sc_hd__clkbuf_8
+set memory_repeat_last 30.0
+set memory_repeat_channel 3.0
+# Registers farther than this from their leaf's driver (um) are split off in
+# groups of at most this span (um, x plus y) and this many pins.
+set clock_leaf_reach 300.0
+set clock_split_span 150.0
+set clock_split_loads 12
 # Delay cells for balancing trees, with their delay at the slow corner in ns.
 set balance_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.87

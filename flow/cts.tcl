@@ -3,6 +3,7 @@ source flow/config.tcl
 set start_db $build_dir/4_place.odb
 source flow/setup.tcl
 source flow/backend_config.tcl
+source flow/hold.tcl
 read_sdc $func_sdc
 
 set block [ord::get_db_block]
@@ -176,6 +177,89 @@ foreach entry $memory_clocks {
   lappend hookups [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName] $distance]
 }
 
+# long clock wires
+# Before routing, so that the router lays the edited tree. On route_7 these
+# edits came in the routed repair, whose reroute of the changed nets took
+# long detours and was rejected, and the route kept their misses.
+source flow/clock_edits.tcl
+clock_grid_init
+
+# Each SRAM's clk1 pin sits at the far top corner of its macro, 800 to 2,000
+# um from the nearest tree leaf (reports/5_cts_memory_clocks.rpt), and one
+# buffer drove the whole wire: clk1 of context 4 read 1.53 ns of slew after
+# the detailed route against the SDC's 1.0 ns (route_6). So a wire from the
+# driver to an SRAM clock pin longer than clock_repeat_pitch um along an L
+# (first along y to the channel above the macro, then along x) gets clkbuf_8
+# repeaters, evenly spaced at most that far apart, the last
+# memory_repeat_last um before the pin. A wire's delay grows with the square
+# of its length, so the SRAM's clock arrives about as early as before.
+set wire_report [open $report_dir/5_cts_clock_wires.rpt w]
+puts $wire_report [format "%-60s %6s %8s %9s" "net or pin" sinks "wire um" repeaters]
+foreach hookup $hookups {
+  lassign $hookup name net_name distance
+  lassign [split $name /] inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} { error "cts: $name has no driver" }
+  set from [inst_point $driver]
+  lassign [$iterm getAvgXY] found x y
+  set to [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $memory_repeat_channel}]]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  if {$length <= $clock_repeat_pitch} continue
+  $iterm disconnect
+  lassign [clock_chain $net $from $to $clock_repeat_pitch $memory_repeat_last $clock_repeat_buffer     [regsub -all {[^A-Za-z0-9_]} "${inst_name}_${pin_name}_repeater" _]] output count
+  $iterm connect $output
+  puts $wire_report [format "%-60s %6d %8.1f %9d" $name 1 $length $count]
+}
+
+# A leaf whose registers lie far from its driver drives one long wire. On
+# route_7 a reg_clk leaf buffer 550 um from its twelve u_csr_bridge.csr_rdata
+# registers got a routed wire of 0.35 pF and 3.0 kOhm, 1.313 ns of slew at
+# the slow corner, which placement estimates put at 0.284 ns; the tree
+# builder's leaves within 300 um routed under 0.25 ns. So the registers
+# farther than clock_leaf_reach um from their leaf's driver are cut into
+# groups of at most clock_split_span um and clock_split_loads pins, and each
+# group gets a clkbuf_8 at its centre, fed along an L from the driver by
+# repeaters at most clock_repeat_pitch um apart.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend leaf_nets $net }
+}
+set leaf_count 0
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set from [inst_point $driver]
+  set far {}
+  foreach sink [register_sinks $net] {
+    lassign $sink iterm x y
+    if {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) > $clock_leaf_reach} {
+      lappend far $sink
+    }
+  }
+  if {![llength $far]} continue
+  foreach group [split_groups $far $clock_split_span $clock_split_loads] {
+    set to [group_centre $group]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+    }
+    lassign [clock_chain $net $from $to $clock_repeat_pitch 0.0 $clock_repeat_buffer "clock_leaf_$leaf_count"] output count
+    incr leaf_count
+    foreach sink $group {
+      [lindex $sink 0] connect $output
+    }
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    puts $wire_report [format "%-60s %6d %8.1f %9d" [$net getName] [llength $group] $length $count]
+  }
+}
+close $wire_report
+puts "cts: $leaf_count far register groups of clock leaves buffered"
+estimate_parasitics -placement
+foreach port {core_clk reg_clk} {
+  dict set ungated_mean $port [mean_latency [tree_registers [[$block findBTerm $port] getNet]]]
+}
+
 # clock balance
 # Each tree is balanced on its own. The reg_clk tree came out about 3 ns (slow
 # corner) ahead of the core_clk one, which broke hold on every crossing in the
@@ -251,6 +335,127 @@ foreach entry $gate_plan {
   }
 }
 
+# port registers
+# The port budgets count from core_clk's mean register arrival, and sign-off
+# holds each port register within a window of it. On route_7, 117 port
+# registers of contexts 0 to 3 sat on ungated leaves 0.40 to 0.53 ns early at
+# the slow corner, and one (u_csr.address[473]) 1.08 ns late behind a clock
+# gate whose tree came out late from the tree builder, which the balance
+# above cannot mend, since it only delays. A clkdlybuf4s15_2 ahead of each
+# early leaf's buffer took the early ones inside the window on route_7's
+# routed database (an uncommitted probe). So an ungated leaf holding a port
+# register is delayed by one such cell when its earliest register is more
+# than port_early ns early and its latest stays port_early ns inside the
+# window after the cell; and a clock gate whose registers are more than
+# gate_late ns late on average takes its clock one level up the tree, which
+# skips one buffer.
+set port_early 0.30
+set gate_late 0.30
+set port_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
+set port_delay [dict get $balance_cells $port_delay_cell]
+estimate_parasitics -placement
+proc port_register_names {} {
+  set names {}
+  foreach pin [concat [get_pins -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] \
+      [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { lappend names [$inst getName] }
+  }
+  return [lsort -unique $names]
+}
+set port_names [port_register_names]
+set all_mean [mean_latency [concat [tree_registers [[$block findBTerm core_clk] getNet]] \
+  {*}[lmap entry $gate_plan {if {[lindex $entry 1] ne "core_clk"} continue; lindex $entry 2}]]]
+# Port registers more than 0.5 ns from the mean, and the worst.
+proc port_spread {handle label} {
+  sta::worst_slack_cmd max
+  set out 0
+  set worst 0.0
+  set count 0
+  foreach iterm [concat [tree_registers [[$::block findBTerm core_clk] getNet]] \
+      {*}[lmap entry $::gate_plan {if {[lindex $entry 1] ne "core_clk"} continue; lindex $entry 2}]] {
+    if {[lsearch -sorted $::port_names [[$iterm getInst] getName]] < 0} continue
+    set latency [slow_latency $iterm]
+    if {$latency eq ""} continue
+    incr count
+    set offset [expr {$latency - $::all_mean}]
+    if {abs($offset) > 0.5} { incr out }
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  puts $handle [format "%s: %d of %d port registers more than 0.5 ns from the mean, worst %+.3f ns" $label $out $count $worst]
+}
+set skew_report [open $report_dir/5_cts_port_skew.rpt w]
+puts $skew_report "core_clk register mean [format %.3f $all_mean] ns at the slow corner, placement estimates"
+puts $skew_report [format "%-52s %6s %6s %8s %8s  %s" "leaf net or clock gate" regs ports early late edit]
+port_spread $skew_report before
+set leaf_plan {}
+foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
+  set registers [registers_on $net]
+  if {![llength $registers]} continue
+  set ports 0
+  set offsets {}
+  foreach iterm $registers {
+    set latency [slow_latency $iterm]
+    if {$latency eq ""} continue
+    lappend offsets [expr {$latency - $all_mean}]
+    if {[lsearch -sorted $port_names [[$iterm getInst] getName]] >= 0} { incr ports }
+  }
+  if {!$ports || ![llength $offsets]} continue
+  set early [tcl::mathfunc::min {*}$offsets]
+  set late [tcl::mathfunc::max {*}$offsets]
+  set driver [net_driver $net]
+  if {$early < -$port_early && $late + $port_delay <= $port_early
+      && $driver ne "" && [$driver findITerm A] ne "NULL"} {
+    lappend leaf_plan [list $driver]
+    puts $skew_report [format "%-52s %6d %6d %+8.3f %+8.3f  %s" [$net getName] [llength $registers] $ports $early $late \
+      "[regsub {.*__} $port_delay_cell {}] ahead of [$driver getName]"]
+  }
+}
+foreach entry $leaf_plan {
+  set driver [lindex $entry 0]
+  delay_ahead [list [$driver findITerm A]] [list $port_delay_cell]
+}
+# Up to two levels, each kept only where it made the gate's registers earlier
+# on average: a level up can also mean a longer wire.
+set pulled 0
+for {set level 1} {$level <= 2} {incr level} {
+  set moves {}
+  foreach entry $gate_plan {
+    lassign $entry inst clock registers
+    if {$clock ne "core_clk"} continue
+    set mean [mean_latency $registers]
+    if {$mean eq "" || $mean - $all_mean <= $gate_late} continue
+    set clock_iterm [$inst findITerm CLK]
+    set lower [$clock_iterm getNet]
+    set driver [net_driver $lower]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"
+        || ![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper
+    lappend moves [list $inst $clock_iterm $registers $lower $upper $mean]
+  }
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move inst clock_iterm registers lower upper mean
+    set after [mean_latency $registers]
+    set kept [expr {$after < $mean}]
+    if {$kept} {
+      incr pulled
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $lower
+    }
+    puts $skew_report [format "%-52s %6d %6s %8s %+8.3f  level %d: clock from %s, %+.3f, %s" [$inst getName] \
+      [llength $registers] - - [expr {$mean - $all_mean}] $level [$upper getName] [expr {$after - $all_mean}] \
+      [expr {$kept ? "kept" : "undone"}]]
+  }
+  estimate_parasitics -placement
+}
+puts $skew_report "[llength $leaf_plan] leaves delayed, $pulled clock gate moves kept"
+port_spread $skew_report after
+close $skew_report
+
 estimate_parasitics -placement
 set handle [open $report_dir/5_cts_clock_balance.rpt w]
 puts $handle "register mean arrival at the slow corner, ns"
@@ -277,13 +482,8 @@ estimate_parasitics -placement
 # limit, and the timing repair below works on the slews that this leaves.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
-# The shift enable is freed for hold repair only, so that chain hops get hold
-# buffers together with the functional paths. Its setup paths at the functional
-# period are not real.
 repair_timing -setup -setup_margin $setup_margin -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
+hold_repair $hold_margin
 
 # legalize
 detailed_placement

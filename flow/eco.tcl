@@ -4,6 +4,8 @@ set start_db $build_dir/6_route.odb
 source flow/setup.tcl
 source flow/backend_config.tcl
 source flow/routed.tcl
+source flow/clock_edits.tcl
+source flow/hold.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -54,57 +56,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 set before [routed_figures $report_dir/6_route.drc.rpt]
 
 # clock leaves
-# A tree leaf whose registers lie far apart drives one long wire: reg_clk's 87
-# registers are spread over the die, and its leaves reached 576 ps of clock
-# slew at tt_025C_1v80 in sign-off (limit 150 ps, signoff_2). The eco times
-# the slow corner only, where the same leaves read 1.49 times their typical
-# slew (0.392 against 0.263 ns at u_csr_bridge.bus_wdata[0], on route_6's
-# tree before routing), so a leaf is split when a clock pin on it is over
-# 200 ps at the slow corner, 134 ps at typical by that ratio. Its sinks are
-# cut in halves along the longer side until each group spans at most
-# clock_split_span um (x plus y) and holds at most clock_split_loads pins.
-# Each group gets a copy of the leaf's buffer at its centre, fed from the
-# net that feeds the leaf's buffer, so that its sinks keep the same number
-# of stages. A buffer below the leaf instead (the first form of this repair)
-# made the split leaves' registers later by a stage: on run 7's tree before
-# routing, 37 port registers of core_clk then lay beyond the 0.5 ns port-skew
-# window against 1 before (an uncommitted probe). A leaf driven by a clock
-# gate, which cannot be copied, gets the buffers below it. A leaf buffer left
-# without loads is removed with its net.
-set clock_pin_slew_slow 0.200
-set clock_split_span 150.0
-set clock_split_loads 12
+# The clock tree stage splits off registers far from their leaf's driver and
+# puts repeaters on the SRAM clock wires, before routing. What the route
+# still leaves over the clock slew limit (150 ps at tt_025C_1v80) is split
+# here. The eco times the slow corner only. On route_7's routed database the
+# split leaves of core_clk read up to 0.239 ns at the slow corner, and none
+# of their pins missed the typical limit in sign-off (signoff_3), so a leaf
+# is split when a clock pin on it is over 0.24 ns at the slow corner. Its
+# sinks are cut into groups as in the tree stage. Each group gets a copy of
+# the leaf's buffer at its centre, fed from the net that feeds the leaf's
+# buffer, so that its sinks keep the same number of stages. A buffer below
+# the leaf instead (the first form of this repair) made the split leaves'
+# registers later by a stage: on run 7's tree before routing, 37 port
+# registers of core_clk then lay beyond the 0.5 ns port-skew window against 1
+# before (an uncommitted probe). A leaf driven by a clock gate, which cannot
+# be copied, gets the buffers below it. A leaf buffer left without loads is
+# removed with its net.
+set clock_pin_slew_slow 0.240
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
-
-# A new cell goes on the row and site grid, since the legalizer left cells
-# placed off the site grid where they were (DPL-0006 on a probe of this
-# repair).
-set first_row [lindex [$block getRows] 0]
-lassign [$first_row getOrigin] grid_x grid_y
-set site_width [[$first_row getSite] getWidth]
-set row_height [[$first_row getSite] getHeight]
-proc place_on_grid {inst x y} {
-  set dbu $::dbu
-  set col [expr {round(($x * $dbu - $::grid_x) / double($::site_width))}]
-  set row [expr {round(($y * $dbu - $::grid_y) / double($::row_height))}]
-  $inst setLocation [expr {$::grid_x + $col * $::site_width}] [expr {$::grid_y + $row * $::row_height}]
-  $inst setPlacementStatus PLACED
-}
-
-proc split_groups {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 ||
-      ($dx + $dy <= $::clock_split_span && [llength $sinks] <= $::clock_split_loads)} {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-    [split_groups [lrange $sorted $half end]]]
-}
+clock_grid_init
 
 # The buffer that drives a net and the net that feeds it, or an empty list
 # when the driver is not a one-input buffer.
@@ -126,17 +96,12 @@ set split_count 0
 set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set sinks {}
+  set sinks [register_sinks $net]
   set worst 0.0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
-        || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$worst > $clock_pin_slew_slow} {
     lappend split_nets [list $net $sinks $worst]
@@ -144,7 +109,7 @@ foreach net [$block getNets] {
 }
 foreach entry $split_nets {
   lassign $entry net sinks worst
-  set groups [split_groups $sinks]
+  set groups [split_groups $sinks $clock_split_span $clock_split_loads]
   set leaf [leaf_buffer $net]
   set feed [expr {[llength $leaf] ? [lindex $leaf 1] : $net}]
   puts $split_report [format "%-40s %6d %9.3f %7d  %s" [$net getName] [llength $sinks] $worst \
@@ -152,10 +117,8 @@ foreach entry $split_nets {
   foreach group $groups {
     set name "clock_split_$split_count"
     incr split_count
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $name]
-    place_on_grid $buffer $x $y
+    place_on_grid $buffer {*}[group_centre $group]
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach sink $group {
@@ -175,33 +138,9 @@ close $split_report
 puts "eco: $split_count clock buffers split long tree leaves"
 
 # SRAM clock wires
-# Each SRAM's clk1 pin sits at the far top corner of its macro, 800 to 2,000
-# um from the nearest tree leaf (reports/5_cts_memory_clocks.rpt). The clock
-# tree stage gives such a pin a clkbuf_16 beside a leaf's driver, and that
-# buffer drove the whole wire: clk1 of context 4 read 1.53 ns of slew after
-# the detailed route, against the SDC's 1.0 ns (route_6), and 0.42 to 1.22 ns
-# at the slow corner on placement estimates before routing. So a wire from
-# the buffer to an SRAM clock pin longer than memory_repeat_pitch um along an
-# L (first along y to the channel above the macro, then along x) gets
-# repeaters, evenly spaced at most that far apart, the last
-# memory_repeat_last um before the pin. A wire's delay grows with the square
-# of its length, so the SRAM's clock arrives about as early or earlier than
-# before, which the repair below then times.
-set memory_repeat_pitch 350.0
-set memory_repeat_last 30.0
-set memory_repeat_channel 3.0
-
-proc l_point {from to distance} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set vertical [expr {abs($y1 - $y0)}]
-  if {$distance <= $vertical} {
-    return [list $x0 [expr {$y0 + ($y1 >= $y0 ? $distance : -$distance)}]]
-  }
-  set along [expr {$distance - $vertical}]
-  return [list [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}] $y1]
-}
-
+# The clock tree stage puts repeaters on each SRAM clock wire longer than
+# clock_repeat_pitch um. A wire that is still longer (its driver moved in
+# legalization) gets them here, along the same L.
 set repeat_report [open $report_dir/7_eco_memory_clocks.rpt w]
 puts $repeat_report [format "%-52s %8s %9s %9s" pin "wire um" repeaters "slew ns"]
 set repeat_count 0
@@ -210,52 +149,39 @@ foreach inst [$block getInsts] {
   foreach pin_name $memory_clock_pins {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} { error "eco: [$inst getName]/$pin_name has no driver" }
-    lassign [$driver getLocation] x y
-    set from [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set from [inst_point $driver]
     lassign [$iterm getAvgXY] found x y
     set to [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $memory_repeat_channel}]]
     set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     set slew [get_property [sta::find_pin "[$inst getName]/$pin_name"] slew_max]
-    if {$length <= $memory_repeat_pitch} continue
-    set last [expr {$length - $memory_repeat_last}]
-    set count [expr {int(ceil($last / $memory_repeat_pitch))}]
+    if {$length <= $clock_repeat_pitch} continue
     $iterm disconnect
-    set base [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin_name}" _]
-    for {set k 1} {$k <= $count} {incr k} {
-      lassign [l_point $from $to [expr {$last * $k / $count}]] rx ry
-      set name "${base}_repeater_$k"
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $name]
-      place_on_grid $repeater $rx $ry
-      [$repeater findITerm A] connect $net
-      set net [odb::dbNet_create $block ${name}_clock]
-      $net setSigType CLOCK
-      [$repeater findITerm X] connect $net
-      incr repeat_count
-    }
-    $iterm connect $net
+    lassign [clock_chain $net $from $to $clock_repeat_pitch $memory_repeat_last $clock_repeat_buffer \
+      [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin_name}_eco_repeater" _]] output count
+    $iterm connect $output
+    incr repeat_count $count
     puts $repeat_report [format "%-52s %8.1f %9d %9.3f" "[$inst getName]/$pin_name" $length $count $slew]
   }
 }
 close $repeat_report
 puts "eco: $repeat_count repeaters on SRAM clock wires"
 
-# The new clock cells are legalized at once, with every cell free to move.
+# New clock cells are legalized at once, with every cell free to move.
 # With the routed cells locked, the legalizer left new cells on top of them
 # (DPL-0005 on a probe of this repair on run 7's tree); free, it moved 95
 # cells for 91 new ones. A moved cell's nets lose their wires below, as any
-# changed net does.
-detailed_placement
-# Edits made through the database leave the parasitics stale, which stops the
-# repair (EST-0104 on that probe), so the estimates and the extracted files
-# are read again, and the SDC after them. The new and changed clock nets keep
-# their placement estimates; the files name a few nets that no longer exist.
-routed_parasitics
-read_sdc $func_sdc
+# changed net does. Edits made through the database leave the parasitics
+# stale, which stops the repair (EST-0104 on that probe), so the estimates
+# and the extracted files are read again, and the SDC after them. The new and
+# changed clock nets keep their placement estimates; the files name a few
+# nets that no longer exist.
+if {$split_count + $repeat_count > 0} {
+  detailed_placement
+  routed_parasitics
+  read_sdc $func_sdc
+}
 # repair
 # The trees are left alone, and clock cells are not used as data repeaters.
 set clock_nets {}
@@ -271,18 +197,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # global route (GRT-0703).
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
 
-# In shift mode one tester clock drives both clock pins, so the paths between
-# core_clk and reg_clk need hold there (the request synchronizer missed by
-# 0.088 ns after the tree). The two functional clocks also rise together at
-# time 0, so hold repair drops their crossing exceptions for the while and
-# sees the same edges.
-unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+hold_repair $hold_margin
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

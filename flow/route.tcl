@@ -4,6 +4,7 @@ set start_db $build_dir/5_cts.odb
 source flow/setup.tcl
 source flow/backend_config.tcl
 source flow/routed.tcl
+source flow/hold.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -31,9 +32,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 set_dont_use [get_lib_cells $data_dont_use]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
+hold_repair $hold_margin
 global_route -start_incremental
 detailed_placement
 # Each global_route call sets the congestion rounds again, 50 unless given.

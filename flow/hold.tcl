@@ -1,0 +1,18 @@
+# Hold repair shared by the clock tree, global route and routed repair stages.
+# In shift mode one tester clock drives both clock pins, so the paths between
+# core_clk and reg_clk need hold there: u_csr_bridge.core_rdata_q to
+# csr_rdata missed hold in shift by 0.432 ns at the slow corner in sign-off
+# (signoff_3), when only the routed repair dropped these exceptions. The two
+# functional clocks rise together at time 0, so the repair drops their
+# crossing exceptions for the while and sees the same edges. The shift
+# enable is freed too, so that chain hops get hold buffers together with the
+# functional paths; its setup paths at the functional period are not real.
+proc hold_repair {margin} {
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+}
