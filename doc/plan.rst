@@ -120,6 +120,32 @@ Clock gates come from the RTL through ``scm_clock_gate`` (``sdlclkp``): one for
 each context datapath, each engine's address-frame parser, each ID table entry
 and each counter bank. Their test enable is ``scan_en``.
 
+The clock tree stage (``flow/cts.tcl``) edits the builder's trees before any
+routing, so that the router lays the final tree:
+
+- SRAM clock pins are taken off the clocks before the trees are built and
+  joined afterwards to an ungated leaf; a pin farther than 300 um from its
+  leaf gets a ``clkbuf_16`` beside the leaf's driver, and a wire longer than
+  350 um gets ``clkbuf_8`` repeaters along an L, the last 30 um before the
+  pin.
+- Registers farther than 300 um from their leaf's driver are split off in
+  groups of at most 150 um and 12 pins, each behind a ``clkbuf_8`` at its
+  centre, fed by repeaters at most 350 um apart. A routed leaf that drove
+  such a wire read 1.313 ns of clock slew at ss (route_7).
+- ``reg_clk``'s root and each early clock gate get clock delay cells that
+  bring their registers to ``core_clk``'s mean arrival, since in ``shift`` one
+  tester clock drives both ports.
+- Port registers must sit within 0.5 ns of the mean arrival. An ungated leaf
+  holding a port register whose earliest register is more than 0.30 ns early
+  gets a ``clkdlybuf4s15_2`` ahead of its buffer, if its latest stays inside
+  0.30 ns; a clock gate whose registers are more than 0.30 ns late takes its
+  clock from one level up the tree, up to two levels, each kept only when it
+  made them earlier.
+
+Hold repair in every stage drops the crossing's ``set_false_path -hold`` for
+the while, so that the crossing has hold in ``shift``, where it is timed as
+one clock.
+
 The two modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
 20 MHz scan clock. Full scan uses ``sdfrtp`` and ``sdfxtp`` flops in eight chains
 balanced within one flop, stitched by location after global placement. The

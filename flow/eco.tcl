@@ -29,6 +29,27 @@ foreach net [$block getNets] {
   set pins([$net getName]) [pin_list $net]
 }
 
+# Global-route guides of the reset nets, which the route from saved wires
+# clears (routed.tcl) and routes again although the repair did not touch
+# them. Left to the incremental global route, they were routed again round
+# long detours: in eco_8, 124 RESET_B pins read 3.3 ns of slew, against 2
+# slew pins before the repair. So a reset net whose pins did not change gets
+# back the guides that it was first routed with.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ni $route_saved_clear_pins} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $guides
+    break
+  }
+}
+
 global_route -start_incremental
 
 # parasitics
@@ -246,6 +267,21 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/7_eco_congestion.rpt
+set restored 0
+dict for {name guides} $saved_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![llength $guides] || $pins($name) ne [pin_list $net]} continue
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested term
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $new setIsConnectedToTerm $term
+  }
+  incr restored
+}
+puts "eco: $restored of [dict size $saved_guides] reset nets get back their first guides"
 detailed_route_with_antennas $report_dir/7_eco eco
 
 # candidates
