@@ -147,6 +147,19 @@ release_0   a1288f4   release     --        --         --        --        --   
                       run
 release_1   26001e7   release     -0.107    -0.211     -0.432    --        0        1,124,647
                       run
+route_8     97f9a6f   detailed    +0.195    0.0        +0.036    235       0        --
+                      route
+eco_6       97f9a6f   routed      -2.775    -15.534    -0.270    --        --       --
+                      repair
+eco_6b      (probe)   routed      -2.775    -15.534    -0.270    --        --       --
+                      repair
+eco_7       (probe)   routed      --        --         --        --        1,680    --
+                      repair
+eco_8       97f9a6f   routed      +0.197    0.0        +0.075    --        0        --
+                      repair
+signoff_4   97f9a6f   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
+eco_9       e7b6469   routed      +0.148    0.0        +0.076    --        0        --
+                      repair
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
                       trial
 signoff_0c  af47cbe   sign-off    --        --         --        --        0        --
@@ -224,6 +237,17 @@ beside signoff_3 and stopped after the machine ran out of memory, and
 signoff_3r the routing check on the same build afterwards, without it (router
 violations 0; runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
 databases (runs/route_7.rst).
+route_8's WNS and hold are the route stage's reading of its extraction. eco_6,
+eco_6b and eco_7 ran the routed repair on a copy of route_7's routed database
+(eco_6 with the repair of 97f9a6f; eco_6b with no congestion rounds in its
+incremental global route, uncommitted; eco_7 with guides bounded by each
+rerouted net's pins, uncommitted, stopped after five passes with the router
+violations shown); eco_8 is route_8's own repair, rejected by its verdict
+with 124 slew pins, and eco_9 the same with the reset nets' first guides
+restored (commit e7b6469), rejected with 86. Their WNS and hold are each candidate's own extraction.
+signoff_4 is the sign-off of route_8's detailed route; its hold is the worst
+over every corner and mode (ff_n40C_1v95) and its area the final cell area
+(runs/route_8.rst, runs/signoff_4.rst).
 
 Records
 -------
@@ -268,3 +292,6 @@ Records
 - route_7.rst: the build of signoff_3, its two routed repairs (eco_4, eco_5)
   and the port-skew probes (probe_7)
 - signoff_3.rst: sign-off of route_7's detailed route and release run 1.0
+- route_8.rst: the clock tree edits before routing, the routed repair on them
+  (eco_8) and three repair probes on route_7's database (eco_6, eco_6b, eco_7)
+- signoff_4.rst: sign-off of route_8's detailed route

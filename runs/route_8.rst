@@ -91,10 +91,11 @@ verdict (reports/7_eco_verdict.rpt)::
     7_eco_diodes   stopped: DRT-0352
     rejected: every candidate worse in some class
 
-The 124 slew pins are RESET_B pins at up to 3.31 ns (``g_engine[2]``'s
-``lookup_addr`` registers): the reset nets, which the repair did not touch,
-lost their wires before the route and came back from the incremental global
-route round long detours. The finish stage took 6_route. Stage time 1,789 s.
+The list of 124 slew pins was led by RESET_B pins at up to 3.31 ns
+(``g_engine[2]``'s ``lookup_addr`` registers; the report was overwritten by
+eco_9 before the pins were counted by kind): the reset nets, which the
+repair did not touch, lose their wires before the route and came back from
+the incremental global route round long detours. The finish stage took 6_route. Stage time 1,789 s.
 
 Routed repair probes on route_7's database
 ------------------------------------------
@@ -118,3 +119,34 @@ database and SPEF, at three threads beside route_8.
   violations after its first pass and 1,680 after its fifth (eco_8's route of its
   changed nets read 14,143 and 413 after the same passes, and 0 after 15); it was stopped before sign-off started
   beside route_8, since it was converging too slowly to finish.
+
+The routed repair again (eco_9)
+-------------------------------
+
+After signoff_4, the clone was brought to commit e7b6469, in which the
+routed repair gives each reset net whose pins did not change the global-route
+guides that it was first routed with, and ``make eco FLOW_THREADS=12`` ran the
+repair again on route_8's database (1,811 s). It split the same leaf, added
+61 cells, routed 244 changed nets again, and restored the guides of all 494
+reset nets. Its verdict (reports/7_eco_verdict.rpt)::
+
+    class                   6_route   7_eco_repair
+    setup_wns                 0.195          0.148
+    hold_wns                  0.036          0.076
+    slew_pins                     2             86
+    capacitance_pins              0              2
+    antenna_nets                273            279
+    drc                           0              0
+    7_eco_repair   worse in setup_wns, slew_pins, capacitance_pins, antenna_nets
+    7_eco_diodes   stopped: DRT-0352
+    rejected: every candidate worse in some class
+
+Slew pins fell from 124 to 86: 58 SCE pins, 6 RESET_B pins and 22 data
+pins, up to 3.16 ns, many of them on ``g_engine[2]``'s ``lookup_addr``
+registers and the gates they drive. These are scan-enable and data nets that
+the legalizer's moves or the repair changed, routed again by the incremental
+global route; so the repair's reroute of changed nets, not only of the reset
+nets, takes the detours, and bounding their guides by their pins (eco_7) did
+not let the detailed router converge. The finish stage took 6_route again,
+and signoff_5 (runs/signoff_4.rst) signed
+off the same route with the pending list of e7b6469.

@@ -1,0 +1,83 @@
+signoff_4: sign-off of route_8
+===============================
+
+signoff_4 is the sign-off part of ``make signoff FLOW_THREADS=12`` in a clean
+clone of commit 97f9a6f with an empty build folder (route_8,
+runs/route_8.rst). The routed repair (eco_8) was rejected by its own verdict,
+so the finish stage (81 s) and the hand-off views came from route_8's
+detailed route, ``6_route.odb``. ``make final-signoff`` then ran ``signoff
+run signoff/scm_top.toml -j 12 --out build/signoff-full --record`` (2,031 s),
+alone on the machine, followed by the project's own checks, all started by
+that one command. ``signoff/pending`` was that of commit 97f9a6f, which still
+named signoff_3's misses.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF FAIL scm_top (not signed off): 24 passed; failed: slack; open: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Slack failed only because ``signoff/pending`` still held its row from
+signoff_3 ("nothing fails under the pending row scm_top:slack: remove the
+row"): every setup and hold item passed, so the slack class is closed on this
+build. The row is removed in commit e7b6469.
+
+Check lines (status, items)::
+
+    PASS design 14/14       PASS size 2/2          PASS structure 7/7
+    PASS bench 13/13        PASS equiv 6/6         PASS crossings 6/6
+    PASS placement 4/4      OPEN antenna 0/1       PASS mutants 2/2
+    PASS coverage 3/3       PASS gatesim 18/18     OPEN electrical 17/19
+    PASS parasitics 3/3     PASS corners 12/12     FAIL slack 45/46
+    PASS grid 7/7           PASS macros 7/7        PASS power 4/4
+    PASS rtl 7/7            PASS constrained 19/19 OPEN clocks 13/16
+    PASS exceptions 3/3     PASS sdc 21/21         PASS ir 2/2
+    PASS lvs 10/10          PASS routing 6/6       PASS drc 3/3
+    PASS goals 4/4
+
+The misses:
+
+- electrical: slew at ss_100C_1v60 on 2 pins in both modes, one net:
+  ``u_csr.below_q[0]`` SCE and ``ANTENNA_2944`` on it, 1.245 ns against the
+  SDC's 1.0 ns.
+- clocks: clock slew at tt_025C_1v80 153.33 ps against 150 on 1 of 14,205
+  pins in both modes, ``g_engine[0].u_engine.connected`` CLK (the one-register
+  leaf that eco_8 split at 0.245 ns at the slow corner); port skew in
+  ``func`` at ss_100C_1v60 0.5091 ns against 0.5, 5 of 3,162 port registers
+  over, worst ``g_context[4].u_context.tp_rx_data[9]`` at 6.316 ns against the
+  mean of 5.807 ns.
+- antenna: 273 nets break the rule, the first listed ``_005481_`` on met2 at
+  401.43 against 400.
+
+Figures (runs/signoff.csv, written by this run): synthesized cells 86,005,
+placed cells 120,592, cell area 1.1289e6 um2, power 177.62 mW, IR drop
+0.042% (0.757 mV), wire 8.5451e6 um, 990,869 vias, utilisation 51.73%, worst
+setup slack +0.195 ns (func, ss_100C_1v60), worst hold slack +0.028 ns (func
+and shift, ff_n40C_1v95), clock latency 6.283 ns, clock skew 1.239 ns, clock
+slew 153.33 ps. Hold in shift: +0.209 ns at ss, +0.092 ns at tt, +0.028 ns at
+ff.
+
+Against signoff_3
+-----------------
+
+=============================================  ===============  ===============
+class                                          signoff_3        signoff_4
+=============================================  ===============  ===============
+setup WNS, func, ss_100C_1v60 (ns)             -0.107           +0.195
+hold WNS, worst mode and corner (ns)           -0.432 (shift)   +0.028
+slew pins over the limit, ss_100C_1v60         15               2
+capacitance pins over the limit, ss            0                0
+antenna nets                                   267              273
+clock slew at tt_025C_1v80 (ps, pins)          934.34 (66)      153.33 (1)
+port skew, func, ss (ns)                       1.082            0.509
+router violations and DRC deck                 0, deck clean    0, deck clean
+LVS                                            matched          matched
+checks with real misses                        5                3
+=============================================  ===============  ===============
+
+Both runs signed off the detailed route without a routed repair. The
+difference is the clock tree stage of commit 97f9a6f: the far reg_clk and
+SRAM clock wires are buffered before routing, the crossing has hold repair
+in every stage, early port leaves are delayed and late clock gates moved up
+the tree (runs/route_8.rst).
