@@ -32,9 +32,10 @@ foreach net [$block getNets] {
 # Global-route guides of the reset nets, which the route from saved wires
 # clears (routed.tcl) and routes again although the repair did not touch
 # them. Left to the incremental global route, they were routed again round
-# long detours: in eco_8, 124 RESET_B pins read 3.3 ns of slew, against 2
-# slew pins before the repair. So a reset net whose pins did not change gets
-# back the guides that it was first routed with.
+# long detours: in eco_8 the repair's 124 slew pins, against 2 before it,
+# were led by RESET_B pins at 3.3 ns. So a reset net whose pins did not
+# change gets back the guides that it was first routed with (eco_9: 6 RESET_B
+# pins left among 86, the rest on changed nets).
 set saved_guides [dict create]
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
