@@ -91,7 +91,10 @@ clock-report:
 # Unlike the checks above, this target first builds the block to GDS and its
 # views. It then runs every check of sign-off in both modes and our own checks
 # on the routed result. Each check runs even when an earlier one failed, and
-# the target fails at the end if any did. Sign-off judges the files that
+# the target fails at the end if any did. The sign-off line carries the
+# tool's own verdict (PASS, OPEN or FAIL), and only SIGNOFF PASS counts as
+# passed: the tool exits with 0 on OPEN, which the target once reported as a
+# pass (signoff_5, whose verdict was OPEN). Sign-off judges the files that
 # signoff/scm_top.toml names, which are those of build/flow, and writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
@@ -110,6 +113,11 @@ signoff: views
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; failed="$$failed $$run"; \
+	  fi; \
+	  if [ $$run = signoff ]; then \
+	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(FINAL_CHECKS)/$$run.log | tail -1); \
+	    [ -n "$$verdict" ] || verdict=FAIL; \
+	    [ $$verdict = PASS ] || case "$$failed" in *signoff*) ;; *) failed="$$failed signoff";; esac; \
 	  fi; \
 	  printf '%-12s %s  %d s  %s\n' $$run $$verdict $$(( $$(date +%s) - start )) $(FINAL_CHECKS)/$$run.log \
 	    | tee -a $(FINAL_CHECKS)/summary.txt; \

@@ -160,6 +160,7 @@ eco_8       97f9a6f   routed      +0.197    0.0        +0.075    --        0    
 signoff_4   97f9a6f   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
 eco_9       e7b6469   routed      +0.148    0.0        +0.076    --        0        --
                       repair
+signoff_5   e7b6469   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
                       trial
 signoff_0c  af47cbe   sign-off    --        --         --        --        0        --
@@ -247,7 +248,9 @@ with 124 slew pins, and eco_9 the same with the reset nets' first guides
 restored (commit e7b6469), rejected with 86. Their WNS and hold are each candidate's own extraction.
 signoff_4 is the sign-off of route_8's detailed route; its hold is the worst
 over every corner and mode (ff_n40C_1v95) and its area the final cell area
-(runs/route_8.rst, runs/signoff_4.rst).
+(runs/route_8.rst, runs/signoff_4.rst). signoff_5 signed off the same route
+again after eco_9, with the pending list of e7b6469: SIGNOFF OPEN, no check
+failed.
 
 Records
 -------
@@ -294,4 +297,4 @@ Records
 - signoff_3.rst: sign-off of route_7's detailed route and release run 1.0
 - route_8.rst: the clock tree edits before routing, the routed repair on them
   (eco_8) and three repair probes on route_7's database (eco_6, eco_6b, eco_7)
-- signoff_4.rst: sign-off of route_8's detailed route
+- signoff_4.rst: sign-off of route_8's detailed route (signoff_4, signoff_5)

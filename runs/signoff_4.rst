@@ -81,3 +81,41 @@ difference is the clock tree stage of commit 97f9a6f: the far reg_clk and
 SRAM clock wires are buffered before routing, the crossing has hold repair
 in every stage, early port leaves are delayed and late clock gates moved up
 the tree (runs/route_8.rst).
+
+signoff_5: the same route with the pending list of e7b6469
+----------------------------------------------------------
+
+After eco_9 was rejected (runs/route_8.rst), ``make signoff FLOW_THREADS=12``
+ran again in the same clone, brought to commit e7b6469: the finish stage took
+route_8's ``6_route.odb`` again (85 s), the views were written anew, and the
+same sign-off command ran alone, with the pending list of e7b6469 (the slack
+row removed, the other rows restated with signoff_4's figures). It ended::
+
+    SIGNOFF OPEN scm_top (not signed off): 25 passed; open: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+No check failed; the three open classes are exactly the pending rows, each
+with its figure, cause and attempts. Check lines (status, items)::
+
+    PASS design 14/14       PASS size 2/2          PASS structure 7/7
+    PASS bench 13/13        PASS equiv 6/6         PASS placement 4/4
+    OPEN antenna 0/1        PASS coverage 3/3      PASS mutants 2/2
+    PASS gatesim 18/18      PASS crossings 6/6     PASS grid 7/7
+    PASS macros 7/7         PASS power 4/4         PASS ir 2/2
+    PASS parasitics 3/3     OPEN electrical 17/19  PASS corners 12/12
+    PASS slack 45/45        PASS rtl 7/7           PASS exceptions 3/3
+    PASS constrained 19/19  OPEN clocks 13/16      PASS sdc 21/21
+    PASS lvs 10/10          PASS routing 6/6       PASS drc 3/3
+    PASS goals 4/4
+
+The misses and every figure in runs/signoff.csv are signoff_4's, to the last
+digit (the two runs' records are identical).
+
+The project's own checks, started by the same command after sign-off, all
+passed again (scan 386 s, xcheck 15 s, compliance 1 s, floorplan 34 s,
+lef-keepout 1 s, timing-model 163 s, clock-report 162 s). The target's
+summary then listed the sign-off line as PASS and ended "SIGNOFF TARGET
+PASS", because it judged the tool by its exit status, which is 0 on an OPEN
+verdict. The target now takes the tool's own verdict line and passes only on
+SIGNOFF PASS (flow/checks.mk; tried by hand on signoff_5's log, which it
+reads as OPEN and failed, on a SIGNOFF PASS line and on an empty log, which
+it reads as FAIL).

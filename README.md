@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by `make image`, scripts/layout_image.py, from the final
-database of route_7, the build of signoff_3 and release 1.0) shows the cells
+database of route_8, the build of signoff_4 and signoff_5) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -30,29 +30,32 @@ scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
 The RTL, the testbench, the protocol models and the flow to GDS and the
 hand-off views are in place. All nine bench runs pass, and line and branch
 coverage and the mutant score meet sign-off's bars. **The block is not signed
-off.** Its closure run, `make signoff` from a clean checkout, started again
-once after its routed repair stopped (route_7 and signoff_3, commit a1288f4,
-runs/route_7.rst and runs/signoff_3.rst), ended SIGNOFF FAIL with 22 checks
-passed. In it the routing check lost a tile session to the machine's memory
-and LVS failed only on a stale pending row; the release run on the same build
-(release 1.0, below) passed both, and 25 checks in all. Closed: the DRC deck
-and the router's checker find no violation and LVS matches. Open, each in
-`signoff/pending` with its figure and the attempts made:
+off.** Its latest closure build, `make signoff FLOW_THREADS=12` from a clean
+clone of commit 97f9a6f (route_8, runs/route_8.rst), was signed off twice on
+the same detailed route: signoff_4 with the pending list of 97f9a6f, and
+signoff_5 with that of e7b6469 (runs/signoff_4.rst). signoff_5 ended:
 
-- slack: setup -0.107 ns on a bounded `reg_clk` to `core_clk` crossing, and
-  hold in the shift mode (-0.432 ns at ss) on a `core_clk` to `reg_clk`
-  crossing;
-- electrical: 15 slew pins over the SDC's 1.0 ns at ss, 12 of them clock pins
-  of one `reg_clk` leaf;
-- clocks: clock slew 934 ps against 150 at tt on 66 pins of `reg_clk`
-  leaves, and port skew 1.082 ns against 0.5 at ss (an early group of
-  context port registers and one late register behind a clock gate);
-- antenna: 267 nets over the ratio.
+    SIGNOFF OPEN scm_top (not signed off): 25 passed; open: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The routed repair that would mend the slews, the clock leaves and the shift
-hold was rejected by its own verdict, because its incremental reroute took
-long detours on some changed nets and left setup at -3.055 ns (eco_5,
-runs/route_7.rst). Release 1.0 went out from this build as it stands (below).
+Closed: setup and hold in both modes at every corner (setup +0.195 ns at ss,
+hold +0.028 ns at ff, the shift-mode crossing included), routing, LVS and the
+DRC deck, IR drop, and the project's own scan, reset, compliance, floorplan,
+keep-out, timing-model and clock-report checks. Open, each in
+`signoff/pending` with its figure, cause and attempts:
+
+- electrical: one scan-enable net (`u_csr.below_q[0]` SCE and a diode on it)
+  at 1.245 ns against the SDC's 1.0 ns at ss;
+- clocks: clock slew 153.33 ps against 150 at tt on one leaf pin
+  (`g_engine[0].u_engine.connected`), and port skew 0.509 ns against 0.5 at
+  ss (5 of 3,162 port registers);
+- antenna: 273 nets over the ratio.
+
+The routed repair that would buffer the slew net and split the leaf was
+rejected by its own verdict twice on this build (eco_8, eco_9): its
+incremental global route sends the nets that it changes, or whose cells the
+legalizer moved, round long detours, which left
+86 to 124 slew pins. Release 1.0 (below) went out from the earlier build
+route_7.
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -63,23 +66,27 @@ capacitance with margins of 30% before the tree and 20% at global route and
 splits nets at 600 um, keeps 0.4 ns of setup margin, holds each SRAM's read
 registers beside its read data pins through placement, ends each scan chain
 next to its `scan_out` pin, and puts diodes in at global route
-(runs/groute_14.rst).
+(runs/groute_14.rst). Its clock tree stage buffers long SRAM clock wires and
+far leaf registers, delays early port leaves and moves late clock gates up
+the tree before any routing, and every stage's hold repair includes the
+`core_clk`/`reg_clk` crossing for the shift mode (doc/plan.rst, Clocks,
+resets and modes; runs/route_8.rst).
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_3, commit a1288f4 |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_3, commit a1288f4 |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_3, commit a1288f4 |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS -0.107 ns (3 endpoints, the `u_csr_bridge.bus_addr` to `u_csr.bus_rdata` crossing) | missed | signoff_3, commit a1288f4 (runs/signoff_3.rst) |
-| hold at ff_n40C_1v95 | func +0.060 ns; the shift mode misses at every corner, worst -0.432 ns at ss on `u_csr_bridge.core_rdata_q` to `csr_rdata` | missed in shift | signoff_3, commit a1288f4 |
-| scan shift 20 MHz | shift setup passes (+19.96 ns at ss); shift hold misses (row above); the shift simulation through all eight chains passes on the routed netlist with aligned and skewed clocks | hold open | signoff_3 and `final-scan`, commit a1288f4 |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_4, commit 97f9a6f |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_4, commit 97f9a6f |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_4, commit 97f9a6f |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.195 ns | met | signoff_4, commit 97f9a6f (runs/signoff_4.rst) |
+| hold at ff_n40C_1v95 | +0.028 ns in func and in shift (shift +0.209 ns at ss, +0.092 ns at tt) | met | signoff_4, commit 97f9a6f |
+| scan shift 20 MHz | shift setup +19.14 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist with aligned and skewed clocks | met | signoff_4 and `final-scan`, commit 97f9a6f |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_3, commit a1288f4 |
-| eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan` in signoff_3, commit a1288f4 |
-| zero cells outside the list | 120,155 instances of 138 masters, none outside the list | met | compliance report of route_7's views and `final-compliance` in signoff_3, commit a1288f4 |
-| routing on met1 to met4 | router and DRC deck clean, LVS matched; 267 nets over the antenna ratio | antenna missed | signoff_3, commit a1288f4 |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 176.54 mW | met, weakly judged | signoff_3, commit a1288f4 |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_3, commit a1288f4 |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_4, commit 97f9a6f |
+| eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan` in signoff_4, commit 97f9a6f |
+| zero cells outside the list | 120,600 instances of 140 masters, none outside the list | met | compliance report of route_8's views and `final-compliance` in signoff_4, commit 97f9a6f |
+| routing on met1 to met4 | router and DRC deck clean, LVS matched; 273 nets over the antenna ratio | antenna missed | signoff_4, commit 97f9a6f |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.62 mW | met, weakly judged | signoff_4, commit 97f9a6f |
+| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_4, commit 97f9a6f |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
