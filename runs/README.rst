@@ -161,6 +161,8 @@ signoff_4   97f9a6f   sign-off    +0.195    0.0        +0.028    --        0    
 eco_9       e7b6469   routed      +0.148    0.0        +0.076    --        0        --
                       repair
 signoff_5   e7b6469   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
+release_2   e7b6469   release     +0.195    0.0        +0.028    --        0        1,128,935
+                      run
 signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
                       trial
 signoff_0c  af47cbe   sign-off    --        --         --        --        0        --
@@ -250,7 +252,7 @@ signoff_4 is the sign-off of route_8's detailed route; its hold is the worst
 over every corner and mode (ff_n40C_1v95) and its area the final cell area
 (runs/route_8.rst, runs/signoff_4.rst). signoff_5 signed off the same route
 again after eco_9, with the pending list of e7b6469: SIGNOFF OPEN, no check
-failed.
+failed; release_2 is the release run on that build (release 1.1).
 
 Records
 -------
@@ -298,3 +300,4 @@ Records
 - route_8.rst: the clock tree edits before routing, the routed repair on them
   (eco_8) and three repair probes on route_7's database (eco_6, eco_6b, eco_7)
 - signoff_4.rst: sign-off of route_8's detailed route (signoff_4, signoff_5)
+  and release run 1.1 (release_2)

@@ -119,3 +119,19 @@ verdict. The target now takes the tool's own verdict line and passes only on
 SIGNOFF PASS (flow/checks.mk; tried by hand on signoff_5's log, which it
 reads as OPEN and failed, on a SIGNOFF PASS line and on an empty log, which
 it reads as FAIL).
+
+Release run 1.1
+---------------
+
+``signoff run signoff/scm_top.toml --release -j 8 --out
+build/signoff-release`` ran on the same build after signoff_5's sign-off had
+finished, beside the project's own checks (about 43 minutes). It ended::
+
+    SIGNOFF FAIL scm_top (not signed off): 26 passed; failed: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars nothing may be open, so the three classes on the
+pending list fail, with signoff_5's figures; every other check passed, slack
+(45 of 45), routing (6 of 6), LVS (10 of 10), the DRC deck (3 of 3) and the
+record of runs/signoff.csv (18 of 18) among them. This is release 1.1: the
+block goes out from route_8's detailed route, not signed off, with those
+three classes open.

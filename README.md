@@ -53,9 +53,9 @@ keep-out, timing-model and clock-report checks. Open, each in
 The routed repair that would buffer the slew net and split the leaf was
 rejected by its own verdict twice on this build (eco_8, eco_9): its
 incremental global route sends the nets that it changes, or whose cells the
-legalizer moved, round long detours, which left
-86 to 124 slew pins. Release 1.0 (below) went out from the earlier build
-route_7.
+legalizer moved, round long detours, which left 86 to 124 slew pins.
+Release 1.1 (below) is this build; release 1.0 went out from the earlier
+build route_7.
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -91,19 +91,25 @@ resets and modes; runs/route_8.rst).
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the build of route_7 at commit a1288f4 (`make signoff
-FLOW_THREADS=12` from a clean clone; the pending list of commit 26001e7),
-taken from its detailed route because the routed repair rejected itself.
+### Release 1.1
+
+Release 1.1 is the build of route_8: `make signoff FLOW_THREADS=12` from a
+clean clone of commit 97f9a6f, taken from its detailed route because the
+routed repair rejected itself, with the finish stage and the views written
+again in the same clone at commit e7b6469 after the second rejected repair
+(eco_9) and the pending list of that commit (signoff_5, runs/signoff_4.rst).
 **It is not signed off.** Its release run, `signoff run signoff/scm_top.toml
---release -j 8` on that build, ended:
+--release -j 8` on that build, alone beside the project's own checks, ended:
 
-    SIGNOFF FAIL scm_top (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL scm_top (not signed off): 26 passed; failed: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-Under the release bars nothing may be open, so the four classes on the
-pending list (slack, electrical, clocks, antenna) fail there; every other
-check passed, routing, LVS and the DRC deck among them (runs/signoff_3.rst).
+Under the release bars nothing may be open, so the three classes on the
+pending list (electrical, clocks, antenna) fail there; every other check
+passed, slack (45 of 45 items, shift-mode hold included), routing, LVS, the
+DRC deck and the record of runs/signoff.csv (18 of 18) among them
+(runs/signoff_4.rst).
 
 The views are written by `make views` (and `make signoff`) into
 `build/flow/views/` and are not committed: `scm_top.gds`; the abstract
@@ -112,12 +118,18 @@ models `scm_top_ss_100C_1v60.lib`, `scm_top_tt_025C_1v80.lib` and
 `scm_top_ff_n40C_1v95.lib`, each from a session with only its corner loaded;
 the final netlist `scm_top.v`; SPEF for each corner; the constraints of each
 mode, `scm_top_func.sdc` and `scm_top_shift.sdc`; the approved cell list and
-the compliance report of the routed netlist (120,155 instances of 138
+the compliance report of the routed netlist (120,600 instances of 140
 masters, none outside the list). doc/integration.rst gives the pin map, the
 keep-out, the supply straps, the clock latencies, the port budgets, the
 resets, the scan ports and the IR figure of this build, and the two checks
 of the views (`make lef-keepout-check`, `make timing-model-check`) with their
 failing cases.
+
+### Release 1.0
+
+Release 1.0 was the build of route_7 at commit a1288f4, with the pending list
+of commit 26001e7. Its release run ended SIGNOFF FAIL with 25 passed and
+failed antenna, slack, clocks and electrical (runs/signoff_3.rst).
 
 ## Using it
 
