@@ -147,8 +147,13 @@ release_0   a1288f4   release     --        --         --        --        --   
                       run
 release_1   26001e7   release     -0.107    -0.211     -0.432    --        0        1,124,647
                       run
+cts_6a      (probe)   clock tree  +0.347    0.0        +0.087    --        --       --
+cts_6b      (probe)   clock tree  --        --         --        --        --       --
+cts_6c      (probe)   clock tree  +0.280    0.0        +0.087    --        --       --
+cts_6d      (probe)   clock tree  +0.213    0.0        +0.087    --        --       --
 route_8     97f9a6f   detailed    +0.195    0.0        +0.036    235       0        --
                       route
+probe_8     (probe)   clock tree  --        --         --        --        --       --
 eco_6       97f9a6f   routed      -2.775    -15.534    -0.270    --        --       --
                       repair
 eco_6b      (probe)   routed      -2.775    -15.534    -0.270    --        --       --
@@ -240,7 +245,11 @@ beside signoff_3 and stopped after the machine ran out of memory, and
 signoff_3r the routing check on the same build afterwards, without it (router
 violations 0; runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
 databases (runs/route_7.rst).
-route_8's WNS and hold are the route stage's reading of its extraction. eco_6,
+cts_6a to cts_6d are uncommitted tests of the new clock tree stage on
+route_7's placement, with propagated clocks (cts_6b stopped on a script
+error), and probe_8 a shift-mode report of route_8's clock tree database
+(runs/route_8.rst). route_8's WNS and hold are the route stage's reading of
+its extraction. eco_6,
 eco_6b and eco_7 ran the routed repair on a copy of route_7's routed database
 (eco_6 with the repair of 97f9a6f; eco_6b with no congestion rounds in its
 incremental global route, uncommitted; eco_7 with guides bounded by each

@@ -8,6 +8,28 @@ clock tree stage, delays early port leaves, moves late clock gates up the
 tree, and repairs the core_clk/reg_clk crossing's hold in every stage (doc/plan.rst,
 Clocks, resets and modes).
 
+Tests of the clock tree stage before the build
+----------------------------------------------
+
+Four runs of the new clock tree stage (uncommitted working copies of what
+became 97f9a6f) on route_7's placed database, at four threads, with
+FLOW_BUILD on a folder of their own; placement estimates:
+
+- cts_6a: setup +0.347 ns, hold +0.087 ns; no early leaf was delayed, since
+  the port registers' names from the timer did not match the database's (the
+  bracket escapes), and 37 clock gates moved up the tree, some later after the
+  move.
+- cts_6b: stopped with a Tcl error on an input port's pin, which has no
+  database instance.
+- cts_6c: 100 early leaves delayed, 37 gate moves; 173 of 3,165 port
+  registers beyond the 0.5 ns window before these edits (clock gates were
+  then split off with far registers and came out late); setup +0.280 ns.
+- cts_6d: clock gates left out of the far-register split and each gate move
+  undone when it made the gate's registers later: 28 far groups, 94 leaves
+  delayed, 22 moves kept, 29 port registers beyond the window before the
+  edits; its count after them read 0 of 0 on stale timing (mended before the
+  commit); setup +0.213 ns, hold +0.087 ns.
+
 Up to the detailed route
 ------------------------
 
@@ -45,8 +67,8 @@ The clock tree stage (reports/5_cts_clock_wires.rpt, 5_cts_port_skew.rpt,
   there; sign-off's figure on the routed block is in runs/signoff_4.rst;
 - 1,334 hold buffers, the crossing included.
 
-A shift-mode report of the stage's database (flow/backend_report.tcl on a
-copy, uncommitted run) read hold +0.080 ns at the fast corner and +0.371 ns at
+A shift-mode report of the stage's database (probe_8: flow/backend_report.tcl
+on a copy, uncommitted run) read hold +0.080 ns at the fast corner and +0.371 ns at
 the slow one, against -0.432 ns at ss in signoff_3 on the crossing
 ``u_csr_bridge.core_rdata_q`` to ``csr_rdata``.
 

@@ -85,6 +85,9 @@ resets and modes; runs/route_8.rst).
 | eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan` in signoff_4, commit 97f9a6f |
 | zero cells outside the list | 120,600 instances of 140 masters, none outside the list | met | compliance report of route_8's views and `final-compliance` in signoff_4, commit 97f9a6f |
 | routing on met1 to met4 | router and DRC deck clean, LVS matched; 273 nets over the antenna ratio | antenna missed | signoff_4, commit 97f9a6f |
+| slew at most the SDC's 1.0 ns (sign-off limit) | 2 pins over at ss, one scan-enable net (`u_csr.below_q[0]` SCE) at 1.245 ns | missed | signoff_4 and signoff_5, commit 97f9a6f |
+| clock slew at most 150 ps at tt (sign-off limit) | 153.33 ps on 1 of 14,205 clock pins (`g_engine[0].u_engine.connected`) | missed | signoff_4 and signoff_5, commit 97f9a6f |
+| port-register skew at most 0.5 ns (sign-off limit) | 0.509 ns at ss, 5 of 3,162 port registers over | missed | signoff_4 and signoff_5, commit 97f9a6f |
 | static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.62 mW | met, weakly judged | signoff_4, commit 97f9a6f |
 | about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_4, commit 97f9a6f |
 
