@@ -99,3 +99,24 @@ proc inst_point {inst} {
   lassign [$inst getLocation] x y
   return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
+
+# Repeaters on the wire from an SRAM clock pin's driver to the pin, along an
+# L (first along y to the channel above the macro, then along x), when the
+# wire is longer than clock_repeat_pitch um. Returns the wire's length and
+# the number of repeaters (0 when none went in).
+proc memory_clock_chain {iterm suffix} {
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$driver eq ""} { error "$name has no driver" }
+  set from [inst_point $driver]
+  lassign [$iterm getAvgXY] found x y
+  set to [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + $::memory_repeat_channel}]]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  if {$length <= $::clock_repeat_pitch} { return [list $length 0] }
+  $iterm disconnect
+  lassign [clock_chain $net $from $to $::clock_repeat_pitch $::memory_repeat_last $::clock_repeat_buffer \
+    [regsub -all {[^A-Za-z0-9_]} "${name}_$suffix" _]] output count
+  $iterm connect $output
+  return [list $length $count]
+}

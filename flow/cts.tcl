@@ -198,19 +198,10 @@ puts $wire_report [format "%-60s %6s %8s %9s" "net or pin" sinks "wire um" repea
 foreach hookup $hookups {
   lassign $hookup name net_name distance
   lassign [split $name /] inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  set driver [net_driver $net]
-  if {$driver eq ""} { error "cts: $name has no driver" }
-  set from [inst_point $driver]
-  lassign [$iterm getAvgXY] found x y
-  set to [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $memory_repeat_channel}]]
-  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  if {$length <= $clock_repeat_pitch} continue
-  $iterm disconnect
-  lassign [clock_chain $net $from $to $clock_repeat_pitch $memory_repeat_last $clock_repeat_buffer     [regsub -all {[^A-Za-z0-9_]} "${inst_name}_${pin_name}_repeater" _]] output count
-  $iterm connect $output
-  puts $wire_report [format "%-60s %6d %8.1f %9d" $name 1 $length $count]
+  lassign [memory_clock_chain [[$block findInst $inst_name] findITerm $pin_name] repeater] length count
+  if {$count} {
+    puts $wire_report [format "%-60s %6d %8.1f %9d" $name 1 $length $count]
+  }
 }
 
 # A leaf whose registers lie far from its driver drives one long wire. On
@@ -347,8 +338,8 @@ foreach entry $gate_plan {
 # register is delayed by one such cell when its earliest register is more
 # than port_early ns early and its latest stays port_early ns inside the
 # window after the cell; and a clock gate whose registers are more than
-# gate_late ns late on average takes its clock one level up the tree, which
-# skips one buffer.
+# gate_late ns late on average takes its clock from up to two levels up the
+# tree, each level skipping one buffer.
 set port_early 0.30
 set gate_late 0.30
 set port_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -364,16 +355,18 @@ proc port_register_names {} {
   return [lsort -unique $names]
 }
 set port_names [port_register_names]
-set all_mean [mean_latency [concat [tree_registers [[$block findBTerm core_clk] getNet]] \
-  {*}[lmap entry $gate_plan {if {[lindex $entry 1] ne "core_clk"} continue; lindex $entry 2}]]]
+# core_clk's registers, ungated and gated; the iterms stay valid through the
+# edits below.
+set core_registers [concat [tree_registers [[$block findBTerm core_clk] getNet]] \
+  {*}[lmap entry $gate_plan {if {[lindex $entry 1] ne "core_clk"} continue; lindex $entry 2}]]
+set all_mean [mean_latency $core_registers]
 # Port registers more than 0.5 ns from the mean, and the worst.
 proc port_spread {handle label} {
   sta::worst_slack_cmd max
   set out 0
   set worst 0.0
   set count 0
-  foreach iterm [concat [tree_registers [[$::block findBTerm core_clk] getNet]] \
-      {*}[lmap entry $::gate_plan {if {[lindex $entry 1] ne "core_clk"} continue; lindex $entry 2}]] {
+  foreach iterm $::core_registers {
     if {[lsearch -sorted $::port_names [[$iterm getInst] getName]] < 0} continue
     set latency [slow_latency $iterm]
     if {$latency eq ""} continue
@@ -406,13 +399,12 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
   set driver [net_driver $net]
   if {$early < -$port_early && $late + $port_delay <= $port_early
       && $driver ne "" && [$driver findITerm A] ne "NULL"} {
-    lappend leaf_plan [list $driver]
+    lappend leaf_plan $driver
     puts $skew_report [format "%-52s %6d %6d %+8.3f %+8.3f  %s" [$net getName] [llength $registers] $ports $early $late \
       "[regsub {.*__} $port_delay_cell {}] ahead of [$driver getName]"]
   }
 }
-foreach entry $leaf_plan {
-  set driver [lindex $entry 0]
+foreach driver $leaf_plan {
   delay_ahead [list [$driver findITerm A]] [list $port_delay_cell]
 }
 # Up to two levels, each kept only where it made the gate's registers earlier

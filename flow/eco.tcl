@@ -170,19 +170,9 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name $memory_clock_pins {
     set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    set driver [net_driver $net]
-    if {$driver eq ""} { error "eco: [$inst getName]/$pin_name has no driver" }
-    set from [inst_point $driver]
-    lassign [$iterm getAvgXY] found x y
-    set to [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $memory_repeat_channel}]]
-    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     set slew [get_property [sta::find_pin "[$inst getName]/$pin_name"] slew_max]
-    if {$length <= $clock_repeat_pitch} continue
-    $iterm disconnect
-    lassign [clock_chain $net $from $to $clock_repeat_pitch $memory_repeat_last $clock_repeat_buffer \
-      [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin_name}_eco_repeater" _]] output count
-    $iterm connect $output
+    lassign [memory_clock_chain $iterm eco_repeater] length count
+    if {!$count} continue
     incr repeat_count $count
     puts $repeat_report [format "%-52s %8.1f %9d %9.3f" "[$inst getName]/$pin_name" $length $count $slew]
   }

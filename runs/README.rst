@@ -151,6 +151,7 @@ cts_6a      (probe)   clock tree  +0.347    0.0        +0.087    --        --   
 cts_6b      (probe)   clock tree  --        --         --        --        --       --
 cts_6c      (probe)   clock tree  +0.280    0.0        +0.087    --        --       --
 cts_6d      (probe)   clock tree  +0.213    0.0        +0.087    --        --       --
+cts_6e      (review)  clock tree  +0.213    0.0        +0.087    --        --       --
 route_8     97f9a6f   detailed    +0.195    0.0        +0.036    235       0        --
                       route
 probe_8     (probe)   clock tree  --        --         --        --        --       --
@@ -245,7 +246,7 @@ beside signoff_3 and stopped after the machine ran out of memory, and
 signoff_3r the routing check on the same build afterwards, without it (router
 violations 0; runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
 databases (runs/route_7.rst).
-cts_6a to cts_6d are uncommitted tests of the new clock tree stage on
+cts_6a to cts_6d are uncommitted tests, and cts_6e the test of the review commit, of the new clock tree stage on
 route_7's placement, with propagated clocks (cts_6b stopped on a script
 error), and probe_8 a shift-mode report of route_8's clock tree database
 (runs/route_8.rst). route_8's WNS and hold are the route stage's reading of

@@ -29,6 +29,14 @@ FLOW_BUILD on a folder of their own; placement estimates:
   delayed, 22 moves kept, 29 port registers beyond the window before the
   edits; its count after them read 0 of 0 on stale timing (mended before the
   commit); setup +0.213 ns, hold +0.087 ns.
+- cts_6e: the stage after the review that moved the SRAM repeater code into
+  one procedure for both stages (commit after e7b6469's records), on the same
+  input at the same thread count: its clock wire report, setup and hold are
+  those of cts_6d line for line, and its port-skew report too but for the
+  count after the edits, now read on fresh timing: 29 of 3,165, worst +1.122
+  ns, so on these estimates the edits moved no port register inside the
+  window. The routed repair's front half on route_7's database gave the same
+  SRAM repeater and leaf split reports as eco_6 (then stopped).
 
 Up to the detailed route
 ------------------------
