@@ -246,9 +246,9 @@ beside signoff_3 and stopped after the machine ran out of memory, and
 signoff_3r the routing check on the same build afterwards, without it (router
 violations 0; runs/signoff_3.rst). probe_7 is uncommitted scripts on route_7's
 databases (runs/route_7.rst).
-cts_6a to cts_6d are uncommitted tests, and cts_6e the test of the review commit, of the new clock tree stage on
+cts_6a to cts_6d are uncommitted tests of the new clock tree stage on
 route_7's placement, with propagated clocks (cts_6b stopped on a script
-error), and probe_8 a shift-mode report of route_8's clock tree database
+error), cts_6e the same test of the review commit e3c5e3c, and probe_8 a shift-mode report of route_8's clock tree database
 (runs/route_8.rst). route_8's WNS and hold are the route stage's reading of
 its extraction. eco_6,
 eco_6b and eco_7 ran the routed repair on a copy of route_7's routed database
