@@ -138,9 +138,33 @@ routing, so that the router lays the final tree:
 - Port registers must sit within 0.5 ns of the mean arrival. An ungated leaf
   holding a port register whose earliest register is more than 0.30 ns early
   gets a ``clkdlybuf4s15_2`` ahead of its buffer, if its latest stays inside
-  0.30 ns; a clock gate whose registers are more than 0.30 ns late takes its
-  clock from one level up the tree, up to two levels, each kept only when it
-  made them earlier.
+  0.30 ns. A clock gate, or the first repeater of a far register group,
+  whose registers are more than 0.20 ns late takes its clock from one level
+  up the tree, up to two levels, each kept only when it brought them closer
+  to the mean. A moved repeater is placed beside its new driver, so that the
+  upper net gains no long wire.
+- Register and SRAM clock pins are held to 0.22 ns of slew at ss on the
+  stage's estimates. A net with a pin over it gets a ``clkbuf_16`` in place
+  of a smaller driver, and a register hung on an inner net of the tree moves
+  to the nearest clock buffer on that net.
+
+The sign-off limit on clock pins is 150 ps at tt_025C_1v80. The kit's clock
+buffers slow down by 1.7 to 1.8 times from tt to ss at light load, and the
+one pin over the limit in route_8 read 0.245 ns at ss and 0.153 ns at tt
+(1.60 times). At 1.6 the limit is 0.24 ns at ss. That pin's estimate in the
+tree stage was 0.242 ns, so estimates and routed slews of clock pins agree
+to a few per cent, and the stage's target of 0.22 ns leaves about 10% for
+routing.
+
+The port-register window counts from the estimate of the tree stage, which
+differs from the routed arrivals. On route_8 the stage's estimate put 25 port
+registers 0.70 to 0.72 ns late, and the routed block put five of them 0.50
+to 0.51 ns late, against a routed mean 0.37 ns below the estimated one. The
+edits above therefore act on registers 0.30 ns early or 0.20 ns late, which
+leaves at least 0.2 ns of the window for that difference. Run on two
+placements (cts_7f), they left no port register beyond the window on
+route_8's placement and 15 on a placement with the 520 um split, all of
+them late.
 
 Hold repair in every stage drops the crossing's ``set_false_path -hold`` for
 the while, so that the crossing has hold in ``shift``, where it is timed as
@@ -182,11 +206,25 @@ loaded than either estimate. On route_4 the nets over 10 fF carried 1.11 to
 times. The slow corner's estimates are raised by 1.18 to match, and the
 margins cover the spread.
 
-Long nets are split at 600 um. At the slow corner a ``buf_4`` driven with a
+Long nets are split at 520 um. At the slow corner a ``buf_4`` driven with a
 0.22 ns input slew reaches 0.8 ns at 185 fF of load. A met3 wire is 0.25 fF/um
-with the slow correction and met2 0.16 fF/um, so 600 um of wire and about ten
-pins stay under that load. The wire's own delay is small beside the driver's,
-since 600 um of met3 has about 100 ohms.
+with the slow correction and met2 0.16 fF/um, so 600 um of routed wire and
+about ten pins stay under that load. The routed wire is longer than the
+placement's estimate. Of the 18,942 nets in route_8 that feed a repeater
+from the repair, the median net routed 1.035 times its Steiner length at the
+tree stage and one in ten 1.144 times, so the split length is 600 um over
+1.144, or 520 um. The wire's own delay is small beside the driver's, since
+600 um of met3 has about 100 ohms.
+
+Repair at global route aims at 70% of the slew limit, as placement does.
+A net repaired there to 0.8 ns that routes 14% longer reaches about 1.05 ns,
+because the wire's share of the slew grows with the square of its length.
+
+A few nets route much longer than any estimate. In route_8, 23 repeater
+inputs read over 0.7 ns at ss, and 16 of them sat on nets of ``buf_6`` to
+``clkbuf_16`` drivers that routed 1.0 to 1.8 mm against 200 to 670 um of
+bounding box (``net11416``, 1,152 um against 237 um). Such detours are
+left to the routed repair, because no length limit covers them.
 
 Setup repair after the tree and at global route keeps 0.4 ns of margin. The
 worst path of route_4 (an engine's lookup request through the 64-bit compare

@@ -45,8 +45,10 @@ set data_dont_use {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf* */s
 set congestion_iterations 10
 
 # Global-route parasitics follow the routed ones more closely than placement
-# estimates do, so repair there needs less margin than before the tree.
-set route_slew_margin 20
+# estimates do, but one routed net in ten came out 14% longer than its
+# estimate (route_8), which takes a net repaired to 0.8 ns over the 1.0 ns
+# limit, so slew keeps the placement's 30% margin here too.
+set route_slew_margin 30
 set route_cap_margin 20
 
 # Detailed routing is not started further than this from setup closure.

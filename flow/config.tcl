@@ -99,10 +99,14 @@ set place_pad_right 0
 # Repair before routing holds every net to 70% of the slew and capacitance
 # limits and to a length that a buf_4 drives within them at the slow corner
 # (doc/plan.rst, Wire lengths and margins), so that the routed nets, which
-# came out up to 2.6 times the placed slew, stay inside the limits.
+# came out up to 2.6 times the placed slew, stay inside the limits. The
+# placement splits nets at 600 um and the tree stage at 520 um. Placed with
+# the 520 um split, the block read -0.076 ns of setup after the tree instead
+# of +0.301 ns (cts_7f).
 set slew_margin 30
 set cap_margin 30
-set max_wire_length 600
+set place_wire_length 600
+set max_wire_length 520
 
 # global route
 set groute_iterations 20

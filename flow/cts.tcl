@@ -218,6 +218,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { lappend leaf_nets $net }
 }
 set leaf_count 0
+set far_chains {}
 foreach net $leaf_nets {
   set driver [net_driver $net]
   if {$driver eq ""} continue
@@ -236,6 +237,9 @@ foreach net $leaf_nets {
       [lindex $sink 0] disconnect
     }
     lassign [clock_chain $net $from $to $clock_repeat_pitch 0.0 $clock_repeat_buffer "clock_leaf_$leaf_count"] output count
+    if {$count > 1} {
+      lappend far_chains [list [$block findInst "clock_leaf_${leaf_count}_1"] [lmap sink $group {lindex $sink 0}]]
+    }
     incr leaf_count
     foreach sink $group {
       [lindex $sink 0] connect $output
@@ -341,7 +345,7 @@ foreach entry $gate_plan {
 # gate_late ns late on average takes its clock from up to two levels up the
 # tree, each level skipping one buffer.
 set port_early 0.30
-set gate_late 0.30
+set gate_late 0.20
 set port_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 set port_delay [dict get $balance_cells $port_delay_cell]
 estimate_parasitics -placement
@@ -407,36 +411,57 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
 foreach driver $leaf_plan {
   delay_ahead [list [$driver findITerm A]] [list $port_delay_cell]
 }
-# Up to two levels, each kept only where it made the gate's registers earlier
-# on average: a level up can also mean a longer wire.
+# A far register group comes out late by its repeaters' delay: on route_8's
+# placement all 25 port registers beyond the window sat behind the chains of
+# context 4's gated leaves, 0.70 ns late. So the first repeater of a late
+# chain of two or more is treated as a late clock gate is, and moves beside
+# the driver whose input it takes, so that the upper net gains no long wire.
+# Left in place, such repeaters made the rest of context 4's tree late, up
+# to +1.14 ns (cts_7c). A single repeater drives its group and stays there.
+set late_plan {}
+foreach entry $gate_plan {
+  lassign $entry inst clock registers
+  if {$clock eq "core_clk"} {
+    lappend late_plan [list $inst [$inst findITerm CLK] $registers 0]
+  }
+}
+foreach chain $far_chains {
+  lassign $chain inst registers
+  lappend late_plan [list $inst [$inst findITerm A] $registers 1]
+}
+# Up to two levels, each kept only where it brought the registers' mean
+# closer to core_clk's: a level up can also mean a longer wire.
 set pulled 0
 for {set level 1} {$level <= 2} {incr level} {
   set moves {}
-  foreach entry $gate_plan {
-    lassign $entry inst clock registers
-    if {$clock ne "core_clk"} continue
+  foreach entry $late_plan {
+    lassign $entry inst clock_iterm registers relocate
     set mean [mean_latency $registers]
     if {$mean eq "" || $mean - $all_mean <= $gate_late} continue
-    set clock_iterm [$inst findITerm CLK]
     set lower [$clock_iterm getNet]
     set driver [net_driver $lower]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"
         || ![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
+    set place [$inst getLocation]
+    if {$relocate} {
+      place_on_grid $inst {*}[inst_point $driver]
+    }
     $clock_iterm disconnect
     $clock_iterm connect $upper
-    lappend moves [list $inst $clock_iterm $registers $lower $upper $mean]
+    lappend moves [list $inst $clock_iterm $registers $lower $upper $mean $place]
   }
   estimate_parasitics -placement
   foreach move $moves {
-    lassign $move inst clock_iterm registers lower upper mean
+    lassign $move inst clock_iterm registers lower upper mean place
     set after [mean_latency $registers]
-    set kept [expr {$after < $mean}]
+    set kept [expr {abs($after - $all_mean) < abs($mean - $all_mean)}]
     if {$kept} {
       incr pulled
     } else {
       $clock_iterm disconnect
       $clock_iterm connect $lower
+      $inst setLocation {*}$place
     }
     puts $skew_report [format "%-52s %6d %6s %8s %+8.3f  level %d: clock from %s, %+.3f, %s" [$inst getName] \
       [llength $registers] - - [expr {$mean - $all_mean}] $level [$upper getName] [expr {$after - $all_mean}] \
@@ -444,7 +469,7 @@ for {set level 1} {$level <= 2} {incr level} {
   }
   estimate_parasitics -placement
 }
-puts $skew_report "[llength $leaf_plan] leaves delayed, $pulled clock gate moves kept"
+puts $skew_report "[llength $leaf_plan] leaves delayed, $pulled moves of clock gates and far groups kept"
 port_spread $skew_report after
 close $skew_report
 
@@ -463,6 +488,115 @@ foreach entry $gate_plan {
 }
 close $handle
 
+# clock slew
+# Sign-off holds every clock pin to 150 ps at tt_025C_1v80. The one pin over
+# it in route_8 read 0.245 ns at ss after routing and 0.242 ns on this stage's
+# estimates, so register and SRAM clock pins are held to clock_slew_target at
+# ss here (doc/plan.rst, Clocks, resets and modes). A net with a pin over it
+# gets a clkbuf_16 in place of a smaller driver; a register hung on an inner
+# net of the tree, next to clock buffers, moves to the nearest of them; a
+# leaf of registers alone is cut in two.
+set clock_slew_target 0.22
+proc clock_slew_misses {} {
+  sta::worst_slack_cmd max
+  set misses {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {__s?df} [$master getName]] && ![$master isBlock]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $::clock_slew_target} {
+        lappend misses [list $iterm $net $slew]
+      }
+    }
+  }
+  return $misses
+}
+estimate_parasitics -placement
+set misses [clock_slew_misses]
+set slew_report [open $report_dir/5_cts_clock_slew.rpt w]
+puts $slew_report "clock pins over $clock_slew_target ns at the slow corner, placement estimates: [llength $misses] before edits"
+set missed_nets [dict create]
+foreach miss $misses {
+  lassign $miss iterm net slew
+  dict lappend missed_nets $net $miss
+}
+set split_count 0
+dict for {net net_misses} $missed_nets {
+  set driver [net_driver $net]
+  lassign [lindex [lsort -real -decreasing -index 2 $net_misses] 0] iterm - slew
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$driver eq ""} {
+    puts $slew_report [format "%-60s %7.3f  no driver" $name $slew]
+    continue
+  }
+  if {[regexp {__clkbuf_(4|8)$} [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    puts $slew_report [format "%-60s %7.3f  driver %s to clkbuf_16" $name $slew [$driver getName]]
+    continue
+  }
+  set children {}
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal] && [regexp {__clkbuf_\d+$} [[[$other getInst] getMaster] getName]]} {
+      lappend children [$other getInst]
+    }
+  }
+  if {[llength $children]} {
+    foreach miss $net_misses {
+      lassign $miss iterm - slew
+      if {![regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set best 1e18
+      foreach child $children {
+        lassign [$child getLocation] child_x child_y
+        set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $child
+        }
+      }
+      set target_net [[$nearest findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $target_net
+      puts $slew_report [format "%-60s %7.3f  moved to %s" "[[$iterm getInst] getName]/CLK" $slew [$target_net getName]]
+    }
+    continue
+  }
+  # A leaf of registers alone is cut in two, the far half behind a copy of
+  # its buffer on the same input net, so that both halves keep the latency.
+  set sinks [register_sinks $net]
+  if {[llength $sinks] < 2 || [$driver findITerm A] eq "NULL"
+      || ![regexp {__clkbuf_16$} [[$driver getMaster] getName]]} {
+    puts $slew_report [format "%-60s %7.3f  no edit" $name $slew]
+    continue
+  }
+  lassign [split_groups $sinks 1e9 [expr {([llength $sinks] + 1) / 2}]] near far
+  set copy [odb::dbInst_create $block [$driver getMaster] "clock_split_$split_count"]
+  place_on_grid $copy {*}[group_centre $far]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block "clock_split_${split_count}_clock"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $copy_net
+  }
+  incr split_count
+  puts $slew_report [format "%-60s %7.3f  %d of %d registers to a copy of %s" $name $slew \
+    [llength $far] [llength $sinks] [$driver getName]]
+}
+estimate_parasitics -placement
+set misses [clock_slew_misses]
+puts $slew_report "after edits: [llength $misses]"
+foreach miss $misses {
+  lassign $miss iterm net slew
+  puts $slew_report [format "%-60s %7.3f  %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $slew [$net getName]]
+}
+close $slew_report
+
 # constraints again
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -472,7 +606,7 @@ estimate_parasitics -placement
 # repair
 # Slew and capacitance first: the placed design still had nets over the slew
 # limit, and the timing repair below works on the slews that this leaves.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+design_repair -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 repair_timing -setup -setup_margin $setup_margin -verbose
 hold_repair $hold_margin

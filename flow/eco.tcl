@@ -204,7 +204,7 @@ foreach net [$block getNets] {
   }
 }
 set_dont_use [get_lib_cells $data_dont_use]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+design_repair -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # Removing a buffer joins two routed nets, which stopped the incremental
 # global route (GRT-0703).
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose

@@ -16,3 +16,18 @@ proc hold_repair {margin} {
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 }
+
+# Slew and capacitance repair with the scan controls free, shared by the
+# clock tree, global-route and routed repair stages. Under the functional
+# constraints scan_en and scan_mode are held at 0, so their nets carry no
+# slew, and a scan-enable net that gained load (a diode at global route, on
+# route_8 the SCE net of u_csr.below_q[0], 1.245 ns at sign-off against the
+# 1.0 ns limit) was never seen by the repair. Placement frees them in the
+# same way.
+proc design_repair {args} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -108,7 +108,7 @@ set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] libra
 repair_tie_fanout -separation 0 $tie_lib/$tie_cell/LO
 repair_tie_fanout -separation 0 $tie_lib/$tie_cell/HI
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $place_wire_length
 
 # legalize
 global_connect

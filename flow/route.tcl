@@ -30,7 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # clkbuf_1 as a repeater. repair_design on global-route parasitics took 25 s
 # on route_4's database (755 slew and 35 capacitance misses).
 set_dont_use [get_lib_cells $data_dont_use]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+design_repair -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 hold_repair $hold_margin
 global_route -start_incremental
@@ -53,7 +53,7 @@ repair_antennas $diode_cell -diode_only -iterations $antenna_groute_iterations \
 # Inside an incremental route the repair's own reroutes stop on congestion
 # (GRT-0232), so the incremental route starts after it, as above.
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+design_repair -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
