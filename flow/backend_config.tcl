@@ -55,25 +55,34 @@ set route_cap_margin 20
 set route_slack_floor -0.5
 
 # antennas
-# After the detailed route, diodes need the legalizer, which moved cells and
-# took a clean route (0 violations) back to 67,338, still 4,660 after seven
-# passes (route_4). Jumpers change only the wires of the nets that they mend,
-# so the routed stages repair with jumpers alone, in one round.
+# After the detailed route of route_4, diodes needed the legalizer, which
+# moved cells and took a clean route (0 violations) back to 67,338, still
+# 4,660 after seven passes. Jumpers inserted nothing (route_8). On route_8's
+# routed database, repair_antennas -diode_only placed 362 diodes and moved no
+# cell (probe ant1): 273 nets over the ratio came down to 7, and the router
+# left 1,090 violations after 10 passes (shorts on met1 and met2 beside the new
+# diodes), 116 after one more pass and 1 a few passes later (probe ant2, whose
+# end was not recorded). So the detailed route stage repairs with diodes alone
+# and routes again in calls of 10, 24 and 24 passes, and stops at the first
+# call that leaves no violation. The routed repair keeps jumpers alone, since
+# diodes on its rerouted wires stopped the router (DRT-0352, eco_4, eco_5,
+# eco_8).
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_groute_iterations 3
 set antenna_ratio_margin 20
 set antenna_rounds 1
-set antenna_repair_args {-jumper_only}
+set droute_antenna_args {-diode_only}
+set droute_antenna_routes {9 23 23}
+set eco_antenna_args {-jumper_only}
+set eco_antenna_routes {9}
 
 # detailed route
 # The last stage of the detailed route (after two saved parts of ten passes)
 # came down to about 110 violations in eight passes and then held there, at
-# 45 s a pass, so it stops after 24 passes; a route after antenna repair,
-# which reroutes only the nets that gained diodes, stops after 10. What the
-# router leaves stays in its report (reports/6_route.drc.rpt) and goes to the
-# sign-off DRC.
+# 45 s a pass, so it stops after 24 passes; the routes after antenna repair
+# are set above. What the router leaves stays in its report
+# (reports/6_route.drc.rpt) and goes to the sign-off DRC.
 set route_end_iteration 23
-set antenna_route_end_iteration 9
 
 # extraction
 # The kit's calibre-derived rules, max for the slow corner and min for the fast one.

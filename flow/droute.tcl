@@ -12,7 +12,7 @@ source flow/routing_resources.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # detailed route
-detailed_route_with_antennas $report_dir/6_route droute
+detailed_route_with_antennas $report_dir/6_route droute $droute_antenna_args $droute_antenna_routes
 
 write_db $build_dir/6_route.odb
 

@@ -273,7 +273,7 @@ dict for {name guides} $saved_guides {
   incr restored
 }
 puts "eco: $restored of [dict size $saved_guides] reset nets get back their first guides"
-detailed_route_with_antennas $report_dir/7_eco eco
+detailed_route_with_antennas $report_dir/7_eco eco $eco_antenna_args $eco_antenna_routes
 
 # candidates
 # The repaired route is one candidate. Its reroute can add antenna nets (eco_3:

@@ -85,17 +85,46 @@ proc detailed_route_saved {stage route_args} {
 }
 
 # Antenna repair after the route, and the touched nets routed again, for the
-# rounds that backend_config.tcl sets.
+# rounds that backend_config.tcl sets. Each round routes in calls of the given
+# pass counts and stops at the first call that leaves no violation.
 proc route_args {prefix end_iteration} {
   return [list -output_drc $prefix.drc.rpt -droute_end_iter $end_iteration \
     -drc_report_iter_step 10 -verbose 1]
 }
 
-proc detailed_route_with_antennas {prefix stage} {
+proc routed_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    error "no detailed route report $drc_report"
+  }
+  set handle [open $drc_report]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc detailed_route_with_antennas {prefix stage repair_args route_calls} {
+  set block [ord::get_db_block]
   detailed_route_saved $stage [route_args $prefix $::route_end_iteration]
-  for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
-    if {![repair_antennas $::diode_cell {*}$::antenna_repair_args]} break
-    detailed_route_saved $stage [route_args $prefix $::antenna_route_end_iteration]
+  for {set round 0} {$round < $::antenna_rounds && [set nets [check_antennas]]} {incr round} {
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    if {![repair_antennas $::diode_cell {*}$repair_args]} break
+    set added 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        incr added
+      } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+        incr moved
+      }
+    }
+    puts "route: antenna round [expr {$round + 1}]: $nets nets over the ratio, $added cells added, $moved cells moved"
+    foreach passes $route_calls {
+      detailed_route_saved $stage [route_args $prefix $passes]
+      set left [routed_violations $prefix.drc.rpt]
+      puts "route: antenna round [expr {$round + 1}]: route of [expr {$passes + 1}] passes left $left violations"
+      if {$left == 0} break
+    }
   }
   check_antennas -report_file $prefix.antennas.rpt
 }
@@ -106,9 +135,7 @@ proc routed_figures {drc_report} {
   if {![file exists $drc_report]} {
     error "no detailed route report $drc_report"
   }
-  set handle [open $drc_report]
-  set drc [regexp -all {violation type} [read $handle]]
-  close $handle
+  set drc [routed_violations $drc_report]
   return [dict create \
     setup_wns [format %.3f [sta::worst_slack -scene slow -max]] \
     hold_wns [format %.3f [sta::worst_slack -scene fast -min]] \
