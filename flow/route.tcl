@@ -61,6 +61,23 @@ global_route -end_incremental -allow_congestion -congestion_iterations $congesti
 check_placement -verbose
 check_antennas -report_file $report_dir/6_groute_antennas.rpt
 
+# setup once more
+# The hold repair above can put a delay cell where setup has little room:
+# on route_10's database the setup repair ended at +0.194 ns, and after the
+# hold repair and the diodes the stage read -0.311 ns, on a path from the
+# input phy_tx_ready[5] through a dlygate4sd3_1 of 1.125 ns that the hold
+# repair had put there. A last setup repair that keeps every buffer (so the
+# hold cells stay) brought that database to +0.094 ns with hold unchanged
+# (groute_16, at a margin of 0.1 ns); it runs at the stage's setup margin
+# here.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $report_dir/6_groute_setup_congestion.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 write_summary $report_dir/6_groute_repair_func.summary.rpt "stage 6_groute after repair, mode func, global-route parasitics"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
