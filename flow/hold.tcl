@@ -7,11 +7,17 @@
 # crossing exceptions for the while and sees the same edges. The shift
 # enable is freed too, so that chain hops get hold buffers together with the
 # functional paths; its setup paths at the functional period are not real.
-proc hold_repair {margin} {
+# A setup margin, where given, keeps the hold cells off paths with less setup
+# slack than that.
+proc hold_repair {margin {setup_margin ""}} {
   unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin -verbose
+  if {$setup_margin eq ""} {
+    repair_timing -hold -hold_margin $margin -verbose
+  } else {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+  }
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
