@@ -232,6 +232,22 @@ to the allocator) lost 1.37 ns between its global route and its extraction,
 and about 0.9 ns of that is the capacitance correction. The rest is the
 spread between nets of equal estimate.
 
+The global route stage repairs setup once more after its hold repair and its
+diodes, keeping every buffer so that the hold cells stay. On route_10's
+database the hold repair put a ``dlygate4sd3_1`` (1.125 ns at ss) behind the
+input ``phy_tx_ready[5]`` and the stage ended at -0.311 ns; the last setup
+repair took it to +0.094 ns (groute_16, runs/route_12.rst). Hold is then
+repaired once more, with its cells kept off paths under 0.1 ns of setup
+slack, since route_11 ended that stage with one hold endpoint at -0.023 ns.
+
+The same detours carry the antenna misses. The 273 nets of route_8 over the
+side-area ratio had a median routed length of 234 um against 19 um over all
+nets, and only 12 of them were among the global route's own list, so a larger
+ratio margin at global route does not find them (runs/antenna_2.rst). The
+detailed route stage therefore repairs them after the route, with diodes
+placed beside the pins without moving a cell, and routes again until the
+router leaves no violation.
+
 Cell list
 ---------
 

@@ -175,6 +175,32 @@ signoff_0c  af47cbe   sign-off    --        --         --        --        0    
                       trial
 signoff_0d  af47cbe   sign-off    --        --         --        --        --       --
                       trial
+rep_1       3e97d10   clock tree  +0.391    --         --        --        --       --
+place_10    (8 thr.)  placement   -0.193    --         --        --        --       --
+place_11    (520)     placement   -0.189    --         --        --        --       --
+cts_7a      (probe)   clock tree  --        --         --        --        --       --
+cts_7b      (probe)   clock tree  --        --         --        --        --       --
+cts_7c      (probe)   clock tree  --        --         --        --        --       --
+cts_7d      (probe)   clock tree  --        --         --        --        --       --
+cts_7e      (probe)   clock tree  --        --         --        --        --       --
+cts_7f      (probe)   clock tree  +0.301    0.0        +0.080    --        --       --
+groute_15   (probe)   global      +0.195    --         +0.070    246       --       --
+                      route
+ant1        (probe)   detailed    +0.195    --         +0.037    --        1,090    --
+                      route
+ant2        (probe)   detailed    --        --         --        --        1        --
+                      route
+route_9     e9929f3   detailed    --        --         --        --        --       --
+                      route
+route_10    cd92045   global      -0.311    -0.818     +0.026    159       --       --
+                      route
+cts_8a      (probe)   clock tree  +0.284    0.0        +0.084    --        --       --
+cts_8b      (probe)   clock tree  +0.284    0.0        +0.084    --        --       --
+cts_8c      (probe)   clock tree  --        --         --        --        --       --
+groute_16   (probe)   global      +0.094    0.0        +0.026    --        --       --
+                      route
+route_11    b10eda1   global      +0.271    0.0        -0.023    152       --       --
+                      route
 ==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -263,6 +289,27 @@ over every corner and mode (ff_n40C_1v95) and its area the final cell area
 (runs/route_8.rst, runs/signoff_4.rst). signoff_5 signed off the same route
 again after eco_9, with the pending list of e7b6469: SIGNOFF OPEN, no check
 failed; release_2 is the release run on that build (release 1.1).
+rep_1 is the tree stage of a clean clone of 3e97d10 at 12 threads on the
+host that made route_8, identical to route_8's through that stage
+(runs/cts_7.rst); its WNS is route_8's tree-stage figure, which it repeated.
+place_10 is 3e97d10's placement at eight threads and place_11 route_8's flow
+at 12 threads with nets split at 520 um, both on route_8's scan database.
+cts_7a to cts_7f are uncommitted tests of the tree stage at four threads on
+route_8's placement and on place_10 or place_11; their port-register and
+clock-slew counts are in runs/cts_7.rst, and cts_7f's WNS and hold are its
+figures on route_8's placement. groute_15 is the route stage of e9929f3 on
+cts_7f's database, its figures after repair on global-route parasitics.
+ant1 and ant2 are uncommitted probes of diodes after the detailed route on a
+copy of route_8's routed database, their WNS and hold from ant1's own
+extraction; ant2's DRC figure is the router's count at its last reading,
+before the machine's shutdown cut it off (runs/antenna_2.rst). route_9, a
+clean build of e9929f3, was cut off by the same shutdown and left no figure.
+route_10 to route_12 are clean builds on the next host (runs/route_12.rst):
+route_10 (cd92045) was stopped in its detailed route and route_11 (b10eda1)
+after its global route, whose figures after repair are given; cts_8a to
+cts_8c are uncommitted tree-stage probes on route_10's placement, and
+groute_16 the route stage of cd92045 with a last setup repair on route_10's
+tree database, at two threads.
 
 Records
 -------
@@ -311,3 +358,12 @@ Records
   (eco_8) and three repair probes on route_7's database (eco_6, eco_6b, eco_7)
 - signoff_4.rst: sign-off of route_8's detailed route (signoff_4, signoff_5)
   and release run 1.1 (release_2)
+- cts_7.rst: repeatability through the tree stage (rep_1), where the late port
+  registers were, and the tree stage tested on two placements (cts_7a to
+  cts_7f, groute_15)
+- antenna_2.rst: where route_8's antenna nets were, and diodes after the
+  detailed route (ant1, ant2)
+- route_12.rst: the builds of this round on the next host (route_9 to
+  route_12), their repeatability, the tree stage on a third placement
+  (cts_8a to cts_8c), the global route's last repairs (groute_16), and the
+  build, sign-off and release run of release 1.2
