@@ -537,9 +537,12 @@ dict for {net net_misses} $missed_nets {
     puts $slew_report [format "%-60s %7.3f  driver %s to clkbuf_16" $name $slew [$driver getName]]
     continue
   }
+  # The builder's dummy loads are clock buffers without an output net, and
+  # are no children to move a register to.
   set children {}
   foreach other [$net getITerms] {
-    if {[$other isInputSignal] && [regexp {__clkbuf_\d+$} [[[$other getInst] getMaster] getName]]} {
+    if {[$other isInputSignal] && [regexp {__clkbuf_\d+$} [[[$other getInst] getMaster] getName]]
+        && [[[$other getInst] findITerm X] getNet] ne "NULL"} {
       lappend children [$other getInst]
     }
   }
