@@ -236,7 +236,7 @@ The global route stage repairs setup once more after its hold repair and its
 diodes, keeping every buffer so that the hold cells stay. On route_10's
 database the hold repair put a ``dlygate4sd3_1`` (1.125 ns at ss) behind the
 input ``phy_tx_ready[5]`` and the stage ended at -0.311 ns; the last setup
-repair took it to +0.094 ns (groute_16, runs/route_12.rst). Hold is then
+repair took it to +0.094 ns (groute_16, runs/route_13.rst). Hold is then
 repaired once more, with its cells kept off paths under 0.1 ns of setup
 slack, since route_11 ended that stage with one hold endpoint at -0.023 ns.
 

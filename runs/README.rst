@@ -201,6 +201,7 @@ groute_16   (probe)   global      +0.094    0.0        +0.026    --        --   
                       route
 route_11    b10eda1   global      +0.271    0.0        -0.023    152       --       --
                       route
+route_12    2f1d713   clock tree  --        --         --        --        --       --
 ==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -304,9 +305,10 @@ copy of route_8's routed database, their WNS and hold from ant1's own
 extraction; ant2's DRC figure is the router's count at its last reading,
 before the machine's shutdown cut it off (runs/antenna_2.rst). route_9, a
 clean build of e9929f3, was cut off by the same shutdown and left no figure.
-route_10 to route_12 are clean builds on the next host (runs/route_12.rst):
+route_10 to route_13 are clean builds on the next host (runs/route_13.rst):
 route_10 (cd92045) was stopped in its detailed route and route_11 (b10eda1)
-after its global route, whose figures after repair are given; cts_8a to
+after its global route, whose figures after repair are given, and route_12
+(2f1d713) stopped in its tree stage on an error; cts_8a to
 cts_8c are uncommitted tree-stage probes on route_10's placement, and
 groute_16 the route stage of cd92045 with a last setup repair on route_10's
 tree database, at two threads.
@@ -363,7 +365,7 @@ Records
   cts_7f, groute_15)
 - antenna_2.rst: where route_8's antenna nets were, and diodes after the
   detailed route (ant1, ant2)
-- route_12.rst: the builds of this round on the next host (route_9 to
-  route_12), their repeatability, the tree stage on a third placement
+- route_13.rst: the builds of this round on the next host (route_9 to
+  route_13), their repeatability, the tree stage on a third placement
   (cts_8a to cts_8c), the global route's last repairs (groute_16), and the
   build, sign-off and release run of release 1.2

@@ -69,5 +69,5 @@ What went into the flow
 Commit cd92045: the detailed route stage repairs antennas with diodes alone
 after the route and routes again in calls of 10, 24 and 24 passes, stopping
 at the first call that leaves no violation; the routed repair keeps jumpers
-alone. Its first build, route_10, was stopped in its detailed route, and route_12
-(commit 2f1d713) is the build that ran it (runs/route_12.rst).
+alone. Its first build, route_10, was stopped in its detailed route, and route_13
+(commit 0700f4f) is the build that ran it (runs/route_13.rst).

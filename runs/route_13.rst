@@ -1,10 +1,10 @@
-route_12: the build of release 1.2
+route_13: the build of release 1.2
 ===================================
 
-route_12 is ``make signoff FLOW_THREADS=12`` in a clean clone of commit
-2f1d713 with an empty build folder, on one host, started once. Three earlier
-builds of this round did not finish; their figures led to the changes that
-route_12 carries.
+route_13 is ``make signoff FLOW_THREADS=12`` in a clean clone of commit
+0700f4f with an empty build folder, on one host, started once, with no other
+job on the machine. Four earlier builds of this round did not finish; their figures led to the changes that
+route_13 carries.
 
 ==========  ========  ==========================================================
 Build       Commit    End
@@ -16,7 +16,11 @@ route_10    cd92045   stopped in its detailed route, once its global route
                       ended at setup -0.311 ns (below)
 route_11    b10eda1   stopped after its global route (setup +0.271 ns, one
                       hold endpoint at -0.023 ns)
-route_12    2f1d713   the build of release 1.2
+route_12    2f1d713   stopped by an error of its tree stage (ODB-0440): the
+                      clock slew edit took a dummy load of the tree builder,
+                      a clock buffer without an output net, as the buffer to
+                      move a register to
+route_13    0700f4f   the build of release 1.2
 ==========  ========  ==========================================================
 
 The host is not the one that made route_8, and its placement is a third one:
@@ -26,8 +30,8 @@ and 48 of them beyond the window before the tree stage's edits.
 Repeatability on this host
 --------------------------
 
-route_10, route_11 and route_12 ran the same synthesis, floorplan, scan,
-placement and tree stage files at 12 threads:
+route_10 to route_13 ran the same synthesis, floorplan, scan and placement
+files at 12 threads, and route_10 and route_11 the same tree stage:
 
 ==============  ===========================================================
 Stage           route_11 against route_10
@@ -40,7 +44,12 @@ clock tree      identical reports of port skew, clock slew, clock wires,
                 in the names of a few repair nets
 ==============  ===========================================================
 
-The tree stage at three threads on route_10's placement (cts_8a, below) gave
+route_12's placement, made while the landing test ran beside it at three
+threads, differed from route_10's (``4_place.v`` differs; its tree stage
+counted 3,163 port registers and 36 beyond the window before its edits),
+although its synthesis and scan databases were identical. The placement at
+12 threads therefore repeats only on an otherwise idle machine, and route_13
+ran alone. The tree stage at three threads on route_10's placement (cts_8a, below) gave
 the same port-skew, clock-slew and summary reports as at 12. The tree stage's
 repair therefore leaves a trace of the thread schedule in net names and in
 single picoseconds, and the stages after it start from databases that are
@@ -105,7 +114,7 @@ groute_16   route_10's stage with a last setup         +0.094     +0.026      --
             (uncommitted, two threads)
 route_11    stage of b10eda1 (last setup repair at     +0.271     -0.023      152
             the stage's 0.4 ns margin)
-route_12    stage of 2f1d713 (and hold once more,      RESULT     RESULT      RESULT
+route_13    stage of 0700f4f (and hold once more,      RESULT     RESULT      RESULT
             its cells kept off paths under 0.1 ns)
 ==========  =========================================  =========  ==========  ========
 
