@@ -9,13 +9,12 @@ chip the block is timed by its Liberty model. The ports, registers and protocol
 rules are in the interface specification, and how the block is built is in the
 implementation plan.
 
-Every figure below is from the final database of route_8, the build of the
-sign-off runs signoff_4 and signoff_5 (commit 97f9a6f, with the pending list
-of e7b6469 in signoff_5; runs/route_8.rst and runs/signoff_4.rst), unless it
-names another run. That block is not signed off: slew on one scan-enable
-net, clock slew on one leaf pin and port skew (9 ps over the window), and the
-antenna rule are open (``signoff/pending``). Release 1.0 went out from the
-earlier build route_7.
+Every figure below is from the final database of route_13, the build of
+release 1.2 and of the sign-off run signoff_6 (commit 0700f4f;
+runs/route_13.rst and runs/signoff_6.rst), unless it names another run. That
+block is not signed off: 15 nets over the antenna ratio, and one cluster of
+five routing errors with one short in it (``signoff/pending``). Release 1.1
+went out from the earlier build route_8, and release 1.0 from route_7.
 
 Views
 -----
@@ -137,8 +136,8 @@ The two nets alternate 13.6 um apart. Below met5 the block has met4 straps
 (1.6 um at a 27.14 um pitch) and met1 rails, which the chip does not reach.
 
 The static IR drop limit is 3% on each rail, which is the block's share, so the
-chip's own drop to the straps adds to it. Run signoff_4 measured 0.04% on
-``VPWR`` and on ``VGND`` (worst 0.755 mV and 0.757 mV). Sign-off computed it
+chip's own drop to the straps adds to it. Run signoff_6 measured 0.04% on
+``VPWR`` and on ``VGND`` (worst 0.754 mV and 0.757 mV). Sign-off computed it
 at the typical corner, in the functional mode, from the power of the bench
 workload (``test=workload``) on the final netlist: 177.62 mW in all, 67.67 mW
 of it in the SRAMs, whose power is only what their Liberty states, so power
@@ -162,21 +161,22 @@ SRAM pins are ``clk0`` and ``clk1`` of the eight macros, all on ``core_clk``.
 ==============  ========  =========  =====  ========  =========  ========  =========
 Corner          Clock     Sinks      Pins   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 ==============  ========  =========  =====  ========  =========  ========  =========
-ss_100C_1v60    core_clk  registers  14118  5.089     5.658      6.310     1.221
-ss_100C_1v60    core_clk  SRAM       16     5.293     6.478      8.191     2.899
-ss_100C_1v60    reg_clk   registers  87     5.520     6.065      6.619     1.099
-tt_025C_1v80    core_clk  registers  14118  2.865     3.171      3.514     0.649
-tt_025C_1v80    core_clk  SRAM       16     2.985     3.638      4.588     1.602
-tt_025C_1v80    reg_clk   registers  87     3.098     3.403      3.703     0.606
-ff_n40C_1v95    core_clk  registers  14118  1.897     2.093      2.306     0.409
-ff_n40C_1v95    core_clk  SRAM       16     1.981     2.401      3.027     1.046
-ff_n40C_1v95    reg_clk   registers  87     2.062     2.262      2.458     0.396
+ss_100C_1v60    core_clk  registers  14118  5.315     5.846      6.717     1.402
+ss_100C_1v60    core_clk  SRAM       16     5.444     6.572      8.027     2.583
+ss_100C_1v60    reg_clk   registers  87     5.241     5.883      6.663     1.421
+tt_025C_1v80    core_clk  registers  14118  2.991     3.274      3.731     0.739
+tt_025C_1v80    core_clk  SRAM       16     3.068     3.692      4.500     1.432
+tt_025C_1v80    reg_clk   registers  87     2.947     3.302      3.717     0.770
+ff_n40C_1v95    core_clk  registers  14118  1.971     2.150      2.428     0.457
+ff_n40C_1v95    core_clk  SRAM       16     2.023     2.429      2.951     0.928
+ff_n40C_1v95    reg_clk   registers  87     1.964     2.193      2.446     0.482
 ==============  ========  =========  =====  ========  =========  ========  =========
 
-These are route_8's figures (``make clock-report`` in signoff_4's command).
-The register skew of ``core_clk`` at ss_100C_1v60 is 1.221 ns, against 1.802
-ns on route_7, after the clock tree stage delayed early port leaves and moved
-late clock gates up the tree. The SRAM ``clk1`` pins come late (up to 8.191 ns
+These are route_13's figures (``make clock-report`` in its ``make signoff``).
+The register skew of ``core_clk`` at ss_100C_1v60 is 1.402 ns (1.221 ns on
+route_8), but its port registers lie within 0.474 ns of the registers' mean
+at ss (signoff_6), which is what the port budgets rest on. The SRAM ``clk1``
+pins come late (up to 8.027 ns
 at ss_100C_1v60) because each long wire to them carries a chain of
 ``clkbuf_8`` repeaters; the block's own repair times the read paths with it. The chip
 should budget its paths to the block's ports with the model's arcs, which
@@ -237,13 +237,13 @@ same timer, parasitics and constraints as the model, and they agree to
 0.1 ps. For the clock-to-output arcs the model takes the output buffer's delay
 into a lumped load from the buffer's own table, while the block sees the
 routed net to the pin with the load at its end. At 10 fF that leaves the model
-up to 11.4 ps below the block on route_8 (``phy_tx_valid[0]``; 2 to 10 ps on
-route_7, 3 to 15 ps on signoff_1's block). An error of
+up to 11.8 ps below the block on route_13 (``csr_ack``; 11.4 ps on route_8,
+2 to 10 ps on route_7, 3 to 15 ps on signoff_1's block). An error of
 0.02 ns is under half the 0.05 ns hold uncertainty of the block's constraints
 and 0.4% of the tightest port budget, so it does not change what the budgets
 mean. A model from another corner (1 ns and more apart), a clock driver counted
 into every arc, or the output load counted twice (15 to 59 ps, found by this
-check and mended) are all larger. On the views of route_8 (signoff_4) all 144 arcs
+check and mended) are all larger. On the views of route_13 all 144 arcs
 pass, 48 at each corner,
 and ``make timing-model-case`` shows the check failing on a copy of the typical
 model with one setup arc moved by 0.2 ns.
@@ -280,10 +280,10 @@ Chain  Ports                  Scan flops   Clock
        ``scan_out[7]``                     flop, then 87 ``reg_clk`` flops at the tail
 =====  =====================  ===========  ============================================
 
-The chains hold 14,205 flops, the retiming flop among them. The retiming flop lets chain 7 tolerate skew
+The chains hold 1,775 or 1,776 flops each (route_13), the retiming flop among them. The retiming flop lets chain 7 tolerate skew
 between the two clock ports of up to about half a scan period. The shift
 simulation through all eight chains passed on the routed netlist with aligned
-and skewed clocks (``final-scan`` in signoff_4, commit 97f9a6f). The SRAM arrays are
+and skewed clocks (``final-scan`` in route_13's ``make signoff``, commit 0700f4f). The SRAM arrays are
 not covered by scan.
 
 Checks

@@ -202,6 +202,13 @@ groute_16   (probe)   global      +0.094    0.0        +0.026    --        --   
 route_11    b10eda1   global      +0.271    0.0        -0.023    152       --       --
                       route
 route_12    2f1d713   clock tree  --        --         --        --        --       --
+route_13    0700f4f   detailed    +0.183    0.0        +0.058    172       340      --
+                      route
+eco_10      0700f4f   routed      -6.467    --         +0.101    --        0        --
+                      repair
+signoff_6   0700f4f   sign-off    +0.098    0.0        +0.058    --        5        1,141,300
+release_3   0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
+                      run
 ==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -311,7 +318,15 @@ after its global route, whose figures after repair are given, and route_12
 (2f1d713) stopped in its tree stage on an error; cts_8a to
 cts_8c are uncommitted tree-stage probes on route_10's placement, and
 groute_16 the route stage of cd92045 with a last setup repair on route_10's
-tree database, at two threads.
+tree database, at two threads. route_13 (0700f4f) is the build of release
+1.2: its WNS and hold are the detailed route stage's reading of its
+extraction, its overflow the global route's at the start of the detailed
+route and its DRC figure the router's count at the end, after the antenna
+diodes. eco_10 is its routed repair, rejected by its verdict, on its own
+extraction. signoff_6 is route_13's sign-off, its hold the worst over every
+corner and mode, its DRC figure the deck's on the GDS and its area the final
+cell area; release_3 is the release run on the same build with the pending
+list written after signoff_6 (runs/signoff_6.rst).
 
 Records
 -------
@@ -367,5 +382,8 @@ Records
   detailed route (ant1, ant2)
 - route_13.rst: the builds of this round on the next host (route_9 to
   route_13), their repeatability, the tree stage on a third placement
-  (cts_8a to cts_8c), the global route's last repairs (groute_16), and the
-  build, sign-off and release run of release 1.2
+  (cts_8a to cts_8c), the global route's last repairs (groute_16), the
+  detailed route with diodes after it, and the routed repair (eco_10)
+- signoff_6.rst: sign-off of route_13 and release run 1.2 (release_3), with
+  the before-and-after table against the clean build of 3e97d10 and
+  signoff_4

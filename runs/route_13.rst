@@ -97,7 +97,9 @@ halfway buffer, while the late-move step read the mean of
 ``wire23300``'s 12 registers at +0.286 ns. That reading and the +0.70 ns of
 the same registers in cts_8c were not reconciled here. Moving the buffer up
 one level lengthened its wire and made the group later, so the stage undid
-it. Left for the next round: build the far groups' chains from the leaf
+it. Routed, these registers came inside the window (Sign-off, below), so
+the stage's estimate was pessimistic here by about 0.2 ns. Left for the next
+round, for a margin: build the far groups' chains from the leaf
 buffer itself, with the halfway buffer taken out of the path,
 and give an SRAM clock pin on an inner net a buffer of its own. The root
 wire repair then needs to be limited to the root nets.
@@ -114,7 +116,7 @@ groute_16   route_10's stage with a last setup         +0.094     +0.026      --
             (uncommitted, two threads)
 route_11    stage of b10eda1 (last setup repair at     +0.271     -0.023      152
             the stage's 0.4 ns margin)
-route_13    stage of 0700f4f (and hold once more,      RESULT     RESULT      RESULT
+route_13    stage of 0700f4f (and hold once more,      +0.250     +0.102      172
             its cells kept off paths under 0.1 ns)
 ==========  =========================================  =========  ==========  ========
 
@@ -123,3 +125,67 @@ setup repair had ended at +0.194 ns; the worst path after the hold repair
 and the diodes ran from the input ``phy_tx_ready[5]`` through a
 ``dlygate4sd3_1`` of 1.125 ns that the hold repair had put there, to
 ``g_engine[5].u_engine.phy_tx_dword[18]``.
+
+Detailed route and the antenna round
+------------------------------------
+
+The detailed route's three saved parts took 2,522, 1,037 and 6,223 s (the
+last with the antenna round). Its first route ended at 17 router violations
+after 24 passes. ``check_antennas`` then found 266 nets over the ratio, and
+``repair_antennas -diode_only`` placed 320 diodes and moved no cell. The
+routes that followed did not settle as probe ant2 had:
+
+=======================  =====================
+Route after the diodes   Router violations
+=======================  =====================
+10 passes                322
+24 passes                335
+24 passes                340 (257 shorts, 83 metal spacing)
+=======================  =====================
+
+The stage ended with setup +0.183 ns at ss and hold +0.058 ns at ff on its
+own extraction, no slew or capacitance miss, 15 nets over the antenna ratio
+(against 266 before the diodes) and 340 router violations. So the diodes
+after the route take the antenna nets from 266 to 15, but on this placement
+the router could not place the diodes' nets and their neighbours without
+shorts in 58 passes, where on route_8's database it came down to one
+violation.
+
+Routed repair
+-------------
+
+The routed repair (eco) started from that database and read it at setup
++0.099 ns on its own extraction. Its repair resized 181 cells, added 9
+buffers and 22 hold cells, and routed 668 nets again, 542 of the 543 reset
+nets on their first guides; its route came down to 0 violations. Its diode
+candidate stopped on DRT-0352 again. Verdict (``7_eco_verdict.rpt``)::
+
+    class                   6_route   7_eco_repair
+    setup_wns                 0.099         -6.467
+    hold_wns                  0.058          0.101
+    slew_pins                     0             23
+    capacitance_pins              0              3
+    antenna_nets                 15             26
+    drc                         340              0
+    7_eco_repair   worse in setup_wns, slew_pins, capacitance_pins, antenna_nets
+    7_eco_diodes   stopped: DRT-0352
+    rejected: every candidate worse in some class
+
+The candidate's worst path runs through ``_125847_`` (``nand2_1``), whose
+rerouted net carried 0.445 pF and 7.1 ns of slew, into
+``u_csr.bus_rdata[8]``: the reroute's detours again. The finish stage and
+the views therefore took the detailed route's database, with its 340 router
+violations.
+
+Sign-off
+--------
+
+signoff_6 (runs/signoff_6.rst) signed off this build. The port registers
+that the tree stage's estimates put beyond the window all came inside it
+once routed: port skew 0.474 ns at ss, none of 3,163 port registers over,
+with the register mean at 5.999 ns against 6.226 ns on the tree stage's
+estimates. Clock slew read 134.94 ps at tt (context 4's SRAM ``clk0``,
+0.263 ns at ss on the estimates, is not among the worst), and no signal pin
+was over the slew limit. The classes that remain are the antenna (15 nets)
+and the cluster of five routing errors with one short that the route after
+the diodes left, in routing, drc and lvs.

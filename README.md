@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by `make image`, scripts/layout_image.py, from the final
-database of route_8, the build of signoff_4 and signoff_5) shows the cells
+database of route_13, the build of signoff_6 and release 1.2) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -30,71 +30,102 @@ scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
 The RTL, the testbench, the protocol models and the flow to GDS and the
 hand-off views are in place. All nine bench runs pass, and line and branch
 coverage and the mutant score meet sign-off's bars. **The block is not signed
-off.** Its latest closure build, `make signoff FLOW_THREADS=12` from a clean
-clone of commit 97f9a6f (route_8, runs/route_8.rst), was signed off twice on
-the same detailed route: signoff_4 with the pending list of 97f9a6f, and
-signoff_5 with that of e7b6469 (runs/signoff_4.rst). signoff_5 ended:
+off.** Every figure below comes from one build of one commit: route_13,
+`make signoff FLOW_THREADS=12` run once from a clean clone of commit 0700f4f
+with an empty build folder, alone on the machine (runs/route_13.rst,
+runs/signoff_6.rst). Its sign-off, signoff_6, ended:
 
-    SIGNOFF OPEN scm_top (not signed off): 25 passed; open: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL scm_top (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical; open: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Closed: setup and hold in both modes at every corner (setup +0.195 ns at ss,
-hold +0.028 ns at ff, the shift-mode crossing included), routing, LVS and the
-DRC deck, IR drop, and the project's own scan, reset, compliance, floorplan,
-keep-out, timing-model and clock-report checks. Open, each in
+clocks and electrical failed only on their pending rows from route_8 ("nothing
+fails under the pending row ...: remove the row"): every item under them
+passed, and the rows are gone from `signoff/pending`. The project's own
+checks all passed (scan, xcheck, compliance, floorplan, lef-keepout,
+timing-model, clock-report).
+
+Closed on this build: setup and hold in both modes at every corner (setup
++0.098 ns at ss, hold +0.058 ns at ff), slew and capacitance (worst slew
+0.838 ns at ss against 1.0), clock slew (134.94 ps at tt against 150) and
+port-register skew (0.474 ns at ss against 0.5, none of 3,163 over), IR
+drop, power, and the rest of sign-off's checks. Open, each in
 `signoff/pending` with its figure, cause and attempts:
 
-- electrical: one scan-enable net (`u_csr.below_q[0]` SCE and a diode on it)
-  at 1.245 ns against the SDC's 1.0 ns at ss;
-- clocks: clock slew 153.33 ps against 150 at tt on one leaf pin
-  (`g_engine[0].u_engine.connected`), and port skew 0.509 ns against 0.5 at
-  ss (5 of 3,162 port registers);
-- antenna: 273 nets over the ratio.
+- antenna: 15 nets over the ratio (273 on release 1.1), after diodes placed
+  beside their pins once the detailed route had ended;
+- routing, drc and lvs: one cluster of five violations at about (1456 to
+  1468, 961 to 1000) um, a met2 short between two nets and four spacing
+  errors, left by the detailed route after those diodes (340 router
+  violations at its end). The routed repair routed them away but was
+  rejected for its detours (setup -6.467 ns on a rerouted net), so the
+  finish stage took the detailed route.
 
-The routed repair that would buffer the slew net and split the leaf was
-rejected by its own verdict twice on this build (eco_8, eco_9): its
-incremental global route sends the nets that it changes, or whose cells the
-legalizer moved, round long detours, which left 86 to 124 slew pins.
-Release 1.1 (below) is this build; release 1.0 went out from the earlier
-build route_7.
+The flow repeats on an idle machine at a fixed thread count: synthesis,
+placement and the tree stage gave the same results in three builds of this
+round, but a placement made beside another job differed (runs/route_13.rst).
+Release 1.2 (below) is this build.
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
 placement density of 0.30 (runs/groute_10.rst, runs/groute_13.rst). The
 closure flow corrects the slow corner's wire capacitance by 1.18 against an
 earlier build's extraction (runs/correlation_1.rst), repairs slew and
-capacitance with margins of 30% before the tree and 20% at global route and
-splits nets at 600 um, keeps 0.4 ns of setup margin, holds each SRAM's read
-registers beside its read data pins through placement, ends each scan chain
-next to its `scan_out` pin, and puts diodes in at global route
-(runs/groute_14.rst). Its clock tree stage buffers long SRAM clock wires and
-far leaf registers, delays early port leaves and moves late clock gates up
-the tree before any routing, and every stage's hold repair includes the
-`core_clk`/`reg_clk` crossing for the shift mode (doc/plan.rst, Clocks,
-resets and modes; runs/route_8.rst).
+capacitance with margins of 30% with the scan controls free, splits nets at
+600 um in placement and 520 um from the tree stage on, keeps 0.4 ns of setup
+margin, holds each SRAM's read registers beside its read data pins through
+placement, ends each scan chain next to its `scan_out` pin, puts diodes in at
+global route and repairs setup and hold once more after them, and places
+diodes after the detailed route. Its clock tree stage buffers long SRAM clock
+wires and far leaf registers, delays early port leaves, moves late clock
+gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
+every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
+shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst).
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_4, commit 97f9a6f |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_4, commit 97f9a6f |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_4, commit 97f9a6f |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.195 ns | met | signoff_4, commit 97f9a6f (runs/signoff_4.rst) |
-| hold at ff_n40C_1v95 | +0.028 ns in func and in shift (shift +0.209 ns at ss, +0.092 ns at tt) | met | signoff_4, commit 97f9a6f |
-| scan shift 20 MHz | shift setup +19.14 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist with aligned and skewed clocks | met | signoff_4 and `final-scan`, commit 97f9a6f |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_6, commit 0700f4f |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_6, commit 0700f4f |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_6, commit 0700f4f |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.098 ns | met | signoff_6, commit 0700f4f (runs/signoff_6.rst) |
+| hold at ff_n40C_1v95 | +0.058 ns in func and in shift (shift +0.271 ns at ss, +0.114 ns at tt) | met | signoff_6, commit 0700f4f |
+| scan shift 20 MHz | shift setup +18.615 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_6, commit 0700f4f and `final-scan` in route_13 |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_4, commit 97f9a6f |
-| eight balanced chains | 1,775 or 1,776 scan flops each (14,205 on chains, the falling-edge retiming flop of chain 7 among them) | met | `final-scan` in signoff_4, commit 97f9a6f |
-| zero cells outside the list | 120,600 instances of 140 masters, none outside the list | met | compliance report of route_8's views and `final-compliance` in signoff_4, commit 97f9a6f |
-| routing on met1 to met4 | router and DRC deck clean, LVS matched; 273 nets over the antenna ratio | antenna missed | signoff_4, commit 97f9a6f |
-| slew at most the SDC's 1.0 ns (sign-off limit) | 2 pins over at ss, one scan-enable net (`u_csr.below_q[0]` SCE) at 1.245 ns | missed | signoff_4 and signoff_5, commit 97f9a6f |
-| clock slew at most 150 ps at tt (sign-off limit) | 153.33 ps on 1 of 14,205 clock pins (`g_engine[0].u_engine.connected`) | missed | signoff_4 and signoff_5, commit 97f9a6f |
-| port-register skew at most 0.5 ns (sign-off limit) | 0.509 ns at ss, 5 of 3,162 port registers over | missed | signoff_4 and signoff_5, commit 97f9a6f |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.62 mW | met, weakly judged | signoff_4, commit 97f9a6f |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_4, commit 97f9a6f |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_6, commit 0700f4f |
+| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` in route_13, commit 0700f4f |
+| zero cells outside the list | 121,040 instances of 139 masters, none outside the list | met | compliance report of route_13's views, commit 0700f4f |
+| routing on met1 to met4 | 5 router-rule violations and 5 deck errors in one cluster, 1 short in LVS; 15 nets over the antenna ratio | missed | signoff_6, commit 0700f4f |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.838 ns at ss (`clock_leaf_26_2/A`), no pin over | met | signoff_6, commit 0700f4f |
+| clock slew at most 150 ps at tt (sign-off limit) | 134.94 ps, none of 14,205 clock pins over | met | signoff_6, commit 0700f4f |
+| port-register skew at most 0.5 ns (sign-off limit) | 0.474 ns at ss, none of 3,163 port registers over | met | signoff_6, commit 0700f4f |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.86 mW | met, weakly judged | signoff_6, commit 0700f4f |
+| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_6, commit 0700f4f |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is the build of route_13: `make signoff FLOW_THREADS=12` run once
+from a clean clone of commit 0700f4f, every stage and view from that one
+command (signoff_6, runs/signoff_6.rst). **It is not signed off.** Its
+release run, `signoff run signoff/scm_top.toml --release -j 8` on that build
+with the pending list of this commit, had not ended when this commit was
+written (runs/signoff_6.rst).
+
+The views are written by `make views` (and `make signoff`) into
+`build/flow/views/` and are not committed: `scm_top.gds`; the abstract
+`scm_top.lef` with the fuse-bank keep-out cut out on met1 to met3; Liberty
+models `scm_top_ss_100C_1v60.lib`, `scm_top_tt_025C_1v80.lib` and
+`scm_top_ff_n40C_1v95.lib`, each from a session with only its corner loaded;
+the final netlist `scm_top.v`; SPEF for each corner; the constraints of each
+mode, `scm_top_func.sdc` and `scm_top_shift.sdc`; the approved cell list and
+the compliance report of the routed netlist (121,040 instances of 139
+masters, none outside the list). doc/integration.rst gives the pin map, the
+keep-out, the supply straps, the clock latencies, the port budgets, the
+resets, the scan ports and the IR figure of this build, and the two checks
+of the views (`make lef-keepout-check`, `make timing-model-check`) with their
+failing cases.
 
 ### Release 1.1
 
@@ -114,19 +145,7 @@ passed, slack (45 of 45 items, shift-mode hold included), routing, LVS, the
 DRC deck and the record of runs/signoff.csv (18 of 18) among them
 (runs/signoff_4.rst).
 
-The views are written by `make views` (and `make signoff`) into
-`build/flow/views/` and are not committed: `scm_top.gds`; the abstract
-`scm_top.lef` with the fuse-bank keep-out cut out on met1 to met3; Liberty
-models `scm_top_ss_100C_1v60.lib`, `scm_top_tt_025C_1v80.lib` and
-`scm_top_ff_n40C_1v95.lib`, each from a session with only its corner loaded;
-the final netlist `scm_top.v`; SPEF for each corner; the constraints of each
-mode, `scm_top_func.sdc` and `scm_top_shift.sdc`; the approved cell list and
-the compliance report of the routed netlist (120,600 instances of 140
-masters, none outside the list). doc/integration.rst gives the pin map, the
-keep-out, the supply straps, the clock latencies, the port budgets, the
-resets, the scan ports and the IR figure of this build, and the two checks
-of the views (`make lef-keepout-check`, `make timing-model-check`) with their
-failing cases.
+Its views were those of route_8 (120,600 instances of 140 masters).
 
 ### Release 1.0
 
