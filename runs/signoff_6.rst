@@ -98,4 +98,28 @@ routing, DRC deck, LVS         clean                 clean                 5 rou
 Release run (release_3)
 -----------------------
 
-The release run on this build had not ended when this record was written.
+``signoff run signoff/scm_top.toml --release -j 8 --out
+build/signoff-release`` on route_13's build, in the same clone, so with the
+pending list of commit 0700f4f (about 31 minutes, started once the sign-off
+run had ended, beside the project's last checks of the same build)::
+
+    SIGNOFF FAIL scm_top (not signed off): 23 passed; failed: routing, antenna, drc, lvs, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars nothing may be open, so antenna fails there. clocks
+and electrical failed only on the stale rows of that pending list, as in
+signoff_6 (every other item passed); routing, drc and lvs failed on the same
+cluster of five errors and one short. Every other check passed, the record
+of runs/signoff.csv (18 of 18) among them.
+
+Check lines::
+
+    PASS design 14/14       PASS size 2/2          PASS structure 7/7
+    PASS bench 13/13        PASS equiv 6/6         PASS placement 4/4
+    PASS grid 7/7           PASS coverage 3/3      PASS crossings 6/6
+    FAIL antenna 0/1        PASS gatesim 18/18     PASS macros 7/7
+    PASS mutants 2/2        PASS power 4/4         PASS rtl 7/7
+    PASS parasitics 3/3     FAIL electrical 19/20  PASS slack 45/45
+    PASS corners 12/12      PASS ir 2/2            PASS constrained 19/19
+    FAIL clocks 16/17       PASS exceptions 3/3    PASS sdc 21/21
+    FAIL lvs 9/10           FAIL routing 4/8       FAIL drc 3/5
+    PASS goals 4/4          PASS record 18/18

@@ -110,8 +110,17 @@ Release 1.2 is the build of route_13: `make signoff FLOW_THREADS=12` run once
 from a clean clone of commit 0700f4f, every stage and view from that one
 command (signoff_6, runs/signoff_6.rst). **It is not signed off.** Its
 release run, `signoff run signoff/scm_top.toml --release -j 8` on that build
-with the pending list of this commit, had not ended when this commit was
-written (runs/signoff_6.rst).
+(release_3, started beside nothing but the build's own last checks, with the
+pending list of commit 0700f4f in the build's clone), ended:
+
+    SIGNOFF FAIL scm_top (not signed off): 23 passed; failed: routing, antenna, drc, lvs, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+clocks and electrical failed there only on that list's stale rows ("nothing
+fails under the pending row ...: remove the row"); routing, drc and lvs
+failed on the cluster of five errors and one short, and antenna on its 15
+nets, as in signoff_6. Every other check passed, slack (45 of 45 items),
+IR, power and the record of runs/signoff.csv (18 of 18) among them
+(runs/signoff_6.rst).
 
 The views are written by `make views` (and `make signoff`) into
 `build/flow/views/` and are not committed: `scm_top.gds`; the abstract
