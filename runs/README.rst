@@ -209,6 +209,8 @@ eco_10      0700f4f   routed      -6.467    --         +0.101    --        0    
 signoff_6   0700f4f   sign-off    +0.098    0.0        +0.058    --        5        1,141,300
 release_3   0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
                       run
+release_3b  0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
+                      run
 ==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -326,7 +328,8 @@ diodes. eco_10 is its routed repair, rejected by its verdict, on its own
 extraction. signoff_6 is route_13's sign-off, its hold the worst over every
 corner and mode, its DRC figure the deck's on the GDS and its area the final
 cell area; release_3 is the release run on the same build with the pending
-list written after signoff_6 (runs/signoff_6.rst).
+list of 0700f4f, and release_3b the same with the pending list written after
+signoff_6 (runs/signoff_6.rst).
 
 Records
 -------

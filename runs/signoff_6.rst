@@ -123,3 +123,12 @@ Check lines::
     FAIL clocks 16/17       PASS exceptions 3/3    PASS sdc 21/21
     FAIL lvs 9/10           FAIL routing 4/8       FAIL drc 3/5
     PASS goals 4/4          PASS record 18/18
+
+release_3b is the same release run on the same build with the pending list
+of commit 06c499e copied into the build's clone (``--out
+build/signoff-release-2``, ``-j 12``, about 40 minutes, alone)::
+
+    SIGNOFF FAIL scm_top (not signed off): 25 passed; failed: routing, antenna, drc, lvs; not applicable: lock, frozen, rebuilt, levels, faults
+
+With the stale rows gone, clocks and electrical passed; what fails are the
+routing cluster (routing, drc, lvs) and the 15 antenna nets.

@@ -120,7 +120,10 @@ fails under the pending row ...: remove the row"); routing, drc and lvs
 failed on the cluster of five errors and one short, and antenna on its 15
 nets, as in signoff_6. Every other check passed, slack (45 of 45 items),
 IR, power and the record of runs/signoff.csv (18 of 18) among them
-(runs/signoff_6.rst).
+(runs/signoff_6.rst). Run again on the same build with this commit's pending
+list (release_3b), it ended:
+
+    SIGNOFF FAIL scm_top (not signed off): 25 passed; failed: routing, antenna, drc, lvs; not applicable: lock, frozen, rebuilt, levels, faults
 
 The views are written by `make views` (and `make signoff`) into
 `build/flow/views/` and are not committed: `scm_top.gds`; the abstract
