@@ -64,9 +64,11 @@ set route_slack_floor -0.5
 # diodes), 116 after one more pass and 1 a few passes later (probe ant2, whose
 # end was not recorded). So the detailed route stage repairs with diodes alone
 # and routes again in calls of 10, 24 and 24 passes, and stops at the first
-# call that leaves no violation. The routed repair keeps jumpers alone, since
-# diodes on its rerouted wires stopped the router (DRT-0352, eco_4, eco_5,
-# eco_8).
+# call that leaves no violation. On route_13's placement those routes held
+# at about 340 violations after 320 diodes and did not settle
+# (runs/route_13.rst), so this step is an open item (signoff/pending). The
+# routed repair keeps jumpers alone, since diodes on its rerouted wires
+# stopped the router (DRT-0352, eco_4, eco_5, eco_8).
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_groute_iterations 3
 set antenna_ratio_margin 20

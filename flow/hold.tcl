@@ -13,11 +13,8 @@ proc hold_repair {margin {setup_margin ""}} {
   unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
   unset_case_analysis [get_ports scan_en]
-  if {$setup_margin eq ""} {
-    repair_timing -hold -hold_margin $margin -verbose
-  } else {
-    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
-  }
+  set setup_args [expr {$setup_margin eq "" ? {} : [list -setup_margin $setup_margin]}]
+  repair_timing -hold -hold_margin $margin {*}$setup_args -verbose
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -69,9 +69,9 @@ check_antennas -report_file $report_dir/6_groute_antennas.rpt
 # repair had put there. A last setup repair that keeps every buffer (so the
 # hold cells stay) brought that database to +0.094 ns with hold unchanged
 # (groute_16, at a margin of 0.1 ns); it runs at the stage's setup margin
-# here. In route_11 that left one hold endpoint at -0.023 ns at
-# ff, so hold is repaired once more, with its cells kept off paths with less
-# than the routed repair's setup margin.
+# here. In route_11 that left one hold endpoint at -0.023 ns at ff, so hold
+# is repaired once more, with its cells kept off paths with less than the
+# routed repair's setup margin.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 hold_repair $hold_margin $eco_setup_margin

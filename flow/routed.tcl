@@ -132,9 +132,6 @@ proc detailed_route_with_antennas {prefix stage repair_args route_calls} {
 # Figures of a routed database, by class, with the router's violations read
 # from its report. Antenna repair that follows a route may leave none.
 proc routed_figures {drc_report} {
-  if {![file exists $drc_report]} {
-    error "no detailed route report $drc_report"
-  }
   set drc [routed_violations $drc_report]
   return [dict create \
     setup_wns [format %.3f [sta::worst_slack -scene slow -max]] \

@@ -62,7 +62,10 @@ drop, power, and the rest of sign-off's checks. Open, each in
 The flow repeats on an idle machine at a fixed thread count: synthesis,
 placement and the tree stage gave the same results in three builds of this
 round, but a placement made beside another job differed (runs/route_13.rst).
-Release 1.2 (below) is this build.
+Release 1.2 (below) is this build. The commits after 0700f4f change the
+records and, in flow/, only comments and the form of two procedures (one
+file check written once, one call built from its arguments), not what the
+flow does.
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
