@@ -51,15 +51,20 @@ $(B)/6_groute.odb: $(B)/5_cts.odb $(S)/route
 	  sed -n '/Final congestion report/$(COMMA)/^Total/p' $(L)/route.log > $(R)/6_groute_overflow.rpt;)
 	@cat $(R)/6_groute_overflow.rpt $(R)/6_groute_repair_func.summary.rpt
 
-# The detailed route runs in parts, each saved, so that a stopped route
-# goes on from the last part that finished.
+# The detailed route runs in parts, each saved and each a session of its own,
+# so that a stopped route goes on from the last part that finished; parts 3
+# and 4 end with a round of antenna diodes (backend_config.tcl).
 $(B)/6_droute_1.odb: $(B)/6_groute.odb $(S)/droute_part
 	$(call backend_stage,env ROUTE_PART=1 $(OPENROAD) flow/droute_part.tcl,droute_1)
 $(B)/6_droute_2.odb: $(B)/6_droute_1.odb $(S)/droute_part
 	$(call backend_stage,env ROUTE_PART=2 $(OPENROAD) flow/droute_part.tcl,droute_2)
+$(B)/6_droute_3.odb: $(B)/6_droute_2.odb $(S)/droute_part
+	$(call backend_stage,env ROUTE_PART=3 $(OPENROAD) flow/droute_part.tcl,droute_3)
+$(B)/6_droute_4.odb: $(B)/6_droute_3.odb $(S)/droute_part
+	$(call backend_stage,env ROUTE_PART=4 $(OPENROAD) flow/droute_part.tcl,droute_4)
 
 route: $(B)/6_route.odb
-$(B)/6_route.odb: $(B)/6_droute_2.odb $(S)/droute
+$(B)/6_route.odb: $(B)/6_droute_4.odb $(S)/droute
 	$(call backend_stage,$(OPENROAD) flow/droute.tcl,droute)
 	@cat $(R)/6_route_func.summary.rpt
 

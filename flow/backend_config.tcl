@@ -59,31 +59,35 @@ set route_slack_floor -0.5
 # moved cells and took a clean route (0 violations) back to 67,338, still
 # 4,660 after seven passes. Jumpers inserted nothing (route_8). On route_8's
 # routed database, repair_antennas -diode_only placed 362 diodes and moved no
-# cell (probe ant1): 273 nets over the ratio came down to 7, and the router
-# left 1,090 violations after 10 passes (shorts on met1 and met2 beside the new
-# diodes), 116 after one more pass and 1 a few passes later (probe ant2, whose
-# end was not recorded). So the detailed route stage repairs with diodes alone
-# and routes again in calls of 10, 24 and 24 passes, and stops at the first
-# call that leaves no violation. On route_13's placement those routes held
-# at about 340 violations after 320 diodes and did not settle
-# (runs/route_13.rst), so this step is an open item (signoff/pending). The
-# routed repair keeps jumpers alone, since diodes on its rerouted wires
+# cell (probe ant1): 273 nets over the ratio came down to 7, and the router,
+# in the same session as the repair, left 1,090 violations after 10 passes.
+# The same route started again in a new session from ant1's database read
+# 116 after its first pass and 1 a few passes later (probe ant2). route_13
+# routed after its 320 diodes in the session of the repair, in calls of 10,
+# 24 and 24 passes, and held at 322, 335 and 340 violations
+# (runs/route_13.rst). So the diodes now go in at the end of a route part,
+# the database is saved, and the route after them runs in a new session:
+# parts 3 and 4 each end with a round of diodes on what their route left over
+# the ratio, and the last part routes after the second round. The routed
+# repair keeps jumpers alone, in one round, since diodes on its rerouted wires
 # stopped the router (DRT-0352, eco_4, eco_5, eco_8).
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_groute_iterations 3
 set antenna_ratio_margin 20
-set antenna_rounds 1
 set droute_antenna_args {-diode_only}
-set droute_antenna_routes {9 23 23}
+set antenna_repair_parts {3 4}
+set antenna_rounds 1
 set eco_antenna_args {-jumper_only}
 set eco_antenna_routes {9}
 
 # detailed route
-# The last stage of the detailed route (after two saved parts of ten passes)
-# came down to about 110 violations in eight passes and then held there, at
-# 45 s a pass, so it stops after 24 passes; the routes after antenna repair
-# are set above. What the router leaves stays in its report
+# The route runs in saved parts, each a session of its own, of these pass
+# counts; the last stage (6_route) routes route_end_iteration + 1 passes
+# after them. After the first two parts of ten passes, a route of 24 passes
+# came down to about 110 violations in eight passes, at 45 s a pass, and
+# ended at 17 (route_13). What the router leaves stays in its report
 # (reports/6_route.drc.rpt) and goes to the sign-off DRC.
+set route_part_passes {1 10 2 10 3 24 4 24}
 set route_end_iteration 23
 
 # extraction

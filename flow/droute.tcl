@@ -1,8 +1,9 @@
-# Last part of the detailed route, with antenna repair, and routed timing
+# Last part of the detailed route, after the last round of antenna diodes,
+# and routed timing
 source flow/config.tcl
-set start_db $build_dir/6_droute_2.odb
-source flow/setup.tcl
 source flow/backend_config.tcl
+set start_db $build_dir/6_droute_[lindex [dict keys $route_part_passes] end].odb
+source flow/setup.tcl
 source flow/routed.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -12,7 +13,9 @@ source flow/routing_resources.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # detailed route
-detailed_route_with_antennas $report_dir/6_route droute $droute_antenna_args $droute_antenna_routes
+detailed_route_saved droute [route_args $report_dir/6_route $route_end_iteration]
+puts "route: last part: [expr {$route_end_iteration + 1}] passes left [routed_violations $report_dir/6_route.drc.rpt] violations"
+puts "route: [check_antennas -report_file $report_dir/6_route.antennas.rpt] nets over the antenna ratio"
 
 write_db $build_dir/6_route.odb
 

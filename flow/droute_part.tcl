@@ -1,4 +1,6 @@
-# One part of the detailed route, saved so that a stopped route goes on from it
+# One part of the detailed route, saved so that a stopped route goes on from
+# it; the parts that backend_config.tcl names end with a round of antenna
+# diodes, which the next part routes in a session of its own
 source flow/config.tcl
 set part $::env(ROUTE_PART)
 set start_db [expr {$part == 1 ? "$build_dir/6_groute.odb" : "$build_dir/6_droute_[expr {$part - 1}].odb"}]
@@ -15,8 +17,11 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # The router writes its wires only after its last pass. A part that starts
 # from saved wires keeps them. Passes count from 0, so an end iteration of N
 # runs N + 1 of them.
-set route_part_passes 10
-detailed_route_saved droute_$part [list -output_drc $report_dir/6_droute_$part.drc.rpt \
-  -droute_end_iter [expr {$route_part_passes - 1}] -verbose 1]
+set passes [dict get $route_part_passes $part]
+detailed_route_saved droute_$part [route_args $report_dir/6_droute_$part [expr {$passes - 1}]]
+puts "route: part $part: $passes passes left [routed_violations $report_dir/6_droute_$part.drc.rpt] violations"
+if {$part in $antenna_repair_parts} {
+  antenna_diodes $report_dir/6_droute_$part
+}
 
 write_db $build_dir/6_droute_$part.odb

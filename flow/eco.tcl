@@ -129,6 +129,31 @@ foreach net [$block getNets] {
     lappend split_nets [list $net $sinks $worst]
   }
 }
+
+# A route that meets setup, hold, slew and capacitance, with no clock leaf to
+# split, is not repaired. The repair's reroute was rejected in every build
+# so far for its detours (setup -6.467 ns on a rerouted net of 0.445 pF in
+# route_13), so the stage then takes the route as it is and says so.
+if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
+    && [dict get $before slew_pins] == 0 && [dict get $before capacitance_pins] == 0
+    && ![llength $split_nets]} {
+  close $split_report
+  set handle [open $report_dir/7_eco_verdict.rpt w]
+  puts $handle [format "%-18s %12s" class 6_route]
+  dict for {key value} $before { puts $handle [format "%-18s %12s" $key $value] }
+  puts $handle "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no repair run"
+  puts $handle "not run"
+  close $handle
+  file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
+  foreach scene {slow fast} {
+    file copy -force $build_dir/6_route_$scene.spef $build_dir/7_eco_$scene.spef
+  }
+  foreach kind {summary setup hold electrical} {
+    file copy -force $report_dir/6_route_func.$kind.rpt $report_dir/7_eco_func.$kind.rpt
+  }
+  puts "eco: the route needs no repair; the stage takes 6_route"
+  exit
+}
 foreach entry $split_nets {
   lassign $entry net sinks worst
   set groups [split_groups $sinks $clock_split_span $clock_split_loads]

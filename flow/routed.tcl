@@ -84,9 +84,7 @@ proc detailed_route_saved {stage route_args} {
   }
 }
 
-# Antenna repair after the route, and the touched nets routed again, for the
-# rounds that backend_config.tcl sets. Each round routes in calls of the given
-# pass counts and stops at the first call that leaves no violation.
+# Arguments of a detailed route of end_iteration + 1 passes with its report.
 proc route_args {prefix end_iteration} {
   return [list -output_drc $prefix.drc.rpt -droute_end_iter $end_iteration \
     -drc_report_iter_step 10 -verbose 1]
@@ -102,22 +100,50 @@ proc routed_violations {drc_report} {
   return $count
 }
 
-proc detailed_route_with_antennas {prefix stage repair_args route_calls} {
+# Antenna repair on the routed wires with the given arguments. Returns the
+# repair's result, and how many cells it added and moved.
+proc antenna_repair {repair_args} {
   set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+  set result [repair_antennas $::diode_cell {*}$repair_args]
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  return [list $result $added $moved]
+}
+
+# A round of antenna diodes at the end of a route part, for the part that
+# follows: the nets over the ratio get diodes beside their pins, no cell may
+# move, and what was found and placed goes to a report.
+proc antenna_diodes {prefix} {
+  set nets [check_antennas -report_file $prefix.antennas.rpt]
+  set handle [open $prefix.diodes.rpt w]
+  puts $handle "nets over the antenna ratio: $nets"
+  if {$nets} {
+    lassign [antenna_repair $::droute_antenna_args] result added moved
+    puts $handle "cells added: $added"
+    puts $handle "cells moved: $moved"
+    puts "route: $nets nets over the antenna ratio, $added diodes added, $moved cells moved"
+  }
+  close $handle
+}
+
+# Antenna repair after the route and the touched nets routed again in the same
+# session, for the rounds that backend_config.tcl sets (the routed repair).
+# Each round routes in calls of the given pass counts and stops at the first
+# call that leaves no violation.
+proc detailed_route_with_antennas {prefix stage repair_args route_calls} {
   detailed_route_saved $stage [route_args $prefix $::route_end_iteration]
   for {set round 0} {$round < $::antenna_rounds && [set nets [check_antennas]]} {incr round} {
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-    if {![repair_antennas $::diode_cell {*}$repair_args]} break
-    set added 0
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} {
-        incr added
-      } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
-        incr moved
-      }
-    }
+    lassign [antenna_repair $repair_args] result added moved
+    if {!$result} break
     puts "route: antenna round [expr {$round + 1}]: $nets nets over the ratio, $added cells added, $moved cells moved"
     foreach passes $route_calls {
       detailed_route_saved $stage [route_args $prefix $passes]
