@@ -51,7 +51,107 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
+
+# candidates
+# Each candidate is written, extracted and timed on its own parasitics.
+proc candidate {name drc_report} {
+  write_db $::build_dir/$name.odb
+  write_parasitics $name
+  read_sdc $::func_sdc
+  set figures [routed_figures $drc_report]
+  write_summary $::report_dir/${name}_func.summary.rpt "stage $name, mode func, extracted parasitics"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $::report_dir/${name}_func.setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $::report_dir/${name}_func.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_func.electrical.rpt
+  return $figures
+}
+
+# The classes in which a candidate is worse than the route it started from.
+proc worse_classes {before after} {
+  set worse {}
+  foreach {key sense} {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min} {
+    set old [dict get $before $key]
+    set new [dict get $after $key]
+    if {($sense eq "max" && $new < $old) || ($sense eq "min" && $new > $old)} {
+      lappend worse $key
+    }
+  }
+  return $worse
+}
+
+
+# The nets that the router's report names in its violations, as in
+# "srcs: net:NAME inst:NAME"; instances and blockages are left out.
+proc violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach token [regexp -all -inline {\S+} $srcs] {
+      if {[regexp {^net:(.+)$} $token -> name] || ![string match *:* $token]} {
+        if {![info exists name]} { set name $token }
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+      }
+      unset -nocomplain name
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# verdict
+# Each candidate is judged on its own extraction. The last one that leaves no
+# class worse than the route it started from is taken; if none, the finish
+# stage takes the route instead. With no candidate, the stage's database is
+# the route's.
+proc finish_verdict {before candidates notes} {
+  set chosen ""
+  set lines {}
+  foreach {name figures} $candidates {
+    set worse [worse_classes $before $figures]
+    lappend lines [format "%-14s %s" $name [expr {[llength $worse] ? "worse in [join $worse {, }]" : "no class worse"}]]
+    if {![llength $worse]} { set chosen $name }
+  }
+  set handle [open $::report_dir/7_eco_verdict.rpt w]
+  puts -nonewline $handle [format "%-18s %12s" class 6_route]
+  foreach {name figures} $candidates { puts -nonewline $handle [format " %14s" $name] }
+  puts $handle ""
+  foreach key [dict keys $before] {
+    puts -nonewline $handle [format "%-18s %12s" $key [dict get $before $key]]
+    foreach {name figures} $candidates { puts -nonewline $handle [format " %14s" [dict get $figures $key]] }
+    puts $handle ""
+  }
+  puts $handle [join [concat $lines $notes] \n]
+  if {$chosen ne ""} {
+    puts $handle "taken: $chosen"
+    puts $handle "accepted"
+  } elseif {[llength $candidates]} {
+    puts $handle "rejected: every candidate worse in some class"
+  } else {
+    puts $handle "not run"
+  }
+  close $handle
+
+  # The taken candidate, or else the last, becomes the stage's database.
+  if {$chosen ne ""} {
+    set kept $chosen
+  } elseif {[llength $candidates]} {
+    set kept [lindex $candidates end-1]
+  } else {
+    set kept 6_route
+  }
+  file copy -force $::build_dir/$kept.odb $::build_dir/7_eco.odb
+  foreach scene {slow fast} {
+    file copy -force $::build_dir/${kept}_$scene.spef $::build_dir/7_eco_$scene.spef
+  }
+  foreach kind {summary setup hold electrical} {
+    file copy -force $::report_dir/${kept}_func.$kind.rpt $::report_dir/7_eco_func.$kind.rpt
+  }
+}
 
 # parasitics
 # Placement estimates come first and the extracted files then replace them on
@@ -133,27 +233,36 @@ foreach net [$block getNets] {
 # A route that meets setup, hold, slew and capacitance, with no clock leaf to
 # split, is not repaired. The repair's reroute was rejected in every build
 # so far for its detours (setup -6.467 ns on a rerouted net of 0.445 pF in
-# route_13), so the stage then takes the route as it is and says so.
+# route_13). Should the router have left violations, the nets that its report
+# names lose their wires and are routed again on their own guides, in this
+# session, as a candidate: route_13's repair, routed in a new session, came
+# down from 340 to 0, and its detours came from the changed nets that the
+# incremental global route guided anew.
 if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     && [dict get $before slew_pins] == 0 && [dict get $before capacitance_pins] == 0
     && ![llength $split_nets]} {
   close $split_report
-  set handle [open $report_dir/7_eco_verdict.rpt w]
-  puts $handle [format "%-18s %12s" class 6_route]
-  dict for {key value} $before { puts $handle [format "%-18s %12s" $key $value] }
-  puts $handle "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no repair run"
-  puts $handle "not run"
-  close $handle
-  file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
-  foreach scene {slow fast} {
-    file copy -force $build_dir/6_route_$scene.spef $build_dir/7_eco_$scene.spef
+  set candidates {}
+  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no repair run"]
+  if {[dict get $before drc] > 0} {
+    set cleared [clear_wires [violation_nets $report_dir/6_route.drc.rpt]]
+    lappend notes "7_eco_reroute: wires of $cleared nets named in the route's [dict get $before drc] violations removed, routed again on their guides"
+    puts "eco: wires of $cleared nets named in the router's report removed"
+    if {$cleared && [catch {
+      detailed_route_saved eco [route_args $report_dir/7_eco_reroute $route_end_iteration]
+      check_antennas -report_file $report_dir/7_eco_reroute.antennas.rpt
+      lappend candidates 7_eco_reroute [candidate 7_eco_reroute $report_dir/7_eco_reroute.drc.rpt]
+    } message]} {
+      lappend notes [format "%-14s %s" 7_eco_reroute "stopped: $message"]
+    }
   }
-  foreach kind {summary setup hold electrical} {
-    file copy -force $report_dir/6_route_func.$kind.rpt $report_dir/7_eco_func.$kind.rpt
-  }
-  puts "eco: the route needs no repair; the stage takes 6_route"
+  finish_verdict $before $candidates $notes
+  puts "eco: the route needs no timing repair (reports/7_eco_verdict.rpt)"
   exit
 }
+
+global_route -start_incremental
+
 foreach entry $split_nets {
   lassign $entry net sinks worst
   set groups [split_groups $sinks $clock_split_span $clock_split_loads]
@@ -308,33 +417,6 @@ detailed_route_with_antennas $report_dir/7_eco eco $eco_antenna_args $eco_antenn
 # route to 67,338 violations (route_4); here they mend a few hundred nets.
 set eco_diode_route_end_iteration 23
 
-proc candidate {name drc_report} {
-  write_db $::build_dir/$name.odb
-  write_parasitics $name
-  read_sdc $::func_sdc
-  set figures [routed_figures $drc_report]
-  write_summary $::report_dir/${name}_func.summary.rpt "stage $name, mode func, extracted parasitics"
-  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $::report_dir/${name}_func.setup.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $::report_dir/${name}_func.hold.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_func.electrical.rpt
-  return $figures
-}
-
-# The classes in which a candidate is worse than the route it started from.
-proc worse_classes {before after} {
-  set worse {}
-  foreach {key sense} {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min} {
-    set old [dict get $before $key]
-    set new [dict get $after $key]
-    if {($sense eq "max" && $new < $old) || ($sense eq "min" && $new > $old)} {
-      lappend worse $key
-    }
-  }
-  return $worse
-}
-
 # A candidate whose route stops is left out, and the verdict says why: on
 # run 7 the detailed route after 720 diodes stopped on DRT-0352 (input route
 # guides congested).
@@ -353,42 +435,5 @@ if {[dict get [lindex $candidates 1] antenna_nets] > 0} {
   }
 }
 
-# verdict
-# Each candidate is judged on its own extraction. The last one that leaves no
-# class worse than the route it started from is taken; if none, the finish
-# stage takes the route instead.
-set chosen ""
-set lines {}
-foreach {name figures} $candidates {
-  set worse [worse_classes $before $figures]
-  lappend lines [format "%-14s %s" $name [expr {[llength $worse] ? "worse in [join $worse {, }]" : "no class worse"}]]
-  if {![llength $worse]} { set chosen $name }
-}
-set handle [open $report_dir/7_eco_verdict.rpt w]
-puts -nonewline $handle [format "%-18s %12s" class 6_route]
-foreach {name figures} $candidates { puts -nonewline $handle [format " %14s" $name] }
-puts $handle ""
-foreach key [dict keys $before] {
-  puts -nonewline $handle [format "%-18s %12s" $key [dict get $before $key]]
-  foreach {name figures} $candidates { puts -nonewline $handle [format " %14s" [dict get $figures $key]] }
-  puts $handle ""
-}
-puts $handle [join [concat $lines $stopped] \n]
-if {$chosen ne ""} {
-  puts $handle "taken: $chosen"
-  puts $handle "accepted"
-} else {
-  puts $handle "rejected: every candidate worse in some class"
-}
-close $handle
-
-# The taken candidate, or else the last, becomes the stage's database.
-set kept [expr {$chosen ne "" ? $chosen : [lindex $candidates end-1]}]
-file copy -force $build_dir/$kept.odb $build_dir/7_eco.odb
-foreach scene {slow fast} {
-  file copy -force $build_dir/${kept}_$scene.spef $build_dir/7_eco_$scene.spef
-}
-foreach kind {summary setup hold electrical} {
-  file copy -force $report_dir/${kept}_func.$kind.rpt $report_dir/7_eco_func.$kind.rpt
-}
+finish_verdict $before $candidates $stopped
 report_design_area
