@@ -244,9 +244,19 @@ The same detours carry the antenna misses. The 273 nets of route_8 over the
 side-area ratio had a median routed length of 234 um against 19 um over all
 nets, and only 12 of them were among the global route's own list, so a larger
 ratio margin at global route does not find them (runs/antenna_2.rst). The
-detailed route stage therefore repairs them after the route, with diodes
-placed beside the pins without moving a cell, and routes again until the
-router leaves no violation.
+detailed route therefore repairs them after the route, with diodes placed
+beside the pins without moving a cell. The route after the diodes runs in a
+session of its own: in the session that placed them, route_13's router held
+at about 340 violations for 58 passes, while a new session on route_8's
+diodes came down to one (probe ant2). Route parts 3 and 4 each end with a
+round of diodes and are saved, and the next part routes them.
+
+The routed repair works only where the route misses. A route that meets
+setup, hold, slew and capacitance gets no timing repair, since the reroute of
+the repair's changed nets on new global-route guides detoured in every build
+so far (route_13: a 0.445 pF net and -6.467 ns). Router violations that the
+route leaves are taken up by removing the wires of the nets that the router's
+report names and routing them again on their own guides.
 
 Cell list
 ---------

@@ -6,6 +6,7 @@ source flow/backend_config.tcl
 source flow/routed.tcl
 source flow/clock_edits.tcl
 source flow/hold.tcl
+source flow/eco_procs.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -52,55 +53,23 @@ foreach net [$block getNets] {
 }
 
 
-# candidates
-# Each candidate is written, extracted and timed on its own parasitics.
-proc candidate {name drc_report} {
-  write_db $::build_dir/$name.odb
-  write_parasitics $name
-  read_sdc $::func_sdc
-  set figures [routed_figures $drc_report]
-  write_summary $::report_dir/${name}_func.summary.rpt "stage $name, mode func, extracted parasitics"
-  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $::report_dir/${name}_func.setup.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $::report_dir/${name}_func.hold.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_func.electrical.rpt
-  return $figures
-}
-
 # The classes in which a candidate is worse than the route it started from.
+# A count is worse when it grows. Setup or hold is worse when its slack falls
+# and ends below slack_guard (ns): a candidate that keeps the slack above it
+# still meets the class. The flow's extraction read route_13 within 1 ps of
+# sign-off (setup +0.099 against +0.098 ns, hold +0.058 against +0.058 ns),
+# so 20 ps is a wide guard.
+set slack_guard 0.020
 proc worse_classes {before after} {
   set worse {}
   foreach {key sense} {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min} {
     set old [dict get $before $key]
     set new [dict get $after $key]
-    if {($sense eq "max" && $new < $old) || ($sense eq "min" && $new > $old)} {
+    if {($sense eq "max" && $new < $old && $new < $::slack_guard) || ($sense eq "min" && $new > $old)} {
       lappend worse $key
     }
   }
   return $worse
-}
-
-
-# The nets that the router's report names in its violations, as in
-# "srcs: net:NAME inst:NAME"; instances and blockages are left out.
-proc violation_nets {drc_report} {
-  set block [ord::get_db_block]
-  set handle [open $drc_report]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach token [regexp -all -inline {\S+} $srcs] {
-      if {[regexp {^net:(.+)$} $token -> name] || ![string match *:* $token]} {
-        if {![info exists name]} { set name $token }
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { lappend nets $net }
-      }
-      unset -nocomplain name
-    }
-  }
-  return [lsort -unique $nets]
 }
 
 # verdict
@@ -233,27 +202,47 @@ foreach net [$block getNets] {
 # A route that meets setup, hold, slew and capacitance, with no clock leaf to
 # split, is not repaired. The repair's reroute was rejected in every build
 # so far for its detours (setup -6.467 ns on a rerouted net of 0.445 pF in
-# route_13). Should the router have left violations, the nets that its report
-# names lose their wires and are routed again on their own guides, in this
-# session, as a candidate: route_13's repair, routed in a new session, came
-# down from 340 to 0, and its detours came from the changed nets that the
-# incremental global route guided anew.
+# route_13). What such a route still misses, router violations or nets over
+# the antenna ratio, is mended as one candidate in rounds: the nets that the
+# router's report names lose their wires, the nets over the ratio get diodes
+# beside their pins (no cell moved), and the database is saved; a new session
+# (eco_route.tcl) routes it on the guides that it has, since routes after
+# diodes in the session that placed them did not settle (route_13) and a new
+# session did (route_14's parts 3 and 4). A session that leaves nets over the
+# ratio places their diodes for the next one, up to eco_fix_sessions
+# sessions; the last one, or the first with no net over the ratio, extracts
+# and times the candidate. route_14's last route part left 9 nets over the
+# ratio after its 42 diodes.
+set eco_fix_sessions 2
 if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     && [dict get $before slew_pins] == 0 && [dict get $before capacitance_pins] == 0
     && ![llength $split_nets]} {
   close $split_report
   set candidates {}
-  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no repair run"]
-  if {[dict get $before drc] > 0} {
-    set cleared [clear_wires [violation_nets $report_dir/6_route.drc.rpt]]
-    lappend notes "7_eco_reroute: wires of $cleared nets named in the route's [dict get $before drc] violations removed, routed again on their guides"
-    puts "eco: wires of $cleared nets named in the router's report removed"
-    if {$cleared && [catch {
-      detailed_route_saved eco [route_args $report_dir/7_eco_reroute $route_end_iteration]
-      check_antennas -report_file $report_dir/7_eco_reroute.antennas.rpt
-      lappend candidates 7_eco_reroute [candidate 7_eco_reroute $report_dir/7_eco_reroute.drc.rpt]
-    } message]} {
-      lappend notes [format "%-14s %s" 7_eco_reroute "stopped: $message"]
+  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no timing repair run"]
+  if {[dict get $before drc] > 0 || [dict get $before antenna_nets] > 0} {
+    if {[dict get $before drc] > 0} {
+      set cleared [clear_wires [violation_nets $report_dir/6_route.drc.rpt]]
+      lappend notes "7_eco_fix: wires of $cleared nets named in the route's [dict get $before drc] violations removed"
+    }
+    antenna_diodes $report_dir/7_eco_fix_0
+    write_db $build_dir/7_eco_fix_0.odb
+    for {set session 1} {$session <= $eco_fix_sessions} {incr session} {
+      file delete -force $report_dir/7_eco_fix.figures
+      set log $build_dir/logs/eco_fix_$session.log
+      if {[catch {exec env ECO_SESSION=$session ECO_LAST=[expr {$session == $eco_fix_sessions}] \
+                    openroad -no_splash -exit flow/eco_route.tcl >& $log} message]} {
+        lappend notes [format "%-14s %s" 7_eco_fix "stopped in session $session (logs/eco_fix_$session.log)"]
+        break
+      }
+      if {[file exists $report_dir/7_eco_fix.figures]} {
+        set handle [open $report_dir/7_eco_fix.figures]
+        set figures [string trim [read $handle]]
+        close $handle
+        lappend candidates 7_eco_fix $figures
+        lappend notes "7_eco_fix: routed in $session new sessions (reports/7_eco_fix_*.diodes.rpt)"
+        break
+      }
     }
   }
   finish_verdict $before $candidates $notes
