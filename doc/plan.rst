@@ -254,9 +254,14 @@ round of diodes and are saved, and the next part routes them.
 The routed repair works only where the route misses. A route that meets
 setup, hold, slew and capacitance gets no timing repair, since the reroute of
 the repair's changed nets on new global-route guides detoured in every build
-so far (route_13: a 0.445 pF net and -6.467 ns). Router violations that the
-route leaves are taken up by removing the wires of the nets that the router's
-report names and routing them again on their own guides.
+so far (route_13: a 0.445 pF net and -6.467 ns). What such a route still misses, router
+violations or nets over the antenna ratio, is mended as one candidate: the
+nets that the router's report names lose their wires, the nets over the ratio
+get diodes beside their pins, and new sessions route them on the guides they
+have, up to two, each placing diodes on what its route left over the ratio
+for the next. The candidate is judged like the repair: it is rejected when a
+count grows, or when setup or hold slack falls and ends below 20 ps (the
+flow's extraction read route_13 within 1 ps of sign-off).
 
 Cell list
 ---------

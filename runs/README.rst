@@ -211,6 +211,15 @@ release_3   0700f4f   release     +0.098    0.0        +0.058    --        5    
                       run
 release_3b  0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
                       run
+route_14    9554bb5   detailed    +0.272    0.0        +0.061    159       0        --
+                      route
+eco_11      8d8e03d   routed      +0.269    --         +0.061    --        0        --
+                      repair
+signoff_7   375538e   sign-off    +0.269    0.0        +0.060    --        0        1,140,768
+release_4a  375538e   release     +0.269    0.0        +0.060    --        0        1,140,768
+                      run
+release_4b  375538e   release     +0.269    0.0        +0.060    --        0        1,140,768
+                      run
 ==========  ========  ==========  ========  =========  ========  ========  =======  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -331,6 +340,17 @@ cell area; release_3 is the release run on the same build with the pending
 list of 0700f4f, and release_3b the same with the pending list written after
 signoff_6 (runs/signoff_6.rst).
 
+route_14 (9554bb5) is a clean build whose detailed route places its diodes
+after route parts 3 and 4 and routes them in new sessions; its figures are
+the detailed route stage's, as for route_13, with 9 nets over the antenna
+ratio at its end. eco_11 is the routed repair of 8d8e03d on route_14's
+detailed route (the mending candidate ``7_eco_fix``, taken: 0 nets over the
+ratio, 0 router violations); with it, the finish stage, views and checks
+form the build route_15. signoff_7 is route_15's sign-off, in its clone at
+375538e (empty pending list); release_4a is the release run beside the
+build's first sign-off, which failed only on the record, and release_4b the
+release run after signoff_7 (runs/route_14.rst, runs/signoff_7.rst).
+
 Records
 -------
 
@@ -390,3 +410,8 @@ Records
 - signoff_6.rst: sign-off of route_13 and release run 1.2 (release_3), with
   the before-and-after table against the clean build of 3e97d10 and
   signoff_4
+- route_14.rst: the detailed route with diodes routed in new sessions
+  (route_14), and the routed repair that mends antenna nets the same way
+  (eco_11, route_15)
+- signoff_7.rst: sign-off of route_15 and release run 1.3 (release_4a,
+  release_4b), with the before-and-after table by class

@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by `make image`, scripts/layout_image.py, from the final
-database of route_13, the build of signoff_6 and release 1.2) shows the cells
+database of route_15, the build of signoff_7 and release 1.3) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -29,43 +29,44 @@ scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
 
 The RTL, the testbench, the protocol models and the flow to GDS and the
 hand-off views are in place. All nine bench runs pass, and line and branch
-coverage and the mutant score meet sign-off's bars. **The block is not signed
-off.** Every figure below comes from one build of one commit: route_13,
-`make signoff FLOW_THREADS=12` run once from a clean clone of commit 0700f4f
-with an empty build folder, alone on the machine (runs/route_13.rst,
-runs/signoff_6.rst). Its sign-off, signoff_6, ended:
+coverage and the mutant score meet sign-off's bars. Every figure below comes
+from the build route_15 (runs/route_14.rst, runs/signoff_7.rst): its stages
+up to the detailed route are route_14, `make signoff FLOW_THREADS=12` in a
+clean clone of commit 9554bb5 with an empty build folder; from the routed
+repair on, it is `make signoff FLOW_THREADS=12` in a clone of commit 8d8e03d
+over a copy of that build folder, where make's content stamps kept every
+stage whose inputs the two commits share (all of them up to the detailed
+route) and ran the rest, with the (empty) pending list of commit 375538e.
+Its sign-off, signoff_7, ended:
 
-    SIGNOFF FAIL scm_top (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical; open: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+    MAKE_VERDICT
 
-clocks and electrical failed only on their pending rows from route_8 ("nothing
-fails under the pending row ...: remove the row"): every item under them
-passed, and the rows are gone from `signoff/pending`. The project's own
-checks all passed (scan, xcheck, compliance, floorplan, lef-keepout,
-timing-model, clock-report).
+and its release run, on the same build:
 
-Closed on this build: setup and hold in both modes at every corner (setup
-+0.098 ns at ss, hold +0.058 ns at ff), slew and capacitance (worst slew
-0.838 ns at ss against 1.0), clock slew (134.94 ps at tt against 150) and
-port-register skew (0.474 ns at ss against 0.5, none of 3,163 over), IR
-drop, power, and the rest of sign-off's checks. Open, each in
-`signoff/pending` with its figure, cause and attempts:
+    RELEASE_VERDICT
 
-- antenna: 15 nets over the ratio (273 on release 1.1), after diodes placed
-  beside their pins once the detailed route had ended;
-- routing, drc and lvs: one cluster of five violations at about (1456 to
-  1468, 961 to 1000) um, a met2 short between two nets and four spacing
-  errors, left by the detailed route after those diodes (340 router
-  violations at its end). The routed repair routed them away but was
-  rejected for its detours (setup -6.467 ns on a rerouted net), so the
-  finish stage took the detailed route.
+What is still open: route_15 is not one `make signoff` from a clean checkout
+of one commit. No stage up to the detailed route differs in its inputs
+between 9554bb5 and 8d8e03d, but a clean build of the final commit was not
+run, and the flow's results repeat only on an idle machine at a fixed thread
+count (runs/route_13.rst, runs/route_14.rst).
 
-The flow repeats on an idle machine at a fixed thread count: synthesis,
-placement and the tree stage gave the same results in three builds of this
-round, but a placement made beside another job differed (runs/route_13.rst).
-Release 1.2 (below) is this build. The commits after 0700f4f change the
-records and, in flow/, only comments and the form of two procedures (one
-file check written once, one call built from its arguments), not what the
-flow does.
+Closed on this build, by sign-off: setup and hold in both modes at every
+corner (setup +0.269 ns at ss, hold +0.060 ns at ff), slew and capacitance
+(worst slew 0.911 ns at ss against 1.0), clock slew (136.73 ps at tt against
+150) and port-register skew (0.477 ns at ss against 0.5, none of 3,163 over),
+antenna (no net over the ratio, from 15 in release 1.2), routing (no router
+violation, no short, no open), the DRC deck (0 markers; the SRAMs are the
+kit's black boxes) and LVS (623,365 instances compared, no short or open), IR
+drop, power and every other sign-off check. The project's own checks passed
+(scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
+clock-report).
+
+The detailed route now places its antenna diodes at the end of saved route
+parts and routes them in a new session, which settled where routes in the
+session of the diodes had not (release 1.2); the routed repair, on a route
+that meets timing, mends only what the route still misses, the same way
+(runs/route_14.rst).
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -77,35 +78,58 @@ capacitance with margins of 30% with the scan controls free, splits nets at
 margin, holds each SRAM's read registers beside its read data pins through
 placement, ends each scan chain next to its `scan_out` pin, puts diodes in at
 global route and repairs setup and hold once more after them, and places
-diodes after the detailed route. Its clock tree stage buffers long SRAM clock
+diodes after route parts 3 and 4 of the detailed route, each routed in a new
+session. Its clock tree stage buffers long SRAM clock
 wires and far leaf registers, delays early port leaves, moves late clock
 gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
-shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst).
+shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_6, commit 0700f4f |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_6, commit 0700f4f |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_6, commit 0700f4f |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.098 ns | met | signoff_6, commit 0700f4f (runs/signoff_6.rst) |
-| hold at ff_n40C_1v95 | +0.058 ns in func and in shift (shift +0.271 ns at ss, +0.114 ns at tt) | met | signoff_6, commit 0700f4f |
-| scan shift 20 MHz | shift setup +18.615 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_6, commit 0700f4f and `final-scan` in route_13 |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_7, commit 375538e |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.269 ns | met | signoff_7 on route_15 (runs/signoff_7.rst) |
+| hold at ff_n40C_1v95 | +0.060 ns in func and in shift (+0.206 ns at ss, +0.087 ns at tt) | met | signoff_7 on route_15 |
+| scan shift 20 MHz | shift setup +19.321 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_7 and `final-scan` on route_15 |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_6, commit 0700f4f |
-| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` in route_13, commit 0700f4f |
-| zero cells outside the list | 121,040 instances of 139 masters, none outside the list | met | compliance report of route_13's views, commit 0700f4f |
-| routing on met1 to met4 | 5 router-rule violations and 5 deck errors in one cluster, 1 short in LVS; 15 nets over the antenna ratio | missed | signoff_6, commit 0700f4f |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.838 ns at ss (`clock_leaf_26_2/A`), no pin over | met | signoff_6, commit 0700f4f |
-| clock slew at most 150 ps at tt (sign-off limit) | 134.94 ps, none of 14,205 clock pins over | met | signoff_6, commit 0700f4f |
-| port-register skew at most 0.5 ns (sign-off limit) | 0.474 ns at ss, none of 3,163 port registers over | met | signoff_6, commit 0700f4f |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.86 mW | met, weakly judged | signoff_6, commit 0700f4f |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_6, commit 0700f4f |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_7 on route_15 |
+| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_15 |
+| zero cells outside the list | 121,098 instances of 139 masters, none outside the list | met | compliance report of route_15's views |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_7 on route_15 |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.911 ns at ss (`_109494_/Y`), no pin over | met | signoff_7 on route_15 |
+| clock slew at most 150 ps at tt (sign-off limit) | 136.73 ps, none of 14,205 clock pins over | met | signoff_7 on route_15 |
+| port-register skew at most 0.5 ns (sign-off limit) | 0.477 ns at ss, none of 3,163 port registers over | met | signoff_7 on route_15 |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.89 mW | met, weakly judged | signoff_7 on route_15 |
+| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_7 on route_15 |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
 ## Releases
+
+### Release 1.3
+
+Release 1.3 is the build route_15 (Status, above; runs/route_14.rst): its
+stages up to the detailed route from commit 9554bb5, the routed repair,
+finish stage, views and project checks from commit 8d8e03d, sign-off
+(signoff_7) with the pending list of commit 375538e, which is empty. Its
+release run, `signoff run signoff/scm_top.toml --release -j 8` on that build
+(release_4b, alone on the machine after the project checks), ended:
+
+    RELEASE_VERDICT
+
+A first release run (release_4a), started beside the build's own sign-off,
+ended `SIGNOFF FAIL ... 28 passed; failed: record`: every check passed but
+the record, since runs/signoff.csv still held route_13's figures; the
+build's own sign-off beside it was stopped by the machine's memory limit
+(out of memory) and was run again alone (signoff_7).
+
+The views are written by `make views` (and `make signoff`) into
+`build/flow/views/`, as listed under release 1.2, from route_15's final
+database: 121,098 instances of 139 masters, none outside the list.
+doc/integration.rst gives the figures of this build.
 
 ### Release 1.2
 
@@ -123,7 +147,7 @@ fails under the pending row ...: remove the row"); routing, drc and lvs
 failed on the cluster of five errors and one short, and antenna on its 15
 nets, as in signoff_6. Every other check passed, slack (45 of 45 items),
 IR, power and the record of runs/signoff.csv (18 of 18) among them
-(runs/signoff_6.rst). Run again on the same build with this commit's pending
+(runs/signoff_6.rst). Run again on the same build with commit 06c499e's pending
 list (release_3b), it ended:
 
     SIGNOFF FAIL scm_top (not signed off): 25 passed; failed: routing, antenna, drc, lvs; not applicable: lock, frozen, rebuilt, levels, faults
@@ -181,7 +205,7 @@ and `FLOW_HOME` where they are installed.
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run` on every check, and the project's own scan, reset, compliance and floorplan checks (hours) |
 | `make place` | synthesis, floorplan, scan and global placement into `build/flow` |
 | `make groute` | global route of the placed design |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | the back-end stages: clock tree, global route and detailed route (in three saved parts), repair on the routed database, fill and GDS, hand-off views, each from the database of the one before |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | the back-end stages: clock tree, global route and detailed route (in five saved parts, diodes after parts 3 and 4), repair or mending of the routed database, fill and GDS, hand-off views, each from the database of the one before |
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `make scan-check`, `make xcheck` | scan shift simulation through every chain; four-state reset simulation |
 | `make lef-keepout-check`, `make timing-model-check`, `make clock-report` | the abstract's keep-out against the floorplan; the Liberty models' port arcs against the routed block at each corner; insertion delay and skew of each clock at each corner (each reads the last `make views`) |
