@@ -25,9 +25,12 @@ Verdict
 
 ::
 
-    MAKE_VERDICT
+    SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-MAKE_SUMMARY
+``make signoff`` ended ``SIGNOFF TARGET PASS``: sign-off (2,449 s) and every
+project check passed, scan 468 s, xcheck 19 s, compliance, floorplan 38 s,
+lef-keepout, timing-model 139 s (144 arcs, worst ``csr_ack`` 11.8 ps at ss)
+and clock-report 147 s.
 
 Check lines of release_4a (status, items passed of items), on the same
 build with the same pending list::

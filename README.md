@@ -39,7 +39,7 @@ stage whose inputs the two commits share (all of them up to the detailed
 route) and ran the rest, with the (empty) pending list of commit 375538e.
 Its sign-off, signoff_7, ended:
 
-    MAKE_VERDICT
+    SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and its release run, on the same build:
 
