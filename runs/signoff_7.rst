@@ -97,6 +97,8 @@ beside the first sign-off of the build (2,150 s for drc, the longest check)::
 
     SIGNOFF FAIL scm_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
 
-release_4b: the same command after signoff_7 had written runs/signoff.csv::
+release_4b: the same command after signoff_7 had written runs/signoff.csv
+(the file committed with these records), started beside the project checks
+of signoff_7's ``make signoff`` and ending alone (about 35 min)::
 
-    RELEASE_VERDICT
+    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

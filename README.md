@@ -43,8 +43,10 @@ Its sign-off, signoff_7, ended:
 
 and its release run, on the same build:
 
-    RELEASE_VERDICT
+    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+So route_15 is signed off at `scm_top`, under the sign-off and the release
+bars, and `make signoff` ended `SIGNOFF TARGET PASS` with every project check.
 What is still open: route_15 is not one `make signoff` from a clean checkout
 of one commit. No stage up to the detailed route differs in its inputs
 between 9554bb5 and 8d8e03d, but a clean build of the final commit was not
@@ -116,9 +118,10 @@ stages up to the detailed route from commit 9554bb5, the routed repair,
 finish stage, views and project checks from commit 8d8e03d, sign-off
 (signoff_7) with the pending list of commit 375538e, which is empty. Its
 release run, `signoff run signoff/scm_top.toml --release -j 8` on that build
-(release_4b, alone on the machine after the project checks), ended:
+(release_4b, after signoff_7 had written runs/signoff.csv, beside the
+project checks of its `make signoff`), ended:
 
-    RELEASE_VERDICT
+    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 A first release run (release_4a), started beside the build's own sign-off,
 ended `SIGNOFF FAIL ... 28 passed; failed: record`: every check passed but
