@@ -211,10 +211,13 @@ release_3   0700f4f   release     +0.098    0.0        +0.058    --        5    
                       run
 release_3b  0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
                       run
+route_14a   ca31797   synthesis   --        --         --        --        --       --
 route_14    9554bb5   detailed    +0.272    0.0        +0.061    159       0        --
                       route
+signoff_r14 9554bb5   sign-off    --        --         --        --        --       --
 eco_11      8d8e03d   routed      +0.269    --         +0.061    --        0        --
                       repair
+signoff_7a  375538e   sign-off    --        --         --        --        --       --
 signoff_7   375538e   sign-off    +0.269    0.0        +0.060    --        0        1,140,768
 release_4a  375538e   release     +0.269    0.0        +0.060    --        0        1,140,768
                       run
@@ -339,6 +342,15 @@ corner and mode, its DRC figure the deck's on the GDS and its area the final
 cell area; release_3 is the release run on the same build with the pending
 list of 0700f4f, and release_3b the same with the pending list written after
 signoff_6 (runs/signoff_6.rst).
+
+route_14a was the first start of that build, at ca31797, stopped by hand in
+its synthesis two minutes in, so that the routed repair's change (9554bb5)
+went into the same build; it left no figure. signoff_r14 is route_14's own
+sign-off (with 9554bb5's routed repair, which took the route with its 9
+antenna nets as it was), stopped before its verdict once route_15 had a
+better route; it left no report. signoff_7a is route_15's first sign-off,
+stopped by the machine's memory limit beside release_4a after its sdc check,
+with no report; signoff_7 is its rerun alone.
 
 route_14 (9554bb5) is a clean build whose detailed route places its diodes
 after route parts 3 and 4 and routes them in new sessions; its figures are

@@ -21,6 +21,10 @@ this round:
   that the router's report names lose their wires and are routed on their
   own guides, judged like the repair's candidates.
 
+A first start of the build at ca31797 (route_14a) was stopped by hand in
+its synthesis, two minutes in, so that the change to the routed repair
+(9554bb5) went into the same build; it left no figure.
+
 The host is a third one, about 1.4 times slower than route_13's in every
 stage (tree stage 399 s against 258 s, first route part 3,556 s against
 2,522 s).

@@ -87,24 +87,29 @@ gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
 shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
 
+Below, route_15 stands for its stages up to the detailed route at commit
+9554bb5 and the rest at commit 8d8e03d; signoff_7 and release_4b ran on it
+with the pending list and records of commit 375538e.
+
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
+| sign-off at `scm_top`, and under the release bars | `SIGNOFF PASS` (28 passed) and release `SIGNOFF PASS` (29 passed); project checks all pass | met on route_15; **open**: not yet from one `make signoff` of one commit on a clean checkout | signoff_7 and release_4b on route_15 (9554bb5 + 8d8e03d, run at 375538e) |
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_7, commit 375538e |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.269 ns | met | signoff_7 on route_15 (runs/signoff_7.rst) |
-| hold at ff_n40C_1v95 | +0.060 ns in func and in shift (+0.206 ns at ss, +0.087 ns at tt) | met | signoff_7 on route_15 |
-| scan shift 20 MHz | shift setup +19.321 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_7 and `final-scan` on route_15 |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.269 ns | met | signoff_7 on route_15, 9554bb5 + 8d8e03d (runs/signoff_7.rst) |
+| hold at ff_n40C_1v95 | +0.060 ns in func and in shift (+0.206 ns at ss, +0.087 ns at tt) | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| scan shift 20 MHz | shift setup +19.321 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_7 and `final-scan` on route_15, 9554bb5 + 8d8e03d |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_7 on route_15 |
-| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_15 |
-| zero cells outside the list | 121,098 instances of 139 masters, none outside the list | met | compliance report of route_15's views |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_7 on route_15 |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.911 ns at ss (`_109494_/Y`), no pin over | met | signoff_7 on route_15 |
-| clock slew at most 150 ps at tt (sign-off limit) | 136.73 ps, none of 14,205 clock pins over | met | signoff_7 on route_15 |
-| port-register skew at most 0.5 ns (sign-off limit) | 0.477 ns at ss, none of 3,163 port registers over | met | signoff_7 on route_15 |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.89 mW | met, weakly judged | signoff_7 on route_15 |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_7 on route_15 |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_15, 9554bb5 + 8d8e03d |
+| zero cells outside the list | 121,098 instances of 139 masters, none outside the list | met | compliance report of route_15's views, 8d8e03d |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.911 ns at ss (`_109494_/Y`), no pin over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| clock slew at most 150 ps at tt (sign-off limit) | 136.73 ps, none of 14,205 clock pins over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| port-register skew at most 0.5 ns (sign-off limit) | 0.477 ns at ss, none of 3,163 port registers over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.89 mW | met, weakly judged | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_7 on route_15, 9554bb5 + 8d8e03d |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
