@@ -8,222 +8,229 @@ global route's parasitics. Overflow is the global router's total. Area is
 the synthesized cell area, or the placer's standard-cell area after repair;
 a dash is a figure that was not recorded.
 
-==========  ========  ==========  ========  =========  ========  ========  =======  ==========
-Run         Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC      Area (um2)
-==========  ========  ==========  ========  =========  ========  ========  =======  ==========
-synth_1     eda1454   synthesis   --        --         --        --        --       616,337
-place_1     eda1454   placement   -2.132    -504.2     +0.046    --        --       --
-place_2     5b181fc   placement   -0.983    -36.0      +0.047    --        --       --
-groute_1    5b181fc   global      --        --         --        156,032   --       --
-                      route
-place_3     9419712   placement   -0.971    -6.0       +0.046    --        --       781,777
-groute_2    9419712   global      -1.85     -48.6      --        123,631   --       --
-                      route
-place_4     8b05c19   placement   -0.185    -1.28      +0.047    --        --       --
-cts_1       9419712   clock tree  -0.011    -0.016     +0.072    --        --       --
-place_5     a2bfc53   global      --        --         --        void      --       --
-                      route
-place_6     a2bfc53   placement   -1.338    --         --        --        --       --
-groute_3    a2bfc53   global      --        --         --        366,566   --       --
-                      route
-place_7     031782b   placement   +0.331    0.0        +0.046    --        --       --
-groute_4    031782b   global      --        --         --        394,859   --       --
-                      route
-groute_5a   031782b   global      -0.787    --         --        425,728   --       --
-                      route
-groute_5b   031782b   global      -0.684    --         --        373,957   --       --
-                      route
-groute_5c   031782b   global      -0.787    --         --        266,599   --       --
-                      route
-groute_5d   031782b   global      +0.331    --         --        295,759   --       --
-                      route
-groute_5e   031782b   global      -1.622    --         --        296,335   --       --
-                      route
-place_8     774b570   placement   -0.137    --         +0.047    --        --       676,237
-groute_6    774b570   global      --        --         --        293,688   --       --
-                      route
-groute_7    (port)    global      +0.246    --         --        262,200   --       --
-                      route
-place_9     4a9fd7a   placement   +0.160    --         +0.047    --        --       663,695
-groute_8    4a9fd7a   global      --        --         --        188,543   --       --
-                      route
-cts_2       4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --       --
-cts_3       c3d73af   clock tree  -0.003    -0.003     +0.071    --        --       --
-groute_9a   (derate)  global      +0.160    --         --        53,026    --       --
-                      route
-groute_9b   (dens.)   global      +0.230    --         --        132,974   --       --
-                      route
-groute_9c   2246d8f   global      +0.275    --         --        47,726    --       --
-                      route
-groute_9d   (dens.)   global      -0.646    --         --        41,795    --       --
-                      route
-cts_4       2246d8f   clock tree  +0.019    0.0        +0.057    --        --       --
-route_1     2246d8f   global      --        --         --        19,995    --       --
-                      route
-groute_10a  (dens.)   global      +0.587    --         +0.046    8,389     --       --
-                      route
-groute_10b  (6 thr.)  global      +0.382    --         +0.046    15        --       --
-                      route
-groute_10   0ca3a34   global      +0.382    --         +0.046    15        --       --
-                      route
-cts_5       0ca3a34   clock tree  +0.069    0.0        +0.090    --        --       --
-route_2a    47f632b   global      -4.033    -77.84     -0.138    181       --       --
-                      route
-route_2b    47f632b   global      --        --         --        181       --       --
-                      route
-route_2c    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
-                      route
-route_2d    9a2f39a   global      -0.040    -0.048     -0.076    433       --       --
-                      route
-route_2e    9a2f39a   detailed    --        --         --        433       4,332    --
-                      route
-route_2f    (derate)  global      -1.404    --         -0.191    42,968    --       --
-                      route
-groute_11a  (derate)  global      --        --         --        157,904   --       --
-                      route
-groute_11b  (0.30)    global      --        --         --        60,118    --       --
-                      route
-route_3     738321f   detailed    --        --         --        433       1,166    --
-                      route
-route_3a    (trial)   detailed    --        --         --        433       95,187   --
-                      route
-route_3b    (parts)   detailed    --        --         --        433       121,433  --
-                      route
-groute_12a  (pad)     global      -0.226    -1.216     +0.046    84        --       --
-                      route
-groute_12b  (0.35)    global      +0.114    0.0        +0.046    833       --       --
-                      route
-groute_13a  (region)  global      -0.052    -0.100     -0.007    1,783     --       --
-                      route
-groute_13b  (rd)      global      -0.324    -1.249     +0.083    456       --       --
-                      route
-groute_13c  3ed1f6e   global      -0.206    -0.319     +0.044    132       --       --
-                      route
-groute_13d  (0.25)    global      -0.205    -1.665     +0.079    76        --       --
-                      route
-route_3c    eaa025f   detailed    --        --         --        433       93,591   --
-                      route
-route_4a    f5f0820   detailed    --        --         --        132       DRT-1231 --
-                      route
-route_4b    23b26e9   detailed    --        --         --        132       111      --
-                      route
-route_4c    9e604dc   detailed    --        --         --        132       4,660    --
-                      route
-route_4d    (one)     detailed    --        --         --        132       82,880   --
-                      route
-route_4     b300e1d   detailed    -1.155    -40.93     +0.055    132       0        --
-                      route
-eco_1       b300e1d   routed      -13.650   -133.22    +0.095    --        0        --
-                      repair
-signoff_1   b300e1d   sign-off    -13.658   --         +0.069    --        0        1,034,200
-signoff_0a  8bc71eb   sign-off    --        --         --        --        --       --
-                      trial
-groute_14a  (corr.)   clock tree  -2.168    -41.93     +0.076    --        --       --
-groute_14b  034e2aa   global      --        --         --        172       --       --
-                      route
-groute_14c  (diodes)  global      -0.355    -0.580     +0.062    172       --       --
-                      route
-eco_2       034e2aa   routed      -5.297    -163.91    +0.084    --        0        --
-                      repair
-route_5     30b5608   detailed    +0.024    0.0        +0.024    186       2        --
-                      route
-eco_3       30b5608   routed      +0.169    0.0        +0.101    --        0        --
-                      repair
-signoff_2   30b5608   sign-off    -0.327    -1.897     -0.356    --        2        1,132,580
-route_6     0be492b   detailed    +0.195    0.0        +0.072    177       3        --
-                      route
-probe_6     (probe)   clock tree  --        --         --        --        --       --
-route_7     cb8b148   detailed    -0.104    -0.203     +0.044    183       0        --
-                      route
-probe_7     (probe)   clock tree  --        --         --        --        --       --
-eco_4       e569e39   routed      -3.055    -18.263    -0.124    --        0        --
-                      repair
-eco_5       a1288f4   routed      -3.055    -18.263    -0.124    --        0        --
-                      repair
-signoff_3   a1288f4   sign-off    -0.107    -0.211     -0.432    --        0        1,124,647
-signoff_3r  a1288f4   sign-off    --        --         --        --        0        --
-                      routing
-release_0   a1288f4   release     --        --         --        --        --       --
-                      run
-release_1   26001e7   release     -0.107    -0.211     -0.432    --        0        1,124,647
-                      run
-cts_6a      (probe)   clock tree  +0.347    0.0        +0.087    --        --       --
-cts_6b      (probe)   clock tree  --        --         --        --        --       --
-cts_6c      (probe)   clock tree  +0.280    0.0        +0.087    --        --       --
-cts_6d      (probe)   clock tree  +0.213    0.0        +0.087    --        --       --
-cts_6e      (review)  clock tree  +0.213    0.0        +0.087    --        --       --
-route_8     97f9a6f   detailed    +0.195    0.0        +0.036    235       0        --
-                      route
-probe_8     (probe)   clock tree  --        --         --        --        --       --
-eco_6       97f9a6f   routed      -2.775    -15.534    -0.270    --        --       --
-                      repair
-eco_6b      (probe)   routed      -2.775    -15.534    -0.270    --        --       --
-                      repair
-eco_7       (probe)   routed      --        --         --        --        1,680    --
-                      repair
-eco_8       97f9a6f   routed      +0.197    0.0        +0.075    --        0        --
-                      repair
-signoff_4   97f9a6f   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
-eco_9       e7b6469   routed      +0.148    0.0        +0.076    --        0        --
-                      repair
-signoff_5   e7b6469   sign-off    +0.195    0.0        +0.028    --        0        1,128,935
-release_2   e7b6469   release     +0.195    0.0        +0.028    --        0        1,128,935
-                      run
-signoff_0b  af47cbe   sign-off    --        --         --        --        --       --
-                      trial
-signoff_0c  af47cbe   sign-off    --        --         --        --        0        --
-                      trial
-signoff_0d  af47cbe   sign-off    --        --         --        --        --       --
-                      trial
-rep_1       3e97d10   clock tree  +0.391    --         --        --        --       --
-place_10    (8 thr.)  placement   -0.193    --         --        --        --       --
-place_11    (520)     placement   -0.189    --         --        --        --       --
-cts_7a      (probe)   clock tree  --        --         --        --        --       --
-cts_7b      (probe)   clock tree  --        --         --        --        --       --
-cts_7c      (probe)   clock tree  --        --         --        --        --       --
-cts_7d      (probe)   clock tree  --        --         --        --        --       --
-cts_7e      (probe)   clock tree  --        --         --        --        --       --
-cts_7f      (probe)   clock tree  +0.301    0.0        +0.080    --        --       --
-groute_15   (probe)   global      +0.195    --         +0.070    246       --       --
-                      route
-ant1        (probe)   detailed    +0.195    --         +0.037    --        1,090    --
-                      route
-ant2        (probe)   detailed    --        --         --        --        1        --
-                      route
-route_9     e9929f3   detailed    --        --         --        --        --       --
-                      route
-route_10    cd92045   global      -0.311    -0.818     +0.026    159       --       --
-                      route
-cts_8a      (probe)   clock tree  +0.284    0.0        +0.084    --        --       --
-cts_8b      (probe)   clock tree  +0.284    0.0        +0.084    --        --       --
-cts_8c      (probe)   clock tree  --        --         --        --        --       --
-groute_16   (probe)   global      +0.094    0.0        +0.026    --        --       --
-                      route
-route_11    b10eda1   global      +0.271    0.0        -0.023    152       --       --
-                      route
-route_12    2f1d713   clock tree  --        --         --        --        --       --
-route_13    0700f4f   detailed    +0.183    0.0        +0.058    172       340      --
-                      route
-eco_10      0700f4f   routed      -6.467    --         +0.101    --        0        --
-                      repair
-signoff_6   0700f4f   sign-off    +0.098    0.0        +0.058    --        5        1,141,300
-release_3   0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
-                      run
-release_3b  0700f4f   release     +0.098    0.0        +0.058    --        5        1,141,300
-                      run
-route_14a   ca31797   synthesis   --        --         --        --        --       --
-route_14    9554bb5   detailed    +0.272    0.0        +0.061    159       0        --
-                      route
-signoff_r14 9554bb5   sign-off    --        --         --        --        --       --
-eco_11      8d8e03d   routed      +0.269    --         +0.061    --        0        --
-                      repair
-signoff_7a  375538e   sign-off    --        --         --        --        --       --
-signoff_7   375538e   sign-off    +0.269    0.0        +0.060    --        0        1,140,768
-release_4a  375538e   release     +0.269    0.0        +0.060    --        0        1,140,768
-                      run
-release_4b  375538e   release     +0.269    0.0        +0.060    --        0        1,140,768
-                      run
-==========  ========  ==========  ========  =========  ========  ========  =======  ==========
+===========  ========  ==========  ========  =========  ========  ========  ========  ==========
+Run          Commit    Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC       Area (um2)
+===========  ========  ==========  ========  =========  ========  ========  ========  ==========
+synth_1      eda1454   synthesis   --        --         --        --        --        616,337
+place_1      eda1454   placement   -2.132    -504.2     +0.046    --        --        --
+place_2      5b181fc   placement   -0.983    -36.0      +0.047    --        --        --
+groute_1     5b181fc   global      --        --         --        156,032   --        --
+                       route
+place_3      9419712   placement   -0.971    -6.0       +0.046    --        --        781,777
+groute_2     9419712   global      -1.85     -48.6      --        123,631   --        --
+                       route
+place_4      8b05c19   placement   -0.185    -1.28      +0.047    --        --        --
+cts_1        9419712   clock tree  -0.011    -0.016     +0.072    --        --        --
+place_5      a2bfc53   global      --        --         --        void      --        --
+                       route
+place_6      a2bfc53   placement   -1.338    --         --        --        --        --
+groute_3     a2bfc53   global      --        --         --        366,566   --        --
+                       route
+place_7      031782b   placement   +0.331    0.0        +0.046    --        --        --
+groute_4     031782b   global      --        --         --        394,859   --        --
+                       route
+groute_5a    031782b   global      -0.787    --         --        425,728   --        --
+                       route
+groute_5b    031782b   global      -0.684    --         --        373,957   --        --
+                       route
+groute_5c    031782b   global      -0.787    --         --        266,599   --        --
+                       route
+groute_5d    031782b   global      +0.331    --         --        295,759   --        --
+                       route
+groute_5e    031782b   global      -1.622    --         --        296,335   --        --
+                       route
+place_8      774b570   placement   -0.137    --         +0.047    --        --        676,237
+groute_6     774b570   global      --        --         --        293,688   --        --
+                       route
+groute_7     (port)    global      +0.246    --         --        262,200   --        --
+                       route
+place_9      4a9fd7a   placement   +0.160    --         +0.047    --        --        663,695
+groute_8     4a9fd7a   global      --        --         --        188,543   --        --
+                       route
+cts_2        4a9fd7a   clock tree  +0.021    0.0        +0.076    --        --        --
+cts_3        c3d73af   clock tree  -0.003    -0.003     +0.071    --        --        --
+groute_9a    (derate)  global      +0.160    --         --        53,026    --        --
+                       route
+groute_9b    (dens.)   global      +0.230    --         --        132,974   --        --
+                       route
+groute_9c    2246d8f   global      +0.275    --         --        47,726    --        --
+                       route
+groute_9d    (dens.)   global      -0.646    --         --        41,795    --        --
+                       route
+cts_4        2246d8f   clock tree  +0.019    0.0        +0.057    --        --        --
+route_1      2246d8f   global      --        --         --        19,995    --        --
+                       route
+groute_10a   (dens.)   global      +0.587    --         +0.046    8,389     --        --
+                       route
+groute_10b   (6 thr.)  global      +0.382    --         +0.046    15        --        --
+                       route
+groute_10    0ca3a34   global      +0.382    --         +0.046    15        --        --
+                       route
+cts_5        0ca3a34   clock tree  +0.069    0.0        +0.090    --        --        --
+route_2a     47f632b   global      -4.033    -77.84     -0.138    181       --        --
+                       route
+route_2b     47f632b   global      --        --         --        181       --        --
+                       route
+route_2c     9a2f39a   global      -0.040    -0.048     -0.076    433       --        --
+                       route
+route_2d     9a2f39a   global      -0.040    -0.048     -0.076    433       --        --
+                       route
+route_2e     9a2f39a   detailed    --        --         --        433       4,332     --
+                       route
+route_2f     (derate)  global      -1.404    --         -0.191    42,968    --        --
+                       route
+groute_11a   (derate)  global      --        --         --        157,904   --        --
+                       route
+groute_11b   (0.30)    global      --        --         --        60,118    --        --
+                       route
+route_3      738321f   detailed    --        --         --        433       1,166     --
+                       route
+route_3a     (trial)   detailed    --        --         --        433       95,187    --
+                       route
+route_3b     (parts)   detailed    --        --         --        433       121,433   --
+                       route
+groute_12a   (pad)     global      -0.226    -1.216     +0.046    84        --        --
+                       route
+groute_12b   (0.35)    global      +0.114    0.0        +0.046    833       --        --
+                       route
+groute_13a   (region)  global      -0.052    -0.100     -0.007    1,783     --        --
+                       route
+groute_13b   (rd)      global      -0.324    -1.249     +0.083    456       --        --
+                       route
+groute_13c   3ed1f6e   global      -0.206    -0.319     +0.044    132       --        --
+                       route
+groute_13d   (0.25)    global      -0.205    -1.665     +0.079    76        --        --
+                       route
+route_3c     eaa025f   detailed    --        --         --        433       93,591    --
+                       route
+route_4a     f5f0820   detailed    --        --         --        132       DRT-1231  --
+                       route
+route_4b     23b26e9   detailed    --        --         --        132       111       --
+                       route
+route_4c     9e604dc   detailed    --        --         --        132       4,660     --
+                       route
+route_4d     (one)     detailed    --        --         --        132       82,880    --
+                       route
+route_4      b300e1d   detailed    -1.155    -40.93     +0.055    132       0         --
+                       route
+eco_1        b300e1d   routed      -13.650   -133.22    +0.095    --        0         --
+                       repair
+signoff_1    b300e1d   sign-off    -13.658   --         +0.069    --        0         1,034,200
+signoff_0a   8bc71eb   sign-off    --        --         --        --        --        --
+                       trial
+groute_14a   (corr.)   clock tree  -2.168    -41.93     +0.076    --        --        --
+groute_14b   034e2aa   global      --        --         --        172       --        --
+                       route
+groute_14c   (diodes)  global      -0.355    -0.580     +0.062    172       --        --
+                       route
+eco_2        034e2aa   routed      -5.297    -163.91    +0.084    --        0         --
+                       repair
+route_5      30b5608   detailed    +0.024    0.0        +0.024    186       2         --
+                       route
+eco_3        30b5608   routed      +0.169    0.0        +0.101    --        0         --
+                       repair
+signoff_2    30b5608   sign-off    -0.327    -1.897     -0.356    --        2         1,132,580
+route_6      0be492b   detailed    +0.195    0.0        +0.072    177       3         --
+                       route
+probe_6      (probe)   clock tree  --        --         --        --        --        --
+route_7      cb8b148   detailed    -0.104    -0.203     +0.044    183       0         --
+                       route
+probe_7      (probe)   clock tree  --        --         --        --        --        --
+eco_4        e569e39   routed      -3.055    -18.263    -0.124    --        0         --
+                       repair
+eco_5        a1288f4   routed      -3.055    -18.263    -0.124    --        0         --
+                       repair
+signoff_3    a1288f4   sign-off    -0.107    -0.211     -0.432    --        0         1,124,647
+signoff_3r   a1288f4   sign-off    --        --         --        --        0         --
+                       routing
+release_0    a1288f4   release     --        --         --        --        --        --
+                       run
+release_1    26001e7   release     -0.107    -0.211     -0.432    --        0         1,124,647
+                       run
+cts_6a       (probe)   clock tree  +0.347    0.0        +0.087    --        --        --
+cts_6b       (probe)   clock tree  --        --         --        --        --        --
+cts_6c       (probe)   clock tree  +0.280    0.0        +0.087    --        --        --
+cts_6d       (probe)   clock tree  +0.213    0.0        +0.087    --        --        --
+cts_6e       (review)  clock tree  +0.213    0.0        +0.087    --        --        --
+route_8      97f9a6f   detailed    +0.195    0.0        +0.036    235       0         --
+                       route
+probe_8      (probe)   clock tree  --        --         --        --        --        --
+eco_6        97f9a6f   routed      -2.775    -15.534    -0.270    --        --        --
+                       repair
+eco_6b       (probe)   routed      -2.775    -15.534    -0.270    --        --        --
+                       repair
+eco_7        (probe)   routed      --        --         --        --        1,680     --
+                       repair
+eco_8        97f9a6f   routed      +0.197    0.0        +0.075    --        0         --
+                       repair
+signoff_4    97f9a6f   sign-off    +0.195    0.0        +0.028    --        0         1,128,935
+eco_9        e7b6469   routed      +0.148    0.0        +0.076    --        0         --
+                       repair
+signoff_5    e7b6469   sign-off    +0.195    0.0        +0.028    --        0         1,128,935
+release_2    e7b6469   release     +0.195    0.0        +0.028    --        0         1,128,935
+                       run
+signoff_0b   af47cbe   sign-off    --        --         --        --        --        --
+                       trial
+signoff_0c   af47cbe   sign-off    --        --         --        --        0         --
+                       trial
+signoff_0d   af47cbe   sign-off    --        --         --        --        --        --
+                       trial
+rep_1        3e97d10   clock tree  +0.391    --         --        --        --        --
+place_10     (8 thr.)  placement   -0.193    --         --        --        --        --
+place_11     (520)     placement   -0.189    --         --        --        --        --
+cts_7a       (probe)   clock tree  --        --         --        --        --        --
+cts_7b       (probe)   clock tree  --        --         --        --        --        --
+cts_7c       (probe)   clock tree  --        --         --        --        --        --
+cts_7d       (probe)   clock tree  --        --         --        --        --        --
+cts_7e       (probe)   clock tree  --        --         --        --        --        --
+cts_7f       (probe)   clock tree  +0.301    0.0        +0.080    --        --        --
+groute_15    (probe)   global      +0.195    --         +0.070    246       --        --
+                       route
+ant1         (probe)   detailed    +0.195    --         +0.037    --        1,090     --
+                       route
+ant2         (probe)   detailed    --        --         --        --        1         --
+                       route
+route_9      e9929f3   detailed    --        --         --        --        --        --
+                       route
+route_10     cd92045   global      -0.311    -0.818     +0.026    159       --        --
+                       route
+cts_8a       (probe)   clock tree  +0.284    0.0        +0.084    --        --        --
+cts_8b       (probe)   clock tree  +0.284    0.0        +0.084    --        --        --
+cts_8c       (probe)   clock tree  --        --         --        --        --        --
+groute_16    (probe)   global      +0.094    0.0        +0.026    --        --        --
+                       route
+route_11     b10eda1   global      +0.271    0.0        -0.023    152       --        --
+                       route
+route_12     2f1d713   clock tree  --        --         --        --        --        --
+route_13     0700f4f   detailed    +0.183    0.0        +0.058    172       340       --
+                       route
+eco_10       0700f4f   routed      -6.467    --         +0.101    --        0         --
+                       repair
+signoff_6    0700f4f   sign-off    +0.098    0.0        +0.058    --        5         1,141,300
+release_3    0700f4f   release     +0.098    0.0        +0.058    --        5         1,141,300
+                       run
+release_3b   0700f4f   release     +0.098    0.0        +0.058    --        5         1,141,300
+                       run
+route_14a    ca31797   synthesis   --        --         --        --        --        --
+route_14     9554bb5   detailed    +0.272    0.0        +0.061    159       0         --
+                       route
+signoff_r14  9554bb5   sign-off    --        --         --        --        --        --
+eco_11       8d8e03d   routed      +0.269    --         +0.061    --        0         --
+                       repair
+signoff_7a   375538e   sign-off    --        --         --        --        --        --
+signoff_7    375538e   sign-off    +0.269    0.0        +0.060    --        0         1,140,768
+release_4a   375538e   release     +0.269    0.0        +0.060    --        0         1,140,768
+                       run
+release_4b   375538e   release     +0.269    0.0        +0.060    --        0         1,140,768
+                       run
+route_16     799ba7a   detailed    +0.341    0.0        +0.073    180       0         --
+                       route
+eco_12       799ba7a   routed      +0.182    --         +0.073    --        0         --
+                       repair
+signoff_8    799ba7a   sign-off    +0.181    0.0        +0.073    --        0         1,141,395
+release_5    799ba7a   release     +0.181    0.0        +0.073    --        0         1,141,395
+                       run
+===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
 clocks. groute_7 ran the RTL of 031782b with the read port of 4a9fd7a alone,
@@ -363,6 +370,15 @@ form the build route_15. signoff_7 is route_15's sign-off, in its clone at
 build's first sign-off, which failed only on the record, and release_4b the
 release run after signoff_7 (runs/route_14.rst, runs/signoff_7.rst).
 
+route_16 is ``make signoff FLOW_THREADS=12`` in a clean clone of 799ba7a
+with an empty build folder, run once as one command, alone on the machine;
+its row gives the detailed route stage's own reading (which reads the SDC
+before the extracted parasitics, runs/route_16.rst), eco_12 its routed
+repair's reading of the taken candidate ``7_eco_fix`` (5 nets over the
+ratio mended in two new sessions), signoff_8 the sign-off inside that
+command, and release_5 the release run on the same build after it
+(runs/route_16.rst, runs/signoff_8.rst).
+
 Records
 -------
 
@@ -427,3 +443,7 @@ Records
   (eco_11, route_15)
 - signoff_7.rst: sign-off of route_15 and release run 1.3 (release_4a,
   release_4b), with the before-and-after table by class
+- route_16.rst: one clean build of 799ba7a (route_16), its repeatability
+  against route_14, its detailed route and routed repair (eco_12)
+- signoff_8.rst: sign-off of route_16 (signoff_8) and release run 1.4
+  (release_5), with the before-and-after table by class

@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by `make image`, scripts/layout_image.py, from the final
-database of route_15, the build of signoff_7 and release 1.3) shows the cells
+database of route_16, the build of signoff_8 and release 1.4) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -30,36 +30,33 @@ scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
 The RTL, the testbench, the protocol models and the flow to GDS and the
 hand-off views are in place. All nine bench runs pass, and line and branch
 coverage and the mutant score meet sign-off's bars. Every figure below comes
-from the build route_15 (runs/route_14.rst, runs/signoff_7.rst): its stages
-up to the detailed route are route_14, `make signoff FLOW_THREADS=12` in a
-clean clone of commit 9554bb5 with an empty build folder; from the routed
-repair on, it is `make signoff FLOW_THREADS=12` in a clone of commit 8d8e03d
-over a copy of that build folder, where make's content stamps kept every
-stage whose inputs the two commits share (all of them up to the detailed
-route) and ran the rest, with the (empty) pending list of commit 375538e.
-Its sign-off, signoff_7, ended:
+from the build route_16 (runs/route_16.rst, runs/signoff_8.rst): `make
+signoff FLOW_THREADS=12` run once, as a single command, in a clean clone of
+commit 799ba7a with an empty build folder, alone on the machine. Its
+sign-off, signoff_8, ended:
 
     SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and its release run, on the same build:
+`make signoff` ended `SIGNOFF TARGET PASS` with every project check, and the
+release run on the same build (release_5) ended:
 
     SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-So route_15 is signed off at `scm_top`, under the sign-off and the release
-bars, and `make signoff` ended `SIGNOFF TARGET PASS` with every project check.
-What is still open: route_15 is not one `make signoff` from a clean checkout
-of one commit. No stage up to the detailed route differs in its inputs
-between 9554bb5 and 8d8e03d, but a clean build of the final commit was not
-run, and the flow's results repeat only on an idle machine at a fixed thread
-count (runs/route_13.rst, runs/route_14.rst).
+So `scm_top` is signed off from one `make signoff` of one commit on a clean
+checkout. The flow's results repeat only on an idle machine at a fixed
+thread count: route_16 repeated route_14 (the same flow) through placement
+(identical netlists) and in the tree stage's port-skew, clock-slew and
+summary reports, and its later stages differ by the
+trace that the tree stage's repair leaves of the thread schedule, which moved
+the setup figure from +0.269 ns (route_15) to +0.181 ns (runs/signoff_8.rst).
 
 Closed on this build, by sign-off: setup and hold in both modes at every
-corner (setup +0.269 ns at ss, hold +0.060 ns at ff), slew and capacitance
-(worst slew 0.911 ns at ss against 1.0), clock slew (136.73 ps at tt against
-150) and port-register skew (0.477 ns at ss against 0.5, none of 3,163 over),
+corner (setup +0.181 ns at ss, hold +0.073 ns at ff), slew and capacitance
+(worst slew 0.862 ns at ss against 1.0), clock slew (137.29 ps at tt against
+150) and port-register skew (0.455 ns at ss against 0.5, none of 3,163 over),
 antenna (no net over the ratio, from 15 in release 1.2), routing (no router
 violation, no short, no open), the DRC deck (0 markers; the SRAMs are the
-kit's black boxes) and LVS (623,365 instances compared, no short or open), IR
+kit's black boxes) and LVS (623,304 instances compared, no short or open), IR
 drop, power and every other sign-off check. The project's own checks passed
 (scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
 clock-report).
@@ -68,7 +65,15 @@ The detailed route now places its antenna diodes at the end of saved route
 parts and routes them in a new session, which settled where routes in the
 session of the diodes had not (release 1.2); the routed repair, on a route
 that meets timing, mends only what the route still misses, the same way
-(runs/route_14.rst).
+(runs/route_14.rst, runs/route_16.rst).
+
+What is still open, none of it a sign-off miss: each detailed route session
+clears and routes again the 502 to 541 reset nets on flops' `RESET_B` pins
+before its first pass, which lengthens every session and makes a few new
+nets over the antenna ratio each time; the tree stage's halfway root-wire
+buffer ahead of context 4's far register groups; the detailed route stage's
+own summary reads the SDC before the extracted parasitics and so reads input
+paths better than the routed repair and sign-off do (runs/route_16.rst).
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -87,34 +92,51 @@ gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
 shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
 
-Below, route_15 stands for its stages up to the detailed route at commit
-9554bb5 and the rest at commit 8d8e03d; signoff_7 and release_4b ran on it
-with the pending list and records of commit 375538e.
+Below, route_16 is `make signoff FLOW_THREADS=12` in a clean clone of commit
+799ba7a; signoff_8 is its sign-off and release_5 its release run.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top`, and under the release bars | `SIGNOFF PASS` (28 passed) and release `SIGNOFF PASS` (29 passed); project checks all pass | met on route_15; **open**: not yet from one `make signoff` of one commit on a clean checkout | signoff_7 and release_4b on route_15 (9554bb5 + 8d8e03d, run at 375538e) |
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_7, commit 375538e |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_7, commit 375538e |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.269 ns | met | signoff_7 on route_15, 9554bb5 + 8d8e03d (runs/signoff_7.rst) |
-| hold at ff_n40C_1v95 | +0.060 ns in func and in shift (+0.206 ns at ss, +0.087 ns at tt) | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| scan shift 20 MHz | shift setup +19.321 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_7 and `final-scan` on route_15, 9554bb5 + 8d8e03d |
+| sign-off at `scm_top`, and under the release bars, from one build of one commit | `SIGNOFF PASS` (28 passed) and release `SIGNOFF PASS` (29 passed); project checks all pass | met | signoff_8 and release_5 on route_16, 799ba7a |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_8, 799ba7a |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_8, 799ba7a |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_8, 799ba7a |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.181 ns | met | signoff_8 on route_16, 799ba7a (runs/signoff_8.rst) |
+| hold at ff_n40C_1v95 | +0.073 ns in func and in shift (+0.305 ns at ss, +0.133 ns at tt) | met | signoff_8 on route_16, 799ba7a |
+| scan shift 20 MHz | shift setup +18.577 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_8 and `final-scan` on route_16, 799ba7a |
 | starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_15, 9554bb5 + 8d8e03d |
-| zero cells outside the list | 121,098 instances of 139 masters, none outside the list | met | compliance report of route_15's views, 8d8e03d |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.911 ns at ss (`_109494_/Y`), no pin over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| clock slew at most 150 ps at tt (sign-off limit) | 136.73 ps, none of 14,205 clock pins over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| port-register skew at most 0.5 ns (sign-off limit) | 0.477 ns at ss, none of 3,163 port registers over | met | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.89 mW | met, weakly judged | signoff_7 on route_15, 9554bb5 + 8d8e03d |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_7 on route_15, 9554bb5 + 8d8e03d |
+| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_8 on route_16, 799ba7a |
+| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_16, 799ba7a |
+| zero cells outside the list | 121,149 instances of 139 masters, none outside the list | met | compliance report of route_16's views, 799ba7a |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_8 on route_16, 799ba7a |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.862 ns at ss (`_105825_/B`), no pin over | met | signoff_8 on route_16, 799ba7a |
+| clock slew at most 150 ps at tt (sign-off limit) | 137.29 ps, none of 14,205 clock pins over | met | signoff_8 on route_16, 799ba7a |
+| port-register skew at most 0.5 ns (sign-off limit) | 0.455 ns at ss, none of 3,163 port registers over | met | signoff_8 on route_16, 799ba7a |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.84 mW | met, weakly judged | signoff_8 on route_16, 799ba7a |
+| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_8 on route_16, 799ba7a |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
 ## Releases
+
+### Release 1.4
+
+Release 1.4 is the build route_16 (Status, above; runs/route_16.rst,
+runs/signoff_8.rst): `make signoff FLOW_THREADS=12` run once in a clean clone
+of commit 799ba7a with an empty build folder, every stage, view, check and
+the sign-off (signoff_8) from that one command, with no pending list (there
+is none at 799ba7a). Its release run, `signoff run signoff/scm_top.toml
+--release -j 8 --out build/signoff-release` on that build (release_5, after
+signoff_8 had written runs/signoff.csv, beside the last project check of
+its `make signoff`, clock-report), ended:
+
+    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The views are written by `make views` (and `make signoff`) into
+`build/flow/views/`, as listed under release 1.2, from route_16's final
+database: 121,149 instances of 139 masters, none outside the list.
+doc/integration.rst gives the figures of this build.
 
 ### Release 1.3
 
