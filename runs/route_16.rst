@@ -5,8 +5,9 @@ route_16 is ``make signoff FLOW_THREADS=12`` in a clean clone of commit
 799ba7a with an empty build folder, started once as a single command, alone
 on the machine. Every stage, from synthesis to the views, the sign-off
 (signoff_8) and the project's checks, ran in that one command. No input of
-any stage differs between 799ba7a and 8d8e03d, the flow of route_15: the
-commits between them change records and the pending list only.
+a flow stage differs between 799ba7a and 8d8e03d, the flow of route_15: the
+commits between them change records and remove the (then empty) pending
+list, which only the sign-off reads.
 
 Stage times on this host (``build/flow/reports/runtimes.txt``), against
 route_14's on the same host:

@@ -92,8 +92,9 @@ gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
 shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
 
-Below, route_16 is `make signoff FLOW_THREADS=12` in a clean clone of commit
-799ba7a; signoff_8 is its sign-off and release_5 its release run.
+Every target below is met on route_16 except the cell count, which is over
+by choice; nothing is open at sign-off (there is no pending list). The open
+items are those of the flow listed above.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
