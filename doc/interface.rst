@@ -55,7 +55,9 @@ phy_tx_ready         in    1/phy   the link layer takes the dword in this cycle
 
 A transmit dword is presented with ``phy_tx_valid`` high and stays unchanged
 until a cycle with ``phy_tx_ready`` high. The link layer inserts idle dwords
-and ALIGNs itself while ``phy_tx_valid`` is low.
+and ALIGNs itself while ``phy_tx_valid`` is low. ``phy_tx_valid`` falls two
+cycles after ``phy_link_up`` falls. A dword that the link layer takes in those
+two cycles is stale and must be dropped.
 
 Transport receive, transmit and connection (north edge)
 
@@ -210,9 +212,9 @@ Inbound OPEN
   cycle are granted free contexts in the order of the arbitration key (below),
   and each is answered with OPEN_ACCEPT or OPEN_REJECT. The answer is first
   presented on ``phy_tx`` exactly 7 cycles after the cycle in which EOAF is on
-  ``phy_rx``. The specification's limit is 9. With OPEN_ACCEPT the context's
-  ``tp_conn_up`` rises, ``tp_conn_id`` shows the initiator ID and its status
-  is CONNECTED.
+  ``phy_rx``. The specification's limit is 9. The context's ``tp_conn_up``
+  rises when it is bound, 6 cycles after EOAF, and then ``tp_conn_id`` shows
+  the initiator ID and its status is CONNECTED.
 
 Outbound OPEN
   A context in IDLE takes ``tp_open_req`` with ``tp_open_id``. The request
@@ -220,8 +222,10 @@ Outbound OPEN
   that the entry's port mask allows, port 0 first, and then the engine sends
   the OPEN. OPEN_ACCEPT makes the connection. OPEN_REJECT ends the attempt with
   status REJECTED. No response within the open timeout sends BREAK and ends
-  with status BROKEN. A request for an invalid entry ends at once with status
-  REJECTED.
+  with status BROKEN. A request for an invalid entry or one with an empty port
+  mask ends at once with status REJECTED, and so does a waiting request whose
+  entry becomes so. The wait time and the destination address are taken when
+  the phy is granted.
 
 Crossing OPENs
   When an OPEN arrives after the engine has sent its own SOAF and before a
@@ -234,7 +238,10 @@ Crossing OPENs
   and the received OPEN is answered as any inbound OPEN (it may be rejected).
   If our OPEN wins, the received OPEN is ignored and the engine keeps waiting.
   An OPEN that arrives after the grant but before the engine has sent its SOAF
-  also withdraws the grant in the same way.
+  also withdraws the grant in the same way. Our SOAF counts as sent once it is
+  presented on ``phy_tx``. If the received OPEN wins while our SOAF is still
+  held there, the SOAF goes out followed by the answer, a cut address frame
+  that the partner discards.
 
 Data transfer
   Received frames (SOF, dwords, EOF) are written to the bound context's buffer
@@ -260,17 +267,23 @@ BREAK
   arrives while the phy is idle is ignored, so two engines never trade BREAKs.
   A BREAK that arrives between EOAF and our answer replaces the answer: no
   OPEN_ACCEPT or OPEN_REJECT is sent, and a context bound for that OPEN is
-  released with status BROKEN. After sending BREAK the engine drops every
+  released with status BROKEN (it may show CONNECTED for two cycles before
+  BROKEN). After sending BREAK the engine drops every
   primitive but BREAK until the phy is idle again, so a late OPEN_ACCEPT to an
   OPEN that timed out is ignored. The
   engine sends BREAK itself on a protocol error or an open or close timeout,
   and each engine whose link is up sends one BREAK after a core reset, since the
   partner may still hold a connection that the reset ended. Link loss (``phy_link_up`` low) ends
   everything on the phy without a BREAK. A receive frame that is cut off is
-  delivered with ``tp_rx_last`` and ``tp_rx_error`` set on its last dword.
+  delivered with ``tp_rx_last`` and ``tp_rx_error`` set on its last dword. It
+  may lose up to the last four dwords received before the cut. Frames that
+  ended earlier are delivered whole.
 
 Timeouts count whole microseconds. The open timeout runs from EOAF of our OPEN
-to its response, and the close timeout from our DONE to the received CLOSE.
+to its response, and the close timeout from our DONE to the received CLOSE. A
+timeout of N fires between N and N+1 us after it starts, on the block's
+microsecond tick, so 0 fires at the next tick. A new value takes effect at the
+next start.
 
 Arbitration key
 ---------------
@@ -304,7 +317,8 @@ is rejected takes no position in the order. An inbound request whose ID table
 entry changes its address between the lookup and the allocation is rejected
 with RETRY, so a context is never bound under an ID that names another
 initiator. Two OPENs from one initiator, or two contexts opening to one
-initiator, are ordered by their requester index.
+initiator, are ordered by their key, and by requester index where the rest of
+the key is equal.
 
 The rank of an address is the number of the 18 addresses that are smaller,
 with equal addresses ordered by their position (table entries 0 to 15, then
@@ -358,7 +372,9 @@ more than 263 dwords is cut at 263 and delivered with the error flag.
 An RRDY is sent when the free space, less the rest of the frame in flight
 (counted as 263 less the dwords received so far) and less 263 for every RRDY
 outstanding, still holds 263 dwords, and the frame-end queue (four entries)
-has room. Two largest frames need 526 words, so with the transport stalled the
+has room. An entry of that queue is freed when its frame's last dword is read
+from the buffer, up to four dwords before that dword is presented on
+``tp_rx``. Two largest frames need 526 words, so with the transport stalled the
 buffer holds one largest frame or has one RRDY outstanding, never both. With
 the transport draining, the next RRDY goes out once 14 dwords of the current
 frame have been taken on ``tp_rx``. The first RRDY is sent when the connection
@@ -384,7 +400,8 @@ has no target.
 Register map
 ------------
 
-Word addresses. Reads of reserved addresses return zero. Writes to read-only or
+Word addresses. Reads of reserved addresses return zero. Bits outside the
+listed fields read 0 and ignore writes. Writes to read-only or
 reserved addresses, and any access while the core is in reset, complete with
 ``csr_error`` and have no effect.
 
@@ -398,8 +415,8 @@ Address        Name          Acc.  Contents
 10'h002        OPEN_TMO      RW    open timeout in us, bits 15:0 (reset 1000)
 10'h003        CLOSE_TMO     RW    close timeout in us, bits 15:0 (reset 1000)
 10'h004        RANK_STATUS   RO    bit 0 a staged address is being ranked
-10'h005        MISS_PHY      RO    bits 3:0 phy of the last table miss,
-                                   bit 31 a miss has been seen
+10'h005        MISS_PHY      RO    bits 3:0 phy of the last table miss
+                                   (below), bit 31 a miss has been seen
 10'h006        MISS_HI       RO    source address bits 63:32 of that miss
 10'h007        MISS_LO       RO    source address bits 31:0 of that miss
 10'h008        PORT0_HI      RW    port 0 SAS address bits 63:32
@@ -408,7 +425,8 @@ Address        Name          Acc.  Contents
 10'h00B        PORT1_LO      RW    port 1 SAS address bits 31:0
 10'h040+4i     ID_HI[i]      RW    entry i address bits 63:32
 10'h041+4i     ID_LO[i]      RW    entry i address bits 31:0
-10'h042+4i     ID_CTRL[i]    RW    bit 0 valid, bits 2:1 port mask (reset 0)
+10'h042+4i     ID_CTRL[i]    RW    bit 0 valid, bits 2:1 port mask (bit 1
+                                   wide port 0, bit 2 wide port 1), reset 0
 10'h043+4i     ID_RANK[i]    RO    bits 4:0 rank of entry i
 10'h080+4p     PHY_STAT[p]   RO    bits 3:0 engine state (0 down, 1 idle,
                                    2 answering, 3 address fetch, 4 sending
@@ -417,10 +435,20 @@ Address        Name          Acc.  Contents
                                    bound, bits 15:12 bound context
 10'h081+4p     PHY_OPENS[p]  RO    inbound OPENs answered, 16 bits, wraps
 10'h082+4p     PHY_REJ[p]    RO    OPEN_REJECTs sent, 16 bits, wraps
-10'h083+4p     PHY_ERR[p]    RO    protocol errors and BREAKs, 16 bits, wraps
+10'h083+4p     PHY_ERR[p]    RO    errors and received BREAKs (below), 16
+                                   bits, wraps
 10'h0C0+c      CTX_STAT[c]   RO    bits 2:0 status, bits 7:4 initiator ID,
                                    bits 17:8 buffered dwords
 =============  ============  ====  ==========================================
+
+A table miss is the last address frame whose source address matched no valid
+entry at its lookup (after dword 4), also one that is then discarded. PHY_STAT
+state 2 (answering) ends when the answer is presented on ``phy_tx``, so an
+OPEN_ACCEPT held there by ``phy_tx_ready`` low reads 6. PHY_ERR counts protocol
+errors (unknown primitives, discarded address frames, a frame with no RRDY
+outstanding or inside a frame, a CLOSE before DONE has gone both ways), open
+and close timeouts, and received BREAKs, one count each. Our answers to a BREAK
+and our BREAKs after a protocol error or a core reset are not counted.
 
 Addresses and their ranks change together. A write to a ``_HI`` address
 stages bits 63:32, and the write to the matching ``_LO`` address stages bits
@@ -488,7 +516,7 @@ Case                                                Outcome
 ==================================================  ==========================================
 Several inbound OPENs end in one cycle              ordered by key, free contexts given in
                                                     that order, the rest rejected with RETRY
-Two OPENs from one initiator in one cycle           both served, lower phy index first
+Two OPENs from one initiator in one cycle           both served, in key order
 Two contexts open to one initiator in one cycle     lower context index gets the first phy
 Outbound requests to one wide port, too few phys    the first in key order get the phys, the
                                                     others retry in a later cycle
