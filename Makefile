@@ -38,7 +38,7 @@ endef
 OPENROAD := openroad -no_splash -exit
 
 .PHONY: all cells macros synth floorplan scan place groute reports image image-placed compliance \
-	check-floorplan compliance-case signoff-early ci-flow model clean FORCE
+	check-floorplan floorplan-case compliance-case signoff-early ci-flow model clean FORCE
 
 all: place groute check-floorplan compliance
 
@@ -116,6 +116,15 @@ $(R)/4_place.png: $(B)/4_place.odb scripts/layout_image.py
 # checks
 check-floorplan: $(B)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl | tee $(R)/check_floorplan.rpt
+
+# The die reaches one site further east, so the check must fail on the die.
+floorplan-case:
+	@mkdir -p $(CHECKS)/floorplan-case
+	CASE_DATABASE=$(B)/4_place.odb CASE_OUTPUT=$(CHECKS)/floorplan-case/case.odb \
+	  $(OPENROAD) tests/cases/die_edge_moved.tcl
+	! CHECK_DB=$(CHECKS)/floorplan-case/case.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(CHECKS)/floorplan-case/run.log
+	grep -q '^FAIL  die ' $(CHECKS)/floorplan-case/run.log
 
 compliance: $(B)/synth/scm_top.v $(B)/4_place.odb
 	python3 scripts/compliance.py $(B)/synth/scm_top.v --approved $(B)/cells/approved.txt \

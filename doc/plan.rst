@@ -278,12 +278,25 @@ used, and a crossbar lane is an AND-OR of ``a22oi`` and ``nand4`` or a tree of
 Floorplan
 ---------
 
-The eight macros (683.1 x 416.5 um each, 2.28 mm2 together) and the
-synthesized logic set the outline. Utilization counts cells and macros over
-the core, flops at the size of their scan twins. The first synthesis at eight
-contexts gives 0.753 mm2 of logic (0.664 mm2 of cells and 0.089 mm2 more for
-the scan flops), so 45% gives a core of 6.72 mm2 at 3:2: 3,177.2 x 2,116.2 um
-inside a die of 3,197.5 x 2,137.9 um.
+The outline is fixed with the RTL. The die is 3,197.46 x 2,137.92 um with
+its origin at 0,0, and the core of 3,177.22 x 2,116.16 um (6,907 sites by 778
+rows) is centred in it, 10.12 um (22 sites) in from the west and east edges
+and 10.88 um (four rows) in from the south and north edges. These figures sit
+in the flow settings and the floorplan takes them as given. The eight macros
+(683.1 x 416.5 um each) and the frozen RTL's 0.753 mm2 of logic (0.664 mm2
+of cells and 0.089 mm2 more for the scan flops) give 45% utilization at 3:2
+in this core.
+
+Utilization counts cells and macros over the core, with flops at the size of
+their scan twins, so it follows from the cell area::
+
+    utilization = (cells + scan twins + 2,276,308 um2 of macros) / 6,723,506 um2
+
+At the freeze this is 45.05%, and every 6,700 um2 of cells moves it by 0.1
+point. The floorplan report gives the current figure, and the floorplan check
+holds it within one point of 45%. The check also fails when the die, the
+core, the keep-out or the span of the pins on any edge differs from the
+frozen figures.
 
 The macros stand in two columns of four, along the west and east edges, and
 the logic fills the middle between them. Data enters from the phys on the
@@ -329,10 +342,9 @@ of them run on met1 through rows that hold cells. The west column has 450 um
 to spare. The register port band takes 201 um and the four gaps above it 60
 to 66 um.
 
-The east column sets a floor on the outline: it needs a core at least about
-2,090 um high, which at 45% and 3:2 needs at least 0.67 mm2 of logic. The
-outline is fixed at RTL freeze, so a later cut in the logic lowers the
-utilization and leaves the height.
+The east column needs a core at least about 2,090 um high, which the
+2,116.16 um core leaves. A change in the logic moves only the utilization,
+and the columns, the keep-out and the pins stay where they are.
 
 The clock and reset pins are on the west edge with the register port, so the
 ``core_clk`` root is about 4.8 mm of wire from the farthest SRAM clock pin.

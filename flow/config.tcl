@@ -36,11 +36,14 @@ set synth_flops {sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__dfrtp_1}
 set tie_cell sky130_fd_sc_hd__conb_1
 
 # floorplan
-set target_utilization 0.45
-set aspect_ratio 1.5
+# The outline is frozen with the RTL. A change in cell area moves the
+# utilization, not the outline. The core is centred in the die.
+set die_width 3197.46
+set die_height 2137.92
+set core_width 3177.22
+set core_height 2116.16
 set site unithd
 set row_height 2.72
-set die_margin 10.0
 # The SRAM columns keep narrow edge margins, for the read port's side pins,
 # which face the die edge. The west column starts above a band for the register
 # port pins and the CSR block.

@@ -6,9 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
-proc snap {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
 
-# outline
+# cell area
 # Utilization counts cells and macros over the core. Flops are counted at the
 # size of their scan twins, which the scan stage swaps in before placement.
 array set scan_twin $scan_flops
@@ -30,19 +29,36 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
   }
 }
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] 0.46]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
-set margin_x [expr {ceil($die_margin / 0.46) * 0.46}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set utilization [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+
+# outline
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
-# Kept on the block so that the floorplan check can judge utilization as it was sized.
+# initialize_floorplan moves a core edge that is off the site or row grid
+# inward and only warns (IFP-0028). Stop unless the die and the rows match the
+# frozen figures to the database unit.
+set xs {}
+set ys {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set die [$block getDieArea]
+set built [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+  [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set wanted [list 0 0 [dbu $die_width] [dbu $die_height] \
+  [dbu $margin_x] [dbu $margin_y] [dbu [expr {$margin_x + $core_width}]] [dbu [expr {$margin_y + $core_height}]]]
+if {$built ne $wanted} {
+  error "die and rows at $built dbu, not the frozen $wanted"
+}
+
+# Kept on the block so that the floorplan check can judge the utilization at the floorplan.
 odb::dbDoubleProperty_create $block floorplan_cell_area [expr {$cell_area + $scan_area}]
 
 # SRAM columns
@@ -111,7 +127,7 @@ foreach inst $memories {
 set middle_x1 [expr {$west_x + $memory_width}]
 set middle_x2 $east_x
 puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%, middle %.1f um wide, gaps %.1f um west and %.1f um east" \
-  $core_width $core_height [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] \
+  $core_width $core_height $utilization \
   [expr {$middle_x2 - $middle_x1}] $west_gap $east_gap]
 
 # keep-out
@@ -257,7 +273,7 @@ puts $handle [format "die        %.2f x %.2f um" $die_width $die_height]
 puts $handle [format "core       %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 puts $handle [format "cells      %.0f um2 synthesized, %.0f um2 added by scan twins" $cell_area $scan_area]
 puts $handle [format "macros     %.0f um2" $macro_area]
-puts $handle [format "utilization %.2f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts $handle [format "utilization %.2f%% of the frozen core" $utilization]
 puts $handle [format "edge margins %.2f and %.2f um, middle %.2f um, gaps %.2f um west and %.2f um east" \
   [expr {$west_x - $margin_x}] [expr {$margin_x + $core_width - $east_x - $memory_width}] \
   [expr {$middle_x2 - $middle_x1}] $west_gap $east_gap]

@@ -19,9 +19,22 @@ proc verdict {passed what} {
   }
 }
 
+# frozen outline
+# Boxes are x1 y1 x2 y2 in um. Pin spans run from the first to the last signal
+# pin centre along each edge (x on the south and north edges, y on the west edge).
+set frozen_die {0 0 3197.46 2137.92}
+set frozen_core {10.12 10.88 3187.34 2127.04}
+set frozen_keepout {2897.46 1887.92 3197.46 2137.92}
+set frozen_pin_spans {south {759.69 2441.91} north {759.69 2441.91} west {31.62 191.42}}
+proc in_dbu {values} { lmap value $values {expr {round($value * $::dbu)}} }
+proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+proc microns {values} { join [lmap value $values {format %.2f [expr {double($value) / $::dbu}]}] " " }
+
 # flow settings
-verdict [expr {$target_utilization == 0.45}] "flow targets 45% utilization (setting $target_utilization)"
-verdict [expr {$aspect_ratio == 1.5}] "flow targets a 3:2 outline (setting $aspect_ratio)"
+set settings [list $die_width $die_height $core_width $core_height]
+set frozen_sizes [list [expr {[lindex $frozen_die 2] - [lindex $frozen_die 0]}] [expr {[lindex $frozen_die 3] - [lindex $frozen_die 1]}] \
+  [expr {[lindex $frozen_core 2] - [lindex $frozen_core 0]}] [expr {[lindex $frozen_core 3] - [lindex $frozen_core 1]}]]
+verdict [expr {[in_dbu $settings] eq [in_dbu $frozen_sizes]}] "flow outline settings are the frozen die and core (settings $settings)"
 verdict [expr {$signal_layers eq "met1-met4"}] "signals route on met1 to met4 (setting $signal_layers)"
 verdict [expr {$clock_layers in {met3-met4 met2-met4 met1-met4}}] "clocks route within met1 to met4 (setting $clock_layers)"
 verdict [expr {$supply_layer eq "met5"}] "block supply pins on met5 (setting $supply_layer)"
@@ -30,10 +43,12 @@ verdict [expr {$scan_chains == 8}] "eight scan chains (setting $scan_chains)"
 # outline and utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
+verdict [expr {[box_list $die] eq [in_dbu $frozen_die]}] "die at the frozen ($frozen_die) um ([microns [box_list $die]])"
+verdict [expr {[box_list $core] eq [in_dbu $frozen_core]}] "core at the frozen ($frozen_core) um ([microns [box_list $core]])"
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - 1.5) < 0.01}] [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
+verdict [expr {abs($aspect - 1.5) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 
 set macro_area 0.0
 set cell_area 0.0
@@ -60,14 +75,7 @@ puts [format "info  utilization placed %.1f%% with taps and repair buffers" \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # keep-out
-set keepout_x1 [expr {[$die xMax] - round($keepout_width * $dbu)}]
-set keepout_y1 [expr {[$die yMax] - round($keepout_height * $dbu)}]
-set keepout_x2 [$die xMax]
-set keepout_y2 [$die yMax]
-proc covers {box} {
-  return [expr {[$box xMin] <= $::keepout_x1 && [$box yMin] <= $::keepout_y1 &&
-                [$box xMax] >= $::keepout_x2 && [$box yMax] >= $::keepout_y2}]
-}
+lassign [in_dbu $frozen_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 proc overlaps {box} {
   return [expr {[$box xMax] > $::keepout_x1 && [$box yMax] > $::keepout_y1 &&
                 [$box xMin] < $::keepout_x2 && [$box yMin] < $::keepout_y2}]
@@ -79,16 +87,16 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $intruders] == 0}] "no cell in the 300 x 250 um keep-out ([llength $intruders] found [lrange $intruders 0 2])"
 set hard 0
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [covers [$blockage getBBox]]} { set hard 1 }
+  if {![$blockage isSoft] && [box_list [$blockage getBBox]] eq [in_dbu $frozen_keepout]} { set hard 1 }
 }
-verdict $hard "hard placement blockage over the keep-out"
+verdict $hard "hard placement blockage at the frozen keep-out ($frozen_keepout) um"
 foreach layer_name {met1 met2 met3} {
   set found 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $layer_name && [covers $box]} { set found 1 }
+    if {[[$box getTechLayer] getName] eq $layer_name && [box_list $box] eq [in_dbu $frozen_keepout]} { set found 1 }
   }
-  verdict $found "$layer_name routing blockage over the keep-out"
+  verdict $found "$layer_name routing blockage at the frozen keep-out"
 }
 
 # pins
@@ -110,6 +118,7 @@ proc side {box} {
 }
 set wrong {}
 set span [dict create]
+set edge_span [dict create]
 set in_keepout {}
 set supply_pins {}
 foreach bterm [$block getBTerms] {
@@ -142,6 +151,13 @@ foreach bterm [$block getBTerms] {
   }
   set found [side $box]
   if {$found ne $want} { lappend wrong "$name on the $found edge" }
+  set centre [expr {$found eq "west" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  if {[dict exists $edge_span $found]} {
+    lassign [dict get $edge_span $found] low high
+    dict set edge_span $found [list [expr {min($low, $centre)}] [expr {max($high, $centre)}]]
+  } else {
+    dict set edge_span $found [list $centre $centre]
+  }
   if {$group ne ""} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set key "$want,$group"
@@ -167,6 +183,10 @@ foreach edge {south north} {
     }
   }
   verdict $ordered "$edge groups in order 0 to 7, west to east"
+}
+dict for {edge frozen} $frozen_pin_spans {
+  set measured [expr {[dict exists $edge_span $edge] ? [dict get $edge_span $edge] : {}}]
+  verdict [expr {$measured eq [in_dbu $frozen]}] "$edge pins span the frozen $frozen um ([microns $measured])"
 }
 set supply_layers [lsort -unique $supply_pins]
 verdict [expr {$supply_layers eq "met5"}] "supply pins only on met5 ($supply_layers)"

@@ -240,7 +240,7 @@ and `FLOW_HOME` where they are installed.
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `make scan-check`, `make xcheck` | scan shift simulation through every chain; four-state reset simulation |
 | `make lef-keepout-check`, `make timing-model-check`, `make clock-report` | the abstract's keep-out against the floorplan; the Liberty models' port arcs against the routed block at each corner; insertion delay and skew of each clock at each corner (each reads the last `make views`) |
-| `make lef-keepout-case`, `make timing-model-case`, `make scan-check-case`, `make xcheck-case` | each check run on a spoiled input, which it must fail |
+| `make floorplan-case`, `make lef-keepout-case`, `make timing-model-case`, `make scan-check-case`, `make xcheck-case` | each check run on a spoiled input, which it must fail (`floorplan-case` moves the east edge of the placed die) |
 | `make image`, `make image-placed` | the layout picture of the final database, and of the placed design |
 | `signoff run signoff/scm_top.toml --release --out build/signoff-release` | the release bars on the last build, after `make signoff` |
 
