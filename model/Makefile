@@ -16,16 +16,29 @@ MODELS := link alloc
 # about 200 MB.
 RUMUR_FLAGS_alloc := --pack-state off
 
-.PHONY: all clean $(MODELS)
+# Link model variants with one rule spoiled. Each must end with an error trace.
+VARIANTS := link-idle-answer link-no-timeout link-stray-break
+SWITCH_link-idle-answer := IDLE_ANSWERS_BREAK: true
+SWITCH_link-no-timeout := BREAK_TIMEOUT: false
+SWITCH_link-stray-break := STRAY_BREAK: true
+
+.PHONY: all clean $(MODELS) $(VARIANTS)
 .SECONDARY:
 
 all: $(MODELS)
 
-$(MODELS): %: $(BUILD)/%
+$(MODELS) $(VARIANTS): %: $(BUILD)/%
 	timeout $(LIMIT) $<
 
-$(BUILD)/%.c: %.m | $(BUILD)
+$(addprefix $(BUILD)/,$(MODELS:=.c)): $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) $(RUMUR_FLAGS_$*) --output $@ $<
+
+$(addprefix $(BUILD)/,$(VARIANTS:=.m)): $(BUILD)/%.m: link.m | $(BUILD)
+	sed 's/^  $(word 1,$(SWITCH_$*)) .*;$$/  $(SWITCH_$*);/' $< > $@
+	grep -q '^  $(SWITCH_$*);$$' $@
+
+$(addprefix $(BUILD)/,$(VARIANTS:=.c)): $(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

@@ -4,6 +4,11 @@ const
   DEPTH: 2;
   FAULTS: 2;
 
+  -- variants for the make targets that must fail
+  IDLE_ANSWERS_BREAK: false;
+  BREAK_TIMEOUT: true;
+  STRAY_BREAK: false;
+
 type
   Side: 0..1;
   Value: 0..1;
@@ -32,6 +37,7 @@ type
     done_sent: boolean;
     done_seen: boolean;
     winner: Side;
+    closed: boolean;
   end;
 
 var
@@ -40,6 +46,7 @@ var
   listed: boolean;
   wire: array [Side] of Channel;
   faults: 0..FAULTS;
+  answered: boolean;
 
 -- channels, wire[s] carries what side s sends
 
@@ -70,6 +77,19 @@ begin
   undefine wire[s].slot[wire[s].count];
 end;
 
+function quiet(): boolean;
+begin
+  return wire[0].count = 0 & wire[1].count = 0;
+end;
+
+-- Only one BREAK may be answered between two open requests.
+procedure answer_break(s: Side);
+begin
+  assert !answered "endless BREAK trade";
+  answered := true;
+  send(s, BREAK);
+end;
+
 -- engine states
 
 procedure go_idle(s: Side);
@@ -80,6 +100,13 @@ begin
   undefine side[s].given;
   undefine side[s].done_sent;
   undefine side[s].done_seen;
+  side[s].closed := false;
+end;
+
+procedure leave_idle(s: Side; phase: Phase);
+begin
+  side[s].phase := phase;
+  side[s].closed := false;
 end;
 
 procedure connect(s: Side);
@@ -92,9 +119,30 @@ begin
   side[s].done_seen := false;
 end;
 
--- A BREAK is answered, except the one that answers our own.
+procedure close_done(s: Side);
+begin
+  go_idle(s);
+  side[s].closed := true;
+end;
+
+procedure broken(s: Side);
+begin
+  assert !side[s].closed "a connection ended by CLOSE became BROKEN";
+end;
+
+procedure start_break(s: Side);
+begin
+  send(s, BREAK);
+  go_idle(s);
+  side[s].phase := BREAKING;
+end;
+
+-- The BREAK that answers our own is not answered, nor one that meets an idle phy.
 function answers_break(s: Side): boolean;
 begin
+  if side[s].phase = IDLE then
+    return IDLE_ANSWERS_BREAK;
+  end;
   return side[s].phase != BREAKING;
 end;
 
@@ -133,22 +181,37 @@ begin
   end;
 end;
 
+procedure take_break(s: Side);
+begin
+  switch side[s].phase
+  case BREAKING:
+    go_idle(s);
+
+  case IDLE:
+    if IDLE_ANSWERS_BREAK then
+      answer_break(s);
+    end;
+
+  -- In ANSWERING the BREAK replaces the answer.
+  else
+    broken(s);
+    answer_break(s);
+    go_idle(s);
+  end;
+end;
+
 procedure receive(s: Side);
 var kind: Kind;
 begin
   kind := head(1 - s);
 
-  -- A BREAK while an inbound OPEN waits for its answer replaces the answer.
-  if kind = BREAK & answers_break(s) then
-    send(s, BREAK);
-    if side[s].phase != IDLE & side[s].phase != GRANTED then
-      go_idle(s);
-    end;
+  if kind = BREAK then
+    take_break(s);
   else
     switch side[s].phase
     case IDLE, GRANTED:
       if kind = OPEN then
-        side[s].phase := ANSWERING;
+        leave_idle(s, ANSWERING);
       else
         error "unexpected message while idle";
       end;
@@ -182,7 +245,7 @@ begin
       case CLOSE:
         assert side[s].done_sent & side[s].done_seen "CLOSE before DONE both ways";
         send(s, CLOSE);
-        go_idle(s);
+        close_done(s);
       else
         error "unexpected message while connected";
       end;
@@ -191,16 +254,13 @@ begin
       switch kind
       case RRDY:
       case CLOSE:
-        go_idle(s);
+        close_done(s);
       else
         error "unexpected message while closing";
       end;
 
-    -- After its own BREAK an engine drops everything until the partner's BREAK.
+    -- While waiting for the answer to our BREAK everything else is dropped.
     case BREAKING:
-      if kind = BREAK then
-        go_idle(s);
-      end;
     end;
   end;
 
@@ -217,6 +277,7 @@ begin
     wire[s].count := 0;
     undefine wire[s].slot;
   end;
+  answered := false;
 end;
 
 ruleset ours: Value; on_list: boolean do
@@ -238,7 +299,8 @@ ruleset s: Side do
     side[s].phase = IDLE
   ==>
   begin
-    side[s].phase := GRANTED;
+    leave_idle(s, GRANTED);
+    answered := false;
   end;
 
   ruleset w: Value do
@@ -304,16 +366,37 @@ ruleset s: Side do
     side[s].phase := CLOSING;
   end;
 
-  -- open or close timeout, protocol error, context reset
+  -- open or close timeout, protocol error, core reset
+  -- A second BREAK while the first is unanswered is left out, as it would arrive as a
+  -- stray BREAK (STRAY_BREAK).
   rule "send BREAK"
-    faults > 0 & room(s)
-    & (side[s].phase = OPENING | side[s].phase = CONNECTED | side[s].phase = CLOSING)
+    faults > 0 & room(s) & (side[s].phase != BREAKING | STRAY_BREAK)
   ==>
   begin
     faults := faults - 1;
-    send(s, BREAK);
+    if side[s].phase != IDLE then
+      broken(s);
+    end;
+    start_break(s);
+  end;
+
+  -- An OPEN dropped by a side that waits for its break timeout is never answered,
+  -- so this timeout does not count as a fault.
+  rule "open timeout"
+    side[s].phase = OPENING & quiet() & side[1 - s].phase != ANSWERING & room(s)
+  ==>
+  begin
+    start_break(s);
+  end;
+
+  -- The 1 ms timeout outlasts every message on the link, so it fires on a quiet link.
+  -- STRAY_BREAK lets it fire while the partner's answer is still on its way.
+  rule "break timeout"
+    BREAK_TIMEOUT & side[s].phase = BREAKING
+    & (quiet() | (STRAY_BREAK & wire[s].count = 0 & head(1 - s) = BREAK))
+  ==>
+  begin
     go_idle(s);
-    side[s].phase := BREAKING;
   end;
 
   rule "receive"
@@ -325,24 +408,43 @@ ruleset s: Side do
 
 end;
 
+-- A connection that ended CLOSED stays so after link loss.
 rule "link loss"
   faults > 0
 ==>
+var closed: array [Side] of boolean;
 begin
   faults := faults - 1;
+  for s: Side do
+    if side[s].phase != IDLE then
+      broken(s);
+    end;
+    closed[s] := side[s].closed;
+  end;
   clear_link();
+  for s: Side do
+    side[s].closed := closed[s];
+  end;
 end;
 
 -- properties
 
-function quiet(): boolean;
-begin
-  return wire[0].count = 0 & wire[1].count = 0;
-end;
-
 function idle_like(s: Side): boolean;
 begin
   return side[s].phase = IDLE | side[s].phase = GRANTED;
+end;
+
+-- A BREAK that met an idle phy leaves its sender waiting for the break timeout, and
+-- an OPEN dropped during that wait leaves its sender waiting for the open timeout.
+function waiting(s: Side): boolean;
+begin
+  return side[s].phase = BREAKING
+       | (side[s].phase = OPENING & side[1 - s].phase != ANSWERING);
+end;
+
+function holding(s: Side): boolean;
+begin
+  return side[s].phase = ANSWERING | side[s].phase = CONNECTED | side[s].phase = CLOSING;
 end;
 
 function agree(): boolean;
@@ -351,6 +453,9 @@ begin
   a := side[0].phase;
   b := side[1].phase;
   if idle_like(0) & idle_like(1) then
+    return true;
+  end;
+  if (waiting(0) & !holding(1)) | (waiting(1) & !holding(0)) then
     return true;
   end;
   if (a = OPENING & b = ANSWERING) | (a = ANSWERING & b = OPENING) then
