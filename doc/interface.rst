@@ -251,7 +251,7 @@ Close
   connection ends are dropped. A received DONE is recorded. When DONE has gone
   both ways, the engine sends CLOSE, and the connection ends when CLOSE has
   been received. A CLOSE received before DONE has gone both ways is a protocol
-  error.
+  error. No RRDY is sent after our CLOSE.
 
 BREAK
   A received BREAK ends the connection, or the OPEN in progress, at once. It

@@ -530,6 +530,11 @@ module scm_conn_engine
   logic [3:0] credit_received;
   logic       rrdy_sent;
   logic       sof_sent;
+  logic       rrdy_open;
+
+  // An RRDY still owed once our CLOSE has gone is dropped, and the count clears on release.
+  // The gate comes from flops alone to keep it off the phy_tx_ready path.
+  assign rrdy_open = conn & ~close_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -711,7 +716,7 @@ module scm_conn_engine
       tx_source = SEL_ANSWER;
     end else if (want_ack) begin
       tx_source = SEL_ACK;
-    end else if (rrdy_count != 2'd0) begin
+    end else if (rrdy_open & (rrdy_count != 2'd0)) begin
       tx_source = SEL_RRDY;
     end else if (want_close) begin
       tx_source = SEL_CLOSE;
