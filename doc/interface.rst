@@ -418,6 +418,8 @@ Address        Name          Acc.  Contents
 10'h081+4p     PHY_OPENS[p]  RO    inbound OPENs answered, 16 bits, wraps
 10'h082+4p     PHY_REJ[p]    RO    OPEN_REJECTs sent, 16 bits, wraps
 10'h083+4p     PHY_ERR[p]    RO    protocol errors and BREAKs, 16 bits, wraps
+                                   (one count each, also when several fall
+                                   in one cycle)
 10'h0C0+c      CTX_STAT[c]   RO    bits 2:0 status, bits 7:4 initiator ID,
                                    bits 17:8 buffered dwords
 =============  ============  ====  ==========================================

@@ -75,7 +75,7 @@ module scm_conn_engine
   output logic [3:0]        state,
   output logic              ev_open,
   output logic              ev_reject,
-  output logic              ev_error
+  output logic [2:0]        ev_error_count
 );
 
   localparam logic [31:0] OPEN_DWORD0 = 32'h1109_FFFF;
@@ -993,7 +993,7 @@ module scm_conn_engine
       tx_pop <= 1'b0;
       ev_open <= 1'b0;
       ev_reject <= 1'b0;
-      ev_error <= 1'b0;
+      ev_error_count <= 3'd0;
     end else begin
       in_req <= in_req_d;
       avail <= (state_d == S_IDLE) & ~af_active_d;
@@ -1003,7 +1003,10 @@ module scm_conn_engine
       tx_pop <= data_sent;
       ev_open <= answer_sent;
       ev_reject <= answer_sent & ans_reject;
-      ev_error <= rx_unknown | af_discard | protocol_error | rx_break | open_timeout | close_timeout;
+      // Events of one cycle are added, not merged. A primitive that cuts an address frame
+      // is the discarded frame and then itself, and an unknown primitive can meet a timeout.
+      ev_error_count <= {2'd0, rx_unknown} + {2'd0, af_discard} + {2'd0, protocol_error}
+                        + {2'd0, rx_break} + {2'd0, open_timeout} + {2'd0, close_timeout};
     end
   end
 

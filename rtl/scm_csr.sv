@@ -39,7 +39,7 @@ module scm_csr
   input  logic [N_PHY*4-1:0]    eng_state,
   input  logic [N_PHY-1:0]      eng_ev_open,
   input  logic [N_PHY-1:0]      eng_ev_reject,
-  input  logic [N_PHY-1:0]      eng_ev_error,
+  input  logic [N_PHY*3-1:0]    eng_ev_error_count,
   input  logic [N_PHY-1:0]      phy_bound,
   input  logic [N_PHY*4-1:0]    phy_bound_ctx,
   input  logic [3*N_CTX-1:0]    ctx_status,
@@ -463,7 +463,7 @@ module scm_csr
 
     scm_clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (eng_ev_open[p] | eng_ev_reject[p] | eng_ev_error[p]),
+      .enable      (eng_ev_open[p] | eng_ev_reject[p] | (|eng_ev_error_count[3*p +: 3])),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
@@ -476,7 +476,7 @@ module scm_csr
       end else begin
         opens_q <= opens_q + {15'd0, eng_ev_open[p]};
         rejects_q <= rejects_q + {15'd0, eng_ev_reject[p]};
-        errors_q <= errors_q + {15'd0, eng_ev_error[p]};
+        errors_q <= errors_q + {13'd0, eng_ev_error_count[3*p +: 3]};
       end
     end
 

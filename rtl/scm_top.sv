@@ -127,7 +127,7 @@ module scm_top #(
   logic [N_PHY*4-1:0]    eng_state;
   logic [N_PHY-1:0]      eng_ev_open;
   logic [N_PHY-1:0]      eng_ev_reject;
-  logic [N_PHY-1:0]      eng_ev_error;
+  logic [N_PHY*3-1:0]    eng_ev_error_count;
   logic [N_PHY-1:0]      phy_bound;
   logic [N_PHY*4-1:0]    phy_bound_ctx;
   logic [N_CTX*10-1:0]   ctx_level;
@@ -167,7 +167,7 @@ module scm_top #(
     .eng_state        (eng_state),
     .eng_ev_open      (eng_ev_open),
     .eng_ev_reject    (eng_ev_reject),
-    .eng_ev_error     (eng_ev_error),
+    .eng_ev_error_count (eng_ev_error_count),
     .phy_bound        (phy_bound),
     .phy_bound_ctx    (phy_bound_ctx),
     .ctx_status       (tp_conn_status),
@@ -300,7 +300,7 @@ module scm_top #(
       .state            (eng_state[4*p +: 4]),
       .ev_open          (eng_ev_open[p]),
       .ev_reject        (eng_ev_reject[p]),
-      .ev_error         (eng_ev_error[p])
+      .ev_error_count   (eng_ev_error_count[3*p +: 3])
     );
   end
 
