@@ -216,7 +216,8 @@ module scm_conn_engine
   logic [15:0] our_awt;
 
   // The peer may open again right after its CLOSE or BREAK, before we are back in idle.
-  assign parse_enable = (state_q == S_IDLE) | (state_q == S_FETCH) | (state_q == S_SEND_OPEN) | (state_q == S_OPEN_WAIT) | (state_q == S_RELEASE) | ((state_q == S_CLOSING) & close_received);
+  // S_DOWN with the link up is the first cycle of link up, and an OPEN may start in it.
+  assign parse_enable = ((state_q == S_DOWN) & link_up_q) | (state_q == S_IDLE) | (state_q == S_FETCH) | (state_q == S_SEND_OPEN) | (state_q == S_OPEN_WAIT) | (state_q == S_RELEASE) | ((state_q == S_CLOSING) & close_received);
   assign af_start = rx_soaf & parse_enable;
   assign af_data = af_active & rx_data;
   assign af_good = af_active & rx_eoaf & ~rx_error_q & (af_count == 4'd8) & type_ok_q;
