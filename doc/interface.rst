@@ -258,7 +258,7 @@ Close
   connection ends are dropped. A received DONE is recorded. When DONE has gone
   both ways, the engine sends CLOSE, and the connection ends when CLOSE has
   been received. A CLOSE received before DONE has gone both ways is a protocol
-  error.
+  error. No RRDY is sent after our CLOSE.
 
 BREAK
   A received BREAK ends the connection, or the OPEN in progress, at once. It
@@ -447,7 +447,8 @@ state 2 (answering) ends when the answer is presented on ``phy_tx``, so an
 OPEN_ACCEPT held there by ``phy_tx_ready`` low reads 6. PHY_ERR counts protocol
 errors (unknown primitives, discarded address frames, a frame with no RRDY
 outstanding or inside a frame, a CLOSE before DONE has gone both ways), open
-and close timeouts, and received BREAKs, one count each. Our answers to a BREAK
+and close timeouts, and received BREAKs, one count each, also when several
+fall in one cycle. Our answers to a BREAK
 and our BREAKs after a protocol error or a core reset are not counted.
 
 Addresses and their ranks change together. A write to a ``_HI`` address

@@ -75,7 +75,7 @@ module scm_conn_engine
   output logic [3:0]        state,
   output logic              ev_open,
   output logic              ev_reject,
-  output logic              ev_error
+  output logic [2:0]        ev_error_count
 );
 
   localparam logic [31:0] OPEN_DWORD0 = 32'h1109_FFFF;
@@ -216,7 +216,8 @@ module scm_conn_engine
   logic [15:0] our_awt;
 
   // The peer may open again right after its CLOSE or BREAK, before we are back in idle.
-  assign parse_enable = (state_q == S_IDLE) | (state_q == S_FETCH) | (state_q == S_SEND_OPEN) | (state_q == S_OPEN_WAIT) | (state_q == S_RELEASE) | ((state_q == S_CLOSING) & close_received);
+  // S_DOWN with the link up is the first cycle of link up, and an OPEN may start in it.
+  assign parse_enable = ((state_q == S_DOWN) & link_up_q) | (state_q == S_IDLE) | (state_q == S_FETCH) | (state_q == S_SEND_OPEN) | (state_q == S_OPEN_WAIT) | (state_q == S_RELEASE) | ((state_q == S_CLOSING) & close_received);
   assign af_start = rx_soaf & parse_enable;
   assign af_data = af_active & rx_data;
   assign af_good = af_active & rx_eoaf & ~rx_error_q & (af_count == 4'd8) & type_ok_q;
@@ -530,6 +531,11 @@ module scm_conn_engine
   logic [3:0] credit_received;
   logic       rrdy_sent;
   logic       sof_sent;
+  logic       rrdy_open;
+
+  // An RRDY still owed once our CLOSE has gone is dropped, and the count clears on release.
+  // The gate comes from flops alone to keep it off the phy_tx_ready path.
+  assign rrdy_open = conn & ~close_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -711,7 +717,7 @@ module scm_conn_engine
       tx_source = SEL_ANSWER;
     end else if (want_ack) begin
       tx_source = SEL_ACK;
-    end else if (rrdy_count != 2'd0) begin
+    end else if (rrdy_open & (rrdy_count != 2'd0)) begin
       tx_source = SEL_RRDY;
     end else if (want_close) begin
       tx_source = SEL_CLOSE;
@@ -988,7 +994,7 @@ module scm_conn_engine
       tx_pop <= 1'b0;
       ev_open <= 1'b0;
       ev_reject <= 1'b0;
-      ev_error <= 1'b0;
+      ev_error_count <= 3'd0;
     end else begin
       in_req <= in_req_d;
       avail <= (state_d == S_IDLE) & ~af_active_d;
@@ -998,7 +1004,10 @@ module scm_conn_engine
       tx_pop <= data_sent;
       ev_open <= answer_sent;
       ev_reject <= answer_sent & ans_reject;
-      ev_error <= rx_unknown | af_discard | protocol_error | rx_break | open_timeout | close_timeout;
+      // Events of one cycle are added, not merged. A primitive that cuts an address frame
+      // is the discarded frame and then itself, and an unknown primitive can meet a timeout.
+      ev_error_count <= {2'd0, rx_unknown} + {2'd0, af_discard} + {2'd0, protocol_error}
+                        + {2'd0, rx_break} + {2'd0, open_timeout} + {2'd0, close_timeout};
     end
   end
 
