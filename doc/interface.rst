@@ -299,7 +299,7 @@ Outbound requests compete only with outbound requests for the same wide port,
 for its free phys. In each group the request at position k of the order gets
 the k-th free resource, lowest index first. An inbound request with no
 resource left is rejected with RETRY. An outbound request with no phy left is
-tried again in a later cycle with its wait time still counting. A request that
+tried again in every later cycle with its current wait time. A request that
 is rejected takes no position in the order. An inbound request whose ID table
 entry changes its address between the lookup and the allocation is rejected
 with RETRY, so a context is never bound under an ID that names another
@@ -491,7 +491,7 @@ Several inbound OPENs end in one cycle              ordered by key, free context
 Two OPENs from one initiator in one cycle           both served, lower phy index first
 Two contexts open to one initiator in one cycle     lower context index gets the first phy
 Outbound requests to one wide port, too few phys    the first in key order get the phys, the
-                                                    others retry in a later cycle
+                                                    others compete again in the next cycle
 Inbound OPEN and a context's tp_open_req at one     the inbound bind wins, the request is
 edge                                                not taken
 Crossing OPENs on one phy                           the SAS rule above, from real addresses

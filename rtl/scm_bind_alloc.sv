@@ -46,6 +46,8 @@ module scm_bind_alloc
   input  logic [N_REQ*N_REQ-1:0]    arb_before,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [N_PHY-1:0]          phy_free,
+  output logic [N_CTX-1:0]          ctx_answered,
+  output logic [N_CTX-1:0]          ctx_withdrawn,
 
   // engines
   output logic [N_PHY-1:0]          in_grant,
@@ -69,7 +71,6 @@ module scm_bind_alloc
   output logic [N_CTX-1:0]          ctx_bind,
   output logic [N_CTX*4-1:0]        ctx_bind_id,
   output logic [N_CTX-1:0]          ctx_grant,
-  output logic [N_CTX-1:0]          ctx_held,
   output logic [N_CTX-1:0]          ctx_up,
   output logic [N_CTX-1:0]          ctx_release,
   output logic [N_CTX*2-1:0]        ctx_release_kind,
@@ -414,6 +415,12 @@ module scm_bind_alloc
     end
   end
 
+  // A withdrawn grant puts the request back in the arbiter at the edge that
+  // frees its binding, so that it meets the next allocation.
+  for (genvar c = 0; c < N_CTX; c++) begin : g_withdrawn
+    assign ctx_withdrawn[c] = released[c] & (released_kind[c] == END_WITHDRAWN);
+  end
+
   // table update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,7 +469,7 @@ module scm_bind_alloc
       out_grant <= '0;
       ctx_bind <= '0;
       ctx_grant <= '0;
-      ctx_held <= '0;
+      ctx_answered <= '0;
       ctx_release <= '0;
       ctx_release_kind <= '0;
     end else begin
@@ -478,7 +485,7 @@ module scm_bind_alloc
       out_grant <= outbound_phy;
       ctx_bind <= inbound_context;
       ctx_grant <= outbound_granted;
-      ctx_held <= outbound_live & ~outbound_granted;
+      ctx_answered <= outbound_granted | outbound_denied;
       ctx_release <= released | outbound_denied;
       for (int c = 0; c < N_CTX; c++) begin
         ctx_release_kind[2*c +: 2] <= outbound_denied[c] ? END_REJECTED : released_kind[c];
@@ -487,8 +494,9 @@ module scm_bind_alloc
   end
 
   // The ID and wait time that go with a bind or grant pulse are read through
-  // the new binding from the arbiter's request registers, which hold them
-  // until the requester's next request.
+  // the new binding from the arbiter's request registers. The ID holds until
+  // the requester's next request, and the wait time is the context's count
+  // in the allocation cycle.
   always_comb begin
     ctx_bind_id = '0;
     out_grant_id = '0;

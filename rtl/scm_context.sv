@@ -56,7 +56,6 @@ module scm_context
   // verilator lint_off UNUSEDSIGNAL
   input  logic              grant,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic              held,
   input  logic              up,
   input  logic              release_pulse,
   input  logic [1:0]        release_kind,
@@ -419,7 +418,6 @@ module scm_context
   logic   bind_taken;
   logic   open_take;
   logic   open_taken;
-  logic   reopen;
   logic   drain_broken;
 
   assign buffer_empty = level == 10'd0;
@@ -432,7 +430,6 @@ module scm_context
   // An open request is taken into a one-cycle flag first. A bind allocated at the same
   // edge shows up only in the next cycle, and it must still win over the request.
   assign open_take = idle_status & tp_open_req & ~open_taken & ~bind_pulse;
-  assign reopen = (state == OPENING) & (held | (release_pulse & (release_kind == END_WITHDRAWN)));
 
   always_comb begin
     case (release_kind)
@@ -519,7 +516,7 @@ module scm_context
     if (!rst_n) begin
       req <= 1'b0;
     end else begin
-      req <= (open_taken & ~bind_pulse) | reopen;
+      req <= open_taken & ~bind_pulse;
     end
   end
 

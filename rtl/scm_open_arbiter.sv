@@ -4,7 +4,10 @@
 // table index and its reject reason, and the compare stage registers which
 // request ranks ahead in every pair that competes for the same resources. The
 // inbound requests of the eight phys form one group, and the outbound requests
-// of the contexts that chose the same wide port form another.
+// of the contexts that chose the same wide port form another. An outbound
+// request stays in the input stage until the allocator answers it, so every
+// waiting context meets the others in every allocation with its current wait
+// time.
 module scm_open_arbiter
   import scm_pkg::*;
 #(
@@ -31,6 +34,8 @@ module scm_open_arbiter
   input  logic [N_CTX-1:0]        ctx_req,
   input  logic [N_CTX*4-1:0]      ctx_req_id,
   input  logic [N_CTX*16-1:0]     ctx_req_awt,
+  input  logic [N_CTX-1:0]        ctx_answered,
+  input  logic [N_CTX-1:0]        ctx_withdrawn,
 
   input  logic [N_ID-1:0]         id_valid,
   input  logic [N_ID*2-1:0]       id_mask,
@@ -138,11 +143,10 @@ module scm_open_arbiter
 
   // input stage
   // The keys are needed in the compare stage only and load every cycle. The
-  // rest of a request loads with the request and holds, because the next
-  // request of the same requester cannot arrive before the allocator has
-  // answered (ten cycles for a phy, the grant, hold or release for a context).
-  // The payload outputs are therefore driven straight from these registers,
-  // and only the valid bit is carried through the compare stage.
+  // rest of an inbound request loads with it and holds, since a phy requests
+  // at most once in ten cycles. The payload outputs are therefore driven
+  // straight from these registers, and only the valid bit is carried through
+  // the compare stage.
   logic [N_PHY-1:0]            inbound_valid;
   logic [N_PHY-1:0][KEY_W-1:0] inbound_key;
   logic [N_PHY-1:0][2:0]       inbound_reject;
@@ -172,6 +176,11 @@ module scm_open_arbiter
   logic [N_CTX-1:0]          outbound_denied;
   logic [N_CTX-1:0][3:0]     outbound_id;
 
+  // An outbound request is valid from the context's request until the
+  // allocator answers it, and again from a withdrawn grant. Its wait time,
+  // port and denial load every cycle, so that a waiting request follows its
+  // count, the free phys and its ID entry. The context's ID holds while it is
+  // OPENING.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outbound_valid <= '0;
@@ -180,12 +189,12 @@ module scm_open_arbiter
       outbound_denied <= '0;
       outbound_id <= '0;
     end else begin
-      outbound_valid <= ctx_req;
+      outbound_valid <= ctx_req | ctx_withdrawn | (outbound_valid & ~ctx_answered);
+      outbound_wait <= ctx_req_awt;
+      outbound_port <= outbound_port_next;
+      outbound_denied <= outbound_denied_next;
       for (int c = 0; c < N_CTX; c++) begin
         if (ctx_req[c]) begin
-          outbound_wait[c] <= ctx_req_awt[16*c +: 16];
-          outbound_port[c] <= outbound_port_next[c];
-          outbound_denied[c] <= outbound_denied_next[c];
           outbound_id[c] <= ctx_req_id[4*c +: 4];
         end
       end
@@ -231,13 +240,25 @@ module scm_open_arbiter
     end
   end
 
+  // compared requests
+  // An answer reaches the input stage one edge after its allocation, when the
+  // answered request has already moved on to this stage. That copy is dropped
+  // at the output. A withdrawn grant goes straight to this stage, since its
+  // keys have been compared all along.
+  logic [N_PHY-1:0] inbound_compared;
+  logic [N_CTX-1:0] outbound_compared;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arb_valid <= '0;
+      inbound_compared <= '0;
+      outbound_compared <= '0;
     end else begin
-      arb_valid <= {outbound_valid, inbound_valid};
+      inbound_compared <= inbound_valid;
+      outbound_compared <= ctx_withdrawn | (outbound_valid & ~ctx_answered);
     end
   end
+
+  assign arb_valid = {outbound_compared & ~ctx_answered, inbound_compared};
 
   // payload
   for (genvar r = 0; r < N_REQ; r++) begin : g_payload

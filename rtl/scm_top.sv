@@ -219,7 +219,6 @@ module scm_top #(
   logic [N_CTX-1:0]      ctx_bind;
   logic [N_CTX*4-1:0]    ctx_bind_id;
   logic [N_CTX-1:0]      ctx_grant;
-  logic [N_CTX-1:0]      ctx_held;
   logic [N_CTX-1:0]      ctx_up;
   logic [N_CTX-1:0]      ctx_release;
   logic [N_CTX*2-1:0]    ctx_release_kind;
@@ -237,6 +236,8 @@ module scm_top #(
   logic [N_PHY*N_ID-1:0] lookup_first;
   logic [N_PHY*2-1:0]    lookup_mask;
   logic [N_PHY-1:0]      phy_free;
+  logic [N_CTX-1:0]      ctx_answered;
+  logic [N_CTX-1:0]      ctx_withdrawn;
 
   // crossbar selects
   logic [N_CTX-1:0]      rx_sel_load;
@@ -322,6 +323,8 @@ module scm_top #(
     .ctx_req         (ctx_req),
     .ctx_req_id      (ctx_req_id),
     .ctx_req_awt     (ctx_req_awt),
+    .ctx_answered    (ctx_answered),
+    .ctx_withdrawn   (ctx_withdrawn),
     .id_valid        (id_valid),
     .id_mask         (id_mask),
     .addr_rank       (addr_rank),
@@ -362,6 +365,8 @@ module scm_top #(
     .arb_awt          (arb_awt),
     .arb_before       (arb_before),
     .phy_free         (phy_free),
+    .ctx_answered     (ctx_answered),
+    .ctx_withdrawn    (ctx_withdrawn),
     .in_grant         (in_grant),
     .in_reject        (in_reject),
     .in_reject_reason (in_reject_reason),
@@ -381,7 +386,6 @@ module scm_top #(
     .ctx_bind         (ctx_bind),
     .ctx_bind_id      (ctx_bind_id),
     .ctx_grant        (ctx_grant),
-    .ctx_held         (ctx_held),
     .ctx_up           (ctx_up),
     .ctx_release      (ctx_release),
     .ctx_release_kind (ctx_release_kind),
@@ -456,7 +460,6 @@ module scm_top #(
       .bind_pulse     (ctx_bind[c]),
       .bind_id        (ctx_bind_id[4*c +: 4]),
       .grant          (ctx_grant[c]),
-      .held           (ctx_held[c]),
       .up             (ctx_up[c]),
       .release_pulse  (ctx_release[c]),
       .release_kind   (ctx_release_kind[2*c +: 2]),
