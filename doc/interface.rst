@@ -254,23 +254,36 @@ Close
   error.
 
 BREAK
-  A received BREAK ends the connection, or the OPEN in progress, at once. It
-  is answered with BREAK while the engine holds a connection or is setting
-  one up. The BREAK that answers our own is not answered, and a BREAK that
-  arrives while the phy is idle is ignored, so two engines never trade BREAKs.
-  A BREAK that arrives between EOAF and our answer replaces the answer: no
-  OPEN_ACCEPT or OPEN_REJECT is sent, and a context bound for that OPEN is
-  released with status BROKEN. After sending BREAK the engine drops every
-  primitive but BREAK until the phy is idle again, so a late OPEN_ACCEPT to an
-  OPEN that timed out is ignored. The
-  engine sends BREAK itself on a protocol error or an open or close timeout,
-  and each engine whose link is up sends one BREAK after a core reset, since the
-  partner may still hold a connection that the reset ended. Link loss (``phy_link_up`` low) ends
-  everything on the phy without a BREAK. A receive frame that is cut off is
-  delivered with ``tp_rx_last`` and ``tp_rx_error`` set on its last dword.
+  The engine sends BREAK itself on a protocol error or an open or close
+  timeout, which ends the connection or the OPEN with status BROKEN. Each
+  engine whose link is up also sends one BREAK after a core reset, since the
+  partner may still hold a connection that the reset ended. After its own
+  BREAK the engine waits for the partner's BREAK, from the cycle its BREAK is
+  queued for ``phy_tx`` (also while ``phy_tx_ready`` holds it) until that
+  BREAK arrives or the break timeout ends the wait. Meanwhile the phy is not
+  available for a connection, PHY_STAT reads 8 and every other received dword
+  is dropped, so a late OPEN_ACCEPT to an OPEN that timed out is ignored. The
+  answering BREAK is not answered.
+
+  A BREAK received at any other time while the phy is not idle (in an inbound
+  address frame, between EOAF and our answer, opening, connected or closing)
+  ends the connection or the OPEN at once with status BROKEN. It is answered with one
+  BREAK, and the phy then becomes idle without a wait. A BREAK that arrives
+  between EOAF and our answer replaces the answer: no OPEN_ACCEPT or
+  OPEN_REJECT is sent, and a context bound for that OPEN is released with
+  status BROKEN. A BREAK at an idle phy is ignored. This includes the cycles
+  after the CLOSE that ends a connection, which counts as closed and not
+  broken. An answer that comes after our break timeout therefore meets an idle
+  phy, and two engines never trade BREAKs.
+
+  Link loss (``phy_link_up`` low) ends everything on the phy without a BREAK,
+  including the wait. A receive frame that is cut off is delivered with
+  ``tp_rx_last`` and ``tp_rx_error`` set on its last dword.
 
 Timeouts count whole microseconds. The open timeout runs from EOAF of our OPEN
 to its response, and the close timeout from our DONE to the received CLOSE.
+The break timeout is fixed at 1000 us and runs from the cycle our BREAK is
+queued, so the wait ends between 1000 and 1001 us later.
 
 Arbitration key
 ---------------
@@ -413,8 +426,9 @@ Address        Name          Acc.  Contents
 10'h080+4p     PHY_STAT[p]   RO    bits 3:0 engine state (0 down, 1 idle,
                                    2 answering, 3 address fetch, 4 sending
                                    OPEN, 5 waiting for the answer, 6
-                                   connected, 7 closing, 8 releasing), bit 8
-                                   bound, bits 15:12 bound context
+                                   connected, 7 closing, 8 releasing or
+                                   waiting for the answer to our BREAK),
+                                   bit 8 bound, bits 15:12 bound context
 10'h081+4p     PHY_OPENS[p]  RO    inbound OPENs answered, 16 bits, wraps
 10'h082+4p     PHY_REJ[p]    RO    OPEN_REJECTs sent, 16 bits, wraps
 10'h083+4p     PHY_ERR[p]    RO    protocol errors and BREAKs, 16 bits, wraps
@@ -503,6 +517,9 @@ Two staged address writes                           the first is ranked before t
                                                     arrives; a second write during ranking
                                                     would fail with csr_error
 RRDY, ACK or NAK and a frame on one transmit link   primitives go first, the frame pauses
-BREAK and a close in progress                       BREAK wins, status BROKEN
-Link loss and anything                              link loss wins, status BROKEN
+BREAK and a close in progress                       BREAK wins, status BROKEN, unless CLOSE
+                                                    has gone both ways
+Our BREAK and the partner's BREAK cross             the partner's BREAK is the answer
+Link loss and anything                              link loss wins, status BROKEN, unless
+                                                    CLOSE has gone both ways
 ==================================================  ==========================================

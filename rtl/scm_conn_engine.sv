@@ -81,17 +81,19 @@ module scm_conn_engine
   localparam logic [31:0] OPEN_DWORD0 = 32'h1109_FFFF;
   localparam logic [8:0] FRAME_LIMIT = 9'(MAX_FRAME);
   localparam int QUEUE_AW = $clog2(TX_QUEUE_DEPTH);
+  localparam logic [9:0] BREAK_TIMEOUT_US = 10'd1000;
 
   typedef enum logic [3:0] {
-    S_DOWN      = 4'd0,
-    S_IDLE      = 4'd1,
-    S_ANSWER    = 4'd2,
-    S_FETCH     = 4'd3,
-    S_SEND_OPEN = 4'd4,
-    S_OPEN_WAIT = 4'd5,
-    S_CONNECTED = 4'd6,
-    S_CLOSING   = 4'd7,
-    S_RELEASE   = 4'd8
+    S_DOWN       = 4'd0,
+    S_IDLE       = 4'd1,
+    S_ANSWER     = 4'd2,
+    S_FETCH      = 4'd3,
+    S_SEND_OPEN  = 4'd4,
+    S_OPEN_WAIT  = 4'd5,
+    S_CONNECTED  = 4'd6,
+    S_CLOSING    = 4'd7,
+    S_RELEASE    = 4'd8,
+    S_BREAK_WAIT = 4'd9
   } engine_state_t;
 
   typedef enum logic [1:0] {
@@ -185,6 +187,8 @@ module scm_conn_engine
   logic done_received;
   logic close_sent;
   logic close_received;
+  logic break_own;
+  logic break_wait;
 
   assign conn = (state_q == S_CONNECTED) | (state_q == S_CLOSING);
   assign bound = conn | (state_q == S_ANSWER) | (state_q == S_FETCH) | (state_q == S_SEND_OPEN) | (state_q == S_OPEN_WAIT);
@@ -225,7 +229,7 @@ module scm_conn_engine
   // Any primitive ends a frame, and a second SOAF starts a new one.
   always_comb begin
     af_active_d = af_active;
-    if (!link_up_q) begin
+    if (!link_up_q | break_own | break_wait) begin
       af_active_d = 1'b0;
     end else if (af_start) begin
       af_active_d = 1'b1;
@@ -417,6 +421,34 @@ module scm_conn_engine
     end
   end
 
+  // wait for the answer to our own BREAK
+  logic [9:0] break_timer;
+  logic       break_end;
+
+  assign break_end = break_wait & (rx_break | (us_tick & (break_timer == 10'd0)));
+
+  // The wait starts when our BREAK is queued, so a BREAK received while ours is still held
+  // by phy_tx_ready is taken as the answer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_wait <= 1'b1;
+      break_timer <= BREAK_TIMEOUT_US;
+    end else begin
+      if (!link_up_q) begin
+        break_wait <= 1'b0;
+      end else if (break_own) begin
+        break_wait <= 1'b1;
+      end else if (break_end) begin
+        break_wait <= 1'b0;
+      end
+      if (break_own) begin
+        break_timer <= BREAK_TIMEOUT_US;
+      end else if (break_wait & us_tick & (break_timer != 10'd0)) begin
+        break_timer <= break_timer - 10'd1;
+      end
+    end
+  end
+
   // receive frames
   logic       rx_in_frame;
   logic       rx_first_next;
@@ -442,7 +474,7 @@ module scm_conn_engine
   assign frame_forward = frame_dword & (rx_count != FRAME_LIMIT);
   assign frame_eof = conn & rx_eof & rx_in_frame;
   assign abort_word = conn_end & rx_in_frame;
-  assign close_complete = (state_q == S_CLOSING) & close_sent & close_received;
+  assign close_complete = (state_q == S_CLOSING) & close_sent & (close_received | rx_close);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -848,6 +880,7 @@ module scm_conn_engine
     release_now = 1'b0;
     release_kind_d = END_BROKEN;
     break_set = 1'b0;
+    break_own = 1'b0;
     connected_d = 1'b0;
     conn_end = 1'b0;
     end_kind_d = END_BROKEN;
@@ -858,6 +891,7 @@ module scm_conn_engine
         end
       end
       S_IDLE: begin
+        break_set = rx_break & af_active;
         if (!link_up_q) begin
           state_d = S_DOWN;
         end else if (in_req_d) begin
@@ -900,7 +934,8 @@ module scm_conn_engine
         end else if (open_timeout) begin
           release_now = 1'b1;
           break_set = 1'b1;
-          state_d = S_IDLE;
+          break_own = 1'b1;
+          state_d = S_BREAK_WAIT;
         end else if ((state_q == S_OPEN_WAIT) & rx_reject) begin
           release_now = 1'b1;
           release_kind_d = END_REJECTED;
@@ -915,13 +950,14 @@ module scm_conn_engine
         end
       end
       S_CONNECTED, S_CLOSING: begin
-        if (!link_up_q | rx_break | protocol_error | close_timeout) begin
-          conn_end = 1'b1;
-          break_set = link_up_q;
-          state_d = S_RELEASE;
-        end else if (close_complete) begin
+        if (close_complete) begin
           conn_end = 1'b1;
           end_kind_d = END_CLOSED;
+          state_d = S_RELEASE;
+        end else if (!link_up_q | rx_break | protocol_error | close_timeout) begin
+          conn_end = 1'b1;
+          break_set = link_up_q;
+          break_own = link_up_q & ~rx_break;
           state_d = S_RELEASE;
         end else if (done_sent) begin
           state_d = S_CLOSING;
@@ -929,12 +965,20 @@ module scm_conn_engine
       end
       S_RELEASE: begin
         release_kind_d = end_kind;
+        break_set = rx_break & af_active;
         if (release_step & link_up_q) begin
           release_now = 1'b1;
-          state_d = S_IDLE;
+          state_d = (break_wait & ~break_end) ? S_BREAK_WAIT : S_IDLE;
         end else if (release_step) begin
           release_now = 1'b1;
           state_d = S_DOWN;
+        end
+      end
+      S_BREAK_WAIT: begin
+        if (!link_up_q) begin
+          state_d = S_DOWN;
+        end else if (break_end) begin
+          state_d = S_IDLE;
         end
       end
       default: begin
@@ -948,10 +992,10 @@ module scm_conn_engine
   end
 
   // A core reset may have cut a connection that the peer still holds, so the engine
-  // leaves reset with a BREAK pending.
+  // leaves reset with a BREAK pending and waits for its answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= S_IDLE;
+      state_q <= S_BREAK_WAIT;
       break_pending <= 1'b1;
       frame_index <= 4'd0;
       end_kind <= END_BROKEN;
@@ -1002,6 +1046,7 @@ module scm_conn_engine
     end
   end
 
-  assign state = state_q;
+  // The wait reads as releasing in PHY_STAT.
+  assign state = (state_q == S_BREAK_WAIT) ? S_RELEASE : state_q;
 
 endmodule
