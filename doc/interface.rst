@@ -432,23 +432,33 @@ and ranks, so no inbound OPEN waits for a ranking. The ranking shares the
 table's read port with register reads of an address and with the engines'
 reads of a destination address for an outbound OPEN. It has the port first,
 so an outbound OPEN whose destination is read during a ranking can start up
-to 18 cycles later, with its wait time counting. A write to any ``_HI`` or ``_LO``
-address while RANK_STATUS is set completes with ``csr_error`` and has no
-effect. Since a register access takes longer than a ranking at the specified
-clocks, RANK_STATUS always reads 0 at the port and this error is not seen
-there. There is one staging register for bits 63:32, so a ``_LO`` write uses
-the ``_HI`` value written last, whichever address it went to. Reads return the
-address in use. Port and ID addresses reset to zero, and their ranks to their
-position order.
+to 18 cycles later, with its wait time counting. A register access that
+reaches the core during a ranking is held until the ranking ends, so address
+writes never fail because of a ranking and RANK_STATUS reads 0 at the port at
+any clock frequency. There is one staging register for bits 63:32, so a
+``_LO`` write uses the ``_HI`` value written last, whichever address it went
+to. Reads return the address in use. Port and ID addresses reset to zero,
+and their ranks to their position order.
 
 Register access
 ~~~~~~~~~~~~~~~
 
 The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable and holds them until ``csr_ack`` is high for one cycle.
-It must then hold ``csr_req`` low for at least one cycle. An access takes
-about 10 to 12 ``reg_clk`` cycles, since the request and the acknowledge each
-cross two synchronizers.
+It must then hold ``csr_req`` low for at least one cycle. ``csr_ack`` is high
+in the fourth or fifth ``reg_clk`` cycle after the one in which ``csr_req``
+rises, since the request and the acknowledge each cross two synchronizers. A
+synchronizer that resolves late can add one cycle in silicon.
+
+An access that reaches the core during a ranking waits for it to end. At the
+shortest legal spacing, the next access reaches the core more than 3
+``core_clk`` plus 5 ``reg_clk`` periods after a ``_LO`` write (the acknowledge,
+its synchronizer, the reply and idle cycles and the next request's
+synchronizer). While the ``reg_clk`` period is at least 3 ``core_clk`` periods
+(37.5 ns at 80 MHz) that is 19 ``core_clk`` cycles or more, so the access waits
+at most one ``core_clk`` cycle and ``csr_ack`` still comes in the fifth cycle
+at the latest. From 3.2 periods (40 ns) on it never waits. Oscillator
+tolerances of a few hundred ppm on either clock lie well inside this range.
 
 Resets
 ------
@@ -499,9 +509,9 @@ Inbound SOAF before our granted SOAF                our grant is withdrawn, the 
                                                     is answered
 Register write to an address and an OPEN from it    the OPEN uses the old address and ranks
                                                     until the new ones switch in
-Two staged address writes                           the first is ranked before the second
-                                                    arrives; a second write during ranking
-                                                    would fail with csr_error
+Two staged address writes                           a second write that reaches the core
+                                                    during the first one's ranking waits
+                                                    until that ranking ends
 RRDY, ACK or NAK and a frame on one transmit link   primitives go first, the frame pauses
 BREAK and a close in progress                       BREAK wins, status BROKEN
 Link loss and anything                              link loss wins, status BROKEN

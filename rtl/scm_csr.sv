@@ -1,10 +1,10 @@
 // Configuration and status registers of the connection manager, with the ID table.
 // A write to the _LO half of an address starts a background ranking that compares the
 // staged address with the other 17 on one comparator, one per cycle, and then switches the
-// address and all 18 ranks in at one edge. The 18 addresses have a single 64-bit read port,
-// shared by that scan, by register reads of the address halves and by the engines' outbound
-// address reads. Those reads are answered two cycles after their request, or later while a
-// scan holds the port, and every other bus access is answered one cycle after bus_req.
+// address and all 18 ranks in at one edge. A bus access that arrives during a ranking is held
+// until the ranking ends. The 18 addresses have a single 64-bit read port, shared by the scan,
+// by register reads of the address halves and by the engines' outbound address reads, which
+// wait while the scan holds the port.
 module scm_csr
   import scm_pkg::*;
 #(
@@ -100,8 +100,25 @@ module scm_csr
   assign phy_index = bus_addr[4:2];
   assign ctx_index = bus_addr[3:0];
 
-  // write checks
+  // accesses during a ranking
+  // Every access is held, not only address writes, so that reads of the addresses, ranks and
+  // RANK_STATUS never see a ranking in progress. The bridge keeps the address and data on the
+  // bus until the acknowledge.
   logic rank_busy_q;
+  logic access_held_q;
+  logic bus_access;
+
+  assign bus_access = (bus_req | access_held_q) & ~rank_busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_held_q <= 1'b0;
+    end else begin
+      access_held_q <= (bus_req | access_held_q) & rank_busy_q;
+    end
+  end
+
+  // write checks
   logic control_word;
   logic port_half;
   logic id_half;
@@ -121,8 +138,8 @@ module scm_csr
   assign id_half = id_hit & ~field[1];
   assign address_half = port_half | id_half;
   assign writable = control_word | address_half | (id_hit & (field == 2'd2));
-  assign address_read = bus_req & ~bus_write & address_half;
-  assign write_accept = bus_req & bus_write & writable & ~(address_half & rank_busy_q);
+  assign address_read = bus_access & ~bus_write & address_half;
+  assign write_accept = bus_access & bus_write & writable;
   assign write_control = write_accept & base_hit & (bus_addr[3:0] == 4'h1);
   assign write_open_timeout = write_accept & base_hit & (bus_addr[3:0] == 4'h2);
   assign write_close_timeout = write_accept & base_hit & (bus_addr[3:0] == 4'h3);
@@ -275,8 +292,9 @@ module scm_csr
 
   // shared read port
   // The scan takes the port whenever it needs it, so that a ranking still ends 20 cycles
-  // after its _LO write. A register read comes next, then the outbound reads, lowest phy
-  // first. A read is chosen one cycle ahead, which keeps the port's select registered.
+  // after its _LO write. A register read never meets the scan, since it is held during a
+  // ranking, and comes before the outbound reads, lowest phy first. A read is chosen one
+  // cycle ahead, which keeps the port's select registered.
   logic [N_ADDR-1:0] scan_select_q;
   logic [N_ADDR-1:0] read_select_q;
   logic [63:0]       table_word;
@@ -290,10 +308,7 @@ module scm_csr
 
   // read choice
   logic              scan_claim;
-  logic              register_wait_q;
   logic              register_read_q;
-  logic              register_request;
-  logic              register_serve;
   logic              outbound_turn;
   logic [N_PHY-1:0]  read_phy_q;
   logic [N_PHY-1:0]  read_request;
@@ -302,9 +317,7 @@ module scm_csr
   logic [N_ADDR-1:0] read_select;
 
   assign scan_claim = rank_start | |scan_select_q[N_ADDR-2:0];
-  assign register_request = address_read | register_wait_q;
-  assign register_serve = register_request & ~scan_claim;
-  assign outbound_turn = ~scan_claim & ~register_request;
+  assign outbound_turn = ~scan_claim & ~address_read;
 
   // A phy that is chosen or acknowledged still holds its request and is skipped.
   assign read_request = addr_read_req & ~read_phy_q & ~addr_read_ack;
@@ -321,10 +334,8 @@ module scm_csr
     end
   end
 
-  // The bus address stays on the bus until the acknowledge, so a waiting register read
-  // still finds its entry in start_target.
   always_comb begin
-    read_select = {N_ADDR{register_serve}} & start_target;
+    read_select = {N_ADDR{address_read}} & start_target;
     for (int e = 0; e < N_ID; e++) begin
       read_select[e] = read_select[e] | ((|read_serve) & (read_index == 4'(e)));
     end
@@ -333,14 +344,12 @@ module scm_csr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select_q <= '0;
-      register_wait_q <= 1'b0;
       register_read_q <= 1'b0;
       read_phy_q <= '0;
       addr_read_ack <= '0;
     end else begin
       read_select_q <= read_select;
-      register_wait_q <= register_request & scan_claim;
-      register_read_q <= register_serve;
+      register_read_q <= address_read;
       read_phy_q <= read_serve;
       addr_read_ack <= read_phy_q;
     end
@@ -596,8 +605,8 @@ module scm_csr
       bus_error_q <= 1'b0;
       bus_rdata_q <= 32'd0;
     end else begin
-      bus_ack_q <= (bus_req & ~address_read) | register_read_q;
-      bus_error_q <= bus_req & bus_write & ~write_accept;
+      bus_ack_q <= (bus_access & ~address_read) | register_read_q;
+      bus_error_q <= bus_access & bus_write & ~writable;
       bus_rdata_q <= register_read_q ? table_half : read_word;
     end
   end
