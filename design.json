@@ -37,7 +37,8 @@
       "+test=abort",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=id_rewrite"
+      "+test=id_rewrite",
+      "+test=key_order,csr_spacing,error_count +reg_period_ps=39996 +reg_phase_ps=7300"
     ]
   },
   "spec": "doc/interface.rst",

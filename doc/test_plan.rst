@@ -27,8 +27,13 @@ Runs
 ----
 
 Each run is one plusargs entry of the bench, and the bench adds
-``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns. All nine runs
-together take about 5 s of Verilator time on the RTL.
+``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns unless a run
+sets ``+reg_period_ps`` and ``+reg_phase_ps``. A ``+test`` list such as
+``+test=key_order,csr_spacing,error_count`` runs its parts in turn. The last
+three rows run that way as one entry, with ``reg_clk`` at 39,996 ps (25 MHz
+plus 100 ppm) and a phase of 7,300 ps, because sign-off takes at most twelve
+bench entries. The first nine runs together take about 5 s of Verilator time
+on the RTL, and the three parts about 4 s.
 
 ===============  ================================================================  ===============
 Run              What it checks                                                    Finding
@@ -109,6 +114,29 @@ id_rewrite       Both halves of an ID table address written while OPENs end ever
                  model computes them. Entry 11 then takes the address of entry
                  4, and OPENs from it on all eight phys are bound under ID 4,
                  since the lower entry wins the lookup.
+key_order        Only phys 0 and 4 are up, every entry is valid for one port
+                 only, and an inbound connection holds that port's phy. Five
+                 contexts ask for the port 90 to 350 cycles apart, or two in
+                 one cycle, in twelve orders (eight on port 0, four on port 1).
+                 Once the inbound connection closes, every freed phy goes to
+                 the oldest request, equal ages by context index, and each
+                 connection is closed as soon as it is up. The wait times of
+                 all OPENs must fit one tick phase and one offset from the
+                 grant to the SOAF.
+csr_spacing      Register accesses back to back, each raised one ``reg_clk``
+                 cycle after the last ``csr_ack`` fell: 30 address pairs with a
+                 RANK_STATUS read after every fifth, then 1,250 ``_LO`` writes
+                 whose request edge steps through every phase of ``core_clk``
+                 in 10 ps (set by stretching one low phase of ``reg_clk``),
+                 each followed by a RANK_STATUS read, another ``_LO`` write or
+                 an address read. No access fails, RANK_STATUS reads 0, and
+                 every address and rank reads back as written.
+error_count      Only phy 3 is up. A close timeout (CLOSE_TMO 1, no DONE from
+                 the partner) and an open timeout (OPEN_TMO 1, no answer), each
+                 followed by the partner's BREAK, raise PHY_ERR by exactly 2,
+                 and by 3 with an unknown primitive (``32'hBC0D0000``) 3 to 9
+                 cycles before the engine's BREAK. A BREAK after 0 to 8 dwords
+                 of an inbound address frame raises it by 2 on every phy.
 ===============  ================================================================  ===============
 
 The findings about the floorplan and synthesis (DR-7, DR-8 apart from the
@@ -123,7 +151,14 @@ for its context, and it judges the OPEN answers during an address ranking
 against both tables. A status is compared at rest, so the cycle in which
 CLOSING, DRAINING or BROKEN is first shown is not checked, and the status
 while a received DONE waits for the transport is not checked either. The
-PHY_ERR counters are compared only where no BREAK is involved.
+model counts received BREAKs, unknown primitives and discarded address frames
+but no timeouts or other protocol errors, so PHY_ERR is compared only where
+those do not occur or, in error_count, where the bench adds them. Whether an
+engine answers a BREAK inside an inbound address frame is left open.
+
+The tick that counts microseconds cannot be seen at the ports. error_count
+therefore measures in its first case of each kind when the engine's timeout
+BREAK appears, and starts the later cases on the same phase of the tick.
 
 One mutant of the last sign-off mutant run survives: the condition of the
 arbiter's outbound ID register inverted for context 4 (``u_arbiter.outbound_id``).

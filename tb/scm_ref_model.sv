@@ -123,7 +123,7 @@ package scm_ref_model;
     bit [15:0] open_timeout;
     bit [15:0] close_timeout;
     bit [63:0] address [ADDRESSES];
-    bit [63:0] staged [ADDRESSES];
+    bit [31:0] staged_high;
     bit        ranking;
     int        ranking_position;
     bit [63:0] ranking_address;
@@ -173,10 +173,9 @@ package scm_ref_model;
       ranking = 1'b0;
       ranking_position = 0;
       ranking_address = '0;
-      foreach (address[k]) begin
+      foreach (address[k])
         address[k] = '0;
-        staged[k] = '0;
-      end
+      staged_high = '0;
       foreach (id_valid[i]) begin
         id_valid[i] = 1'b0;
         id_mask[i] = 2'b00;
@@ -264,13 +263,14 @@ package scm_ref_model;
       if (position >= 0) begin
         if (ranking)
           return 1'b1;
+
+        // one staging register for the high halves of all 18 addresses
         if (low) begin
           ranking = 1'b1;
           ranking_position = position;
-          ranking_address = {staged[position][63:32], data};
-          staged[position][31:0] = data;
+          ranking_address = {staged_high, data};
         end else begin
-          staged[position][63:32] = data;
+          staged_high = data;
         end
         return 1'b0;
       end

@@ -2,7 +2,6 @@
 module scm_tb;
   import scm_ref_model::*;
 
-  localparam real REG_PERIOD_NS = 40.0;
   localparam int FRAME_WORDS = LARGEST_FRAME;
 
   // clocks and resets
@@ -16,7 +15,31 @@ module scm_tb;
   logic reg_rst_n = 1'b0;
 
   always #(period_ns / 2.0) core_clk = ~core_clk;
-  always #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+
+  // reg_clk, 40 ns unless +reg_period_ps and +reg_phase_ps say otherwise
+  real reg_period_ns = 40.0;
+  real reg_phase_ns = 0.0;
+  real reg_delay_ns = 0.0;
+  realtime reg_rise_ns = 0.0;
+
+  initial begin
+    int period_ps, phase_ps;
+    if ($value$plusargs("reg_period_ps=%d", period_ps))
+      reg_period_ns = period_ps / 1000.0;
+    if ($value$plusargs("reg_phase_ps=%d", phase_ps))
+      reg_phase_ns = phase_ps / 1000.0;
+    #(reg_phase_ns);
+    forever begin
+
+      // A phase step stretches one low phase, which the register port sees as one slow cycle.
+      #(reg_period_ns / 2.0 + reg_delay_ns);
+      reg_delay_ns = 0.0;
+      reg_clk = 1'b1;
+      reg_rise_ns = $realtime;
+      #(reg_period_ns / 2.0);
+      reg_clk = 1'b0;
+    end
+  end
 
   // design ports
 
@@ -563,6 +586,13 @@ module scm_tb;
       P_BREAK: begin
         model.phy_errors[p]++;
 
+        // a BREAK inside an address frame also discards the frame
+        if (sending_af[p]) begin
+          model.phy_errors[p]++;
+          model.forget_lookup(p);
+          sending_af[p] = 1'b0;
+        end
+
         // A BREAK that reaches the engine before the answer is loaded takes its place.
         if (answer_pending[p] && !answer_dual[p] && cycle < answer_due[p] - 1) begin
           model.answer_replaced(p, answer_word[p] != primitive_word(P_OPEN_ACCEPT));
@@ -604,7 +634,10 @@ module scm_tb;
         if (close_seen[p])
           closed(p);
       end
-      default: ;
+      P_ACK, P_NAK: ;
+
+      // any other code is an unknown primitive
+      default: model.phy_errors[p]++;
     endcase
   endfunction
 
@@ -1195,7 +1228,7 @@ module scm_tb;
     csr_ack_before = 1'b0;
     forever begin
       @(posedge reg_clk);
-      #(REG_PERIOD_NS * 0.9);
+      #(reg_period_ns * 0.9);
       if (checks_on) begin
         if (!reg_rst_n && csr_ack !== 1'b0)
           fail("csr_ack during the register port reset");
@@ -1246,12 +1279,12 @@ module scm_tb;
     job_done = 1'b0;
     waited = 0;
     @(posedge reg_clk);
-    #(4);
+    #(reg_period_ns * 0.1);
     csr_req = 1'b1;
     csr_write = job_write;
     csr_addr = job_addr;
     csr_wdata = job_data;
-    #(32);
+    #(reg_period_ns * 0.8);
     forever begin
       if (!reg_rst_n) begin
         csr_req = 1'b0;
@@ -1268,10 +1301,10 @@ module scm_tb;
         fail($sformatf("no csr_ack for the access to %h", job_addr));
         break;
       end
-      #(REG_PERIOD_NS);
+      #(reg_period_ns);
     end
     if (reg_rst_n) begin
-      #(8);
+      #(reg_period_ns * 0.2);
       csr_req = 1'b0;
       csr_write = 1'b0;
       csr_addr = $urandom;
@@ -3112,6 +3145,14 @@ module scm_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // +test=a,b runs a and then b, where a ends in next_part
+    for (int k = test_name.len() - 1; k > 0; k--)
+      if (test_name[k] == ",") begin
+        later_parts.push_front(test_name.substr(k + 1, test_name.len() - 1));
+        test_name = test_name.substr(0, k - 1);
+      end
+
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.5;
     drive_offset_ns = period_ns * 0.1;
@@ -3140,6 +3181,9 @@ module scm_tb;
       "core_reset": run_index = 7;
       "reg_reset": run_index = 8;
       "id_rewrite": run_index = 9;
+      "key_order": run_index = 20;
+      "csr_spacing": run_index = 21;
+      "error_count": run_index = 22;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3204,6 +3248,372 @@ module scm_tb;
     wait (run_index == 9);
     run_id_rewrite();
     finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // waiting outbound requests, register spacing and PHY_ERR counts
+  // ---------------------------------------------------------------------------
+
+  string later_parts [$];
+
+  // the next part of a +test list, or the end of the simulation
+  task automatic next_part();
+    string name;
+    if (later_parts.size() == 0) begin
+      finish_run();
+    end else begin
+      name = later_parts.pop_front();
+      case (name)
+        "key_order": run_index = 20;
+        "csr_spacing": run_index = 21;
+        "error_count": run_index = 22;
+        default: begin
+          fail($sformatf("unknown test %s", name));
+          finish_run();
+        end
+      endcase
+    end
+  endtask
+
+  // Tick phases (0 to 79) and offsets from the grant to the SOAF (0 to 47 cycles) that
+  // every outbound wait time checked so far fits.
+  bit wait_fits [80][48];
+
+  function automatic void reset_wait_fits();
+    foreach (wait_fits[x, d])
+      wait_fits[x][d] = 1'b1;
+  endfunction
+
+  // The wait time counts the ticks after the request cycle up to the grant, d cycles before the SOAF.
+  function automatic bit wait_time_fits(int request, int soaf, int wait_time);
+    bit any = 1'b0;
+    foreach (wait_fits[x, d])
+      if (wait_fits[x][d]) begin
+        int ticks = (soaf - d - x + 800000) / CYCLES_PER_US - (request - x + 800000) / CYCLES_PER_US;
+        if (ticks == wait_time)
+          any = 1'b1;
+        else
+          wait_fits[x][d] = 1'b0;
+      end
+    return any;
+  endfunction
+
+  function automatic string list_text(int values [$]);
+    string text = "";
+    foreach (values[k])
+      text = {text, k == 0 ? "" : " ", $sformatf("%0d", values[k])};
+    return text;
+  endfunction
+
+  // Contexts ask for the port in the given order, each gaps[k] cycles before the next, while
+  // an inbound connection holds the port's only phy. Once it closes, each freed phy must go
+  // to the oldest request, equal ages by context index, and each connection is closed as
+  // soon as it is up.
+  task automatic key_order_round(int port, int contexts [$], int gaps [$]);
+    int p, held;
+    int expected [$], served [$], requested [$];
+    p = 4 * port;
+    connect(p, 11, held);
+    foreach (contexts[k]) begin
+      open_pulse[contexts[k]] = 1'b1;
+      open_pulse_id[contexts[k]] = contexts[k];
+      expect_phy_of[contexts[k]] = p;
+      tick(gaps[k]);
+    end
+    close_context(held);
+
+    // serve
+    repeat (contexts.size()) begin
+      int c;
+      `WAIT_FOR(model.phy_context[p] >= 0, 200, $sformatf("the next outbound OPEN on phy %0d", p))
+      c = model.phy_context[p];
+      if (c < 0)
+        break;
+      served.push_back(c);
+      if (!wait_time_fits(open_taken_cycle[c], dut_soaf_cycle[p], dut_open_wait[p]))
+        fail($sformatf("phy %0d: context %0d's OPEN has wait time %0d with its request in cycle %0d and its SOAF in cycle %0d, which fits no tick phase and grant offset of the OPENs before it",
+                       p, c, dut_open_wait[p], open_taken_cycle[c], dut_soaf_cycle[p]));
+      wait_status(c, S_CONNECTED, 100, $sformatf("context %0d to connect", c));
+      close_context(c);
+    end
+
+    // oldest request first
+    expected = contexts;
+    expected.sort() with (open_taken_cycle[item] * CONTEXTS + item);
+    foreach (expected[k])
+      requested.push_back(open_taken_cycle[expected[k]]);
+    if (served != expected)
+      fail($sformatf("port %0d: contexts served in the order %s, expected %s (requests in cycles %s)",
+                     port, list_text(served), list_text(expected), list_text(requested)));
+    tick(20);
+    check_contexts("waiting requests served");
+  endtask
+
+  task automatic run_key_order();
+    int orders [12][$] = '{'{2, 7, 1, 3, 5}, '{5, 3, 1, 7, 2}, '{1, 2, 3, 5, 7}, '{7, 5, 3, 2, 1},
+                          '{3, 1, 7, 5, 2}, '{6, 4, 2, 7, 1}, '{2, 5, 7, 1, 3}, '{1, 7, 2, 5, 3},
+                          '{4, 6, 1, 3, 7}, '{5, 1, 3, 2, 6}, '{7, 2, 1, 4, 3}, '{3, 6, 5, 1, 2}};
+    int gaps [12][$] = '{'{223, 221, 186, 222, 312}, '{150, 260, 200, 170, 300}, '{90, 310, 140, 250, 220},
+                        '{240, 95, 275, 130, 260}, '{180, 180, 180, 180, 240}, '{0, 205, 160, 290, 280},
+                        '{301, 117, 233, 188, 350}, '{130, 240, 100, 260, 200}, '{0, 250, 0, 190, 300},
+                        '{270, 150, 210, 95, 330}, '{160, 280, 120, 230, 250}, '{210, 135, 300, 170, 280}};
+    cycle_limit = cycle + 60000;
+    program_table();
+    reset_wait_fits();
+    for (int port = 0; port < 2; port++) begin
+
+      // phys 0 and 4 up, every entry valid for one port only
+      for (int p = 0; p < PHYS; p++)
+        link_on[p] = p % 4 == 0;
+      tick(12);
+      for (int i = 0; i < IDS; i++)
+        csr_write_checked(A_ID_BASE + 10'(4 * i + 2), port == 0 ? 32'b011 : 32'b101);
+      for (int round = 0; round < (port == 0 ? 8 : 4); round++)
+        key_order_round(port, orders[round + 8 * port], gaps[round + 8 * port]);
+    end
+    for (int i = 0; i < IDS; i++)
+      csr_write_checked(A_ID_BASE + 10'(4 * i + 2), {29'b0, id_control(i)});
+    for (int p = 0; p < PHYS; p++)
+      link_on[p] = 1'b1;
+    tick(20);
+    check_contexts("after the waiting requests");
+    check_registers();
+  endtask
+
+  // Register accesses back to back: each is raised one reg_clk cycle after the last csr_ack
+  // fell. The model treats every ranking as over when the next access starts.
+  task automatic spaced_write(bit [9:0] addr, bit [31:0] data);
+    model.ranking_done();
+    csr_write_checked(addr, data);
+  endtask
+
+  task automatic spaced_read(bit [9:0] addr);
+    model.ranking_done();
+    csr_check(addr);
+  endtask
+
+  task automatic spaced_rank_status();
+    bit [31:0] rdata;
+    bit error, done;
+    model.ranking_done();
+    csr_access(1'b0, A_RANK_STATUS, 32'h0, rdata, error, done);
+    if (done && (error || rdata[0] !== 1'b0))
+      fail($sformatf("RANK_STATUS read back to back: csr_error %b, data %h", error, rdata));
+  endtask
+
+  function automatic bit [63:0] spaced_address(int k);
+    return {32'h5000_0C60 + 32'((k * 37) % 97), 32'h0003_0000 + 32'((k * 40503) % 65521)};
+  endfunction
+
+  // Stretch the coming low phase of reg_clk so that the edge which takes the next access
+  // lies phase_ns after a core_clk edge. Called just after an access has ended, before the
+  // next falling edge of reg_clk.
+  task automatic reg_phase_for_next(real phase_ns);
+    real start, step;
+    start = reg_rise_ns + 2.0 * reg_period_ns - period_ns / 2.0;
+    step = phase_ns - (start - period_ns * $floor(start / period_ns));
+    reg_delay_ns = step < 0.0 ? step + period_ns : step;
+  endtask
+
+  task automatic run_csr_spacing();
+    int steps;
+    cycle_limit = cycle + 80000;
+    program_table();
+
+    // address pairs with a RANK_STATUS read after every fifth
+    for (int k = 0; k < 30; k++) begin
+      int position = (5 * k + 3) % ADDRESSES;
+      bit [63:0] value = spaced_address(k);
+      bit [9:0] base = position < IDS ? A_ID_BASE + 10'(4 * position) : A_PORT0_HI + 10'(2 * (position - IDS));
+      spaced_write(base, value[63:32]);
+      spaced_write(base + 1, value[31:0]);
+      if (k % 5 == 4)
+        spaced_rank_status();
+    end
+
+    // An _LO write at every phase against core_clk in 10 ps steps, each followed back to
+    // back by a RANK_STATUS read, another _LO write or an address read.
+    steps = int'(period_ns * 100.0);
+    for (int k = 0; k < steps; k++) begin
+      int entry = (7 * k) % IDS;
+      bit [63:0] value = spaced_address(k + 40);
+      reg_phase_for_next(0.01 * k);
+      spaced_write(A_ID_BASE + 10'(4 * entry + 1), value[31:0]);
+      case (k % 5)
+        0, 2: spaced_rank_status();
+        1, 3: spaced_write(A_ID_BASE + 10'(4 * ((entry + 5) % IDS) + 1), value[31:0] ^ 32'h0000_5A5A);
+        default: spaced_read(A_ID_BASE + 10'(4 * entry + (k / 5) % 2));
+      endcase
+    end
+
+    // every address and rank read back
+    model.ranking_done();
+    for (int i = 0; i < IDS; i++) begin
+      csr_check(A_ID_BASE + 10'(4 * i));
+      csr_check(A_ID_BASE + 10'(4 * i + 1));
+      csr_check(A_ID_BASE + 10'(4 * i + 3));
+    end
+    for (int k = 0; k < 4; k++)
+      csr_check(A_PORT0_HI + 10'(k));
+    program_table();
+    check_registers();
+  endtask
+
+  // PHY_ERR[p] has risen by exactly expected since earlier
+  task automatic check_error_rise(int p, int earlier, int expected, string what);
+    bit [31:0] rdata;
+    bit error, done;
+    csr_access(1'b0, A_PHY_BASE + 10'(4 * p + 3), 32'h0, rdata, error, done);
+    if (done && 16'(rdata[15:0] - 16'(earlier)) != 16'(expected)) begin
+      fail($sformatf("phy %0d: PHY_ERR rose by %0d, expected %0d (%s)", p, 16'(rdata[15:0] - 16'(earlier)), expected, what));
+
+      // Take the block's count into the model, so that one miss is reported once.
+      model.phy_errors[p] += int'(16'(rdata[15:0] - 16'(earlier))) - expected;
+    end
+  endtask
+
+  function automatic link_item_t unknown_primitive();
+    return primitive_item(8'h0D);
+  endfunction
+
+  // An unknown primitive on phy_rx lead cycles before the cycle in which the engine presents
+  // its timeout BREAK, none for a lead of 0. The BREAK lands delay cycles after the start
+  // when the start keeps its phase to the microsecond tick, so the first case measures it.
+  task automatic timeout_case(bit open_timeout, int lead, inout int anchor, inout int delay);
+    int c, start, breaks;
+    bit [31:0] earlier;
+    string what;
+    what = open_timeout ? "open timeout" : "close timeout";
+    if (lead > 0)
+      what = $sformatf("%s, unknown primitive %0d cycles before its BREAK", what, lead);
+    if (!open_timeout) begin
+      connect(3, 2, c);
+      peer_auto_close[3] = 1'b0;
+      break_allowed[3] = 1'b1;
+    end else begin
+      c = 1;
+      answer_mode[3] = ANSWER_NONE;
+      expect_phy_of[c] = 3;
+    end
+    tick(10);
+    csr_read_checked(A_PHY_BASE + 10'(4 * 3 + 3), earlier);
+    breaks = breaks_seen[3];
+
+    // start on the phase of the first case
+    if (anchor < 0)
+      anchor = cycle;
+    while ((cycle - anchor) % CYCLES_PER_US != 0)
+      tick();
+    start = cycle;
+    if (open_timeout) begin
+      open_pulse[c] = 1'b1;
+      open_pulse_id[c] = 5;
+    end else begin
+      close_pulse[c] = 1'b1;
+    end
+    if (lead > 0 && delay > 0) begin
+      while (cycle < start + delay - lead)
+        tick();
+      if (urgent_queue[3].size() != 0)
+        fail("phy 3: the unknown primitive would queue behind other primitives");
+      urgent_queue[3].push_back(unknown_primitive());
+    end
+    `WAIT_FOR(breaks_seen[3] > breaks, 600, $sformatf("the %s on phy 3", what))
+    if (delay < 0)
+      delay = break_cycle[3] - start;
+    else if (break_cycle[3] != start + delay)
+      note($sformatf("phy 3: BREAK %0d cycles after the start, expected %0d", break_cycle[3] - start, delay));
+
+    // The model sees the answering BREAK but not the timeout, so the timeout is counted here.
+    model.phy_errors[3]++;
+
+    // the partner answers the BREAK
+    break_is_answer[3] = 1'b1;
+    send_primitive(3, P_BREAK);
+    `WAIT_FOR(urgent_queue[3].size() == 0, 20, "the answering BREAK on phy 3")
+    tick(20);
+    peer_auto_close[3] = 1'b1;
+    answer_mode[3] = ANSWER_ACCEPT;
+    check_error_rise(3, earlier[15:0], lead > 0 ? 3 : 2, what);
+    check_contexts(what);
+  endtask
+
+  // A BREAK after length dwords of an inbound address frame discards the frame.
+  task automatic broken_frame_case(int p, int length);
+    bit [31:0] earlier;
+    frame_words_t words;
+    csr_read_checked(A_PHY_BASE + 10'(4 * p + 3), earlier);
+    words = open_words(open_from(p, initiator_address(4)));
+    frame_queue[p].push_back(primitive_item(P_SOAF));
+    for (int k = 0; k < length; k++)
+      frame_queue[p].push_back(data_item(words[k]));
+
+    // Whether the engine answers this BREAK is left open, so either way passes.
+    break_is_answer[p] = 1'b1;
+    break_allowed[p] = 1'b1;
+    frame_queue[p].push_back(primitive_item(P_BREAK));
+    `WAIT_FOR(frames_sent(8'(1 << p)), 40, $sformatf("the cut address frame on phy %0d", p))
+    tick(40);
+    break_allowed[p] = 1'b0;
+    check_error_rise(p, earlier[15:0], 2, $sformatf("BREAK after %0d dwords of an address frame", length));
+    check_contexts("address frame cut by BREAK");
+  endtask
+
+  task automatic run_error_count();
+    int leads [7] = '{4, 3, 5, 6, 7, 8, 9};
+    int anchor, delay;
+    cycle_limit = cycle + 40000;
+    program_table();
+    isolate(3);
+
+    // close timeouts, the connection closed by the transport alone
+    csr_write_checked(A_CLOSE_TMO, 32'd1);
+    anchor = -1;
+    delay = -1;
+    timeout_case(1'b0, 0, anchor, delay);
+    foreach (leads[k])
+      timeout_case(1'b0, leads[k], anchor, delay);
+    csr_write_checked(A_CLOSE_TMO, 32'd1000);
+
+    // open timeouts, an outbound OPEN that nobody answers
+    csr_write_checked(A_OPEN_TMO, 32'd1);
+    anchor = -1;
+    delay = -1;
+    timeout_case(1'b1, 0, anchor, delay);
+    foreach (leads[k])
+      timeout_case(1'b1, leads[k], anchor, delay);
+    csr_write_checked(A_OPEN_TMO, 32'd1000);
+
+    // BREAK inside an inbound address frame, then on every phy
+    broken_frame_case(3, 0);
+    broken_frame_case(3, 4);
+    broken_frame_case(3, 8);
+    for (int p = 0; p < PHYS; p++)
+      link_on[p] = 1'b1;
+    tick(20);
+    for (int p = 0; p < PHYS; p++)
+      broken_frame_case(p, 1 + p);
+    check_contexts("after the error counts");
+    check_registers();
+    check_phy_errors();
+  endtask
+
+  initial begin
+    wait (run_index == 20);
+    run_key_order();
+    next_part();
+  end
+
+  initial begin
+    wait (run_index == 21);
+    run_csr_spacing();
+    next_part();
+  end
+
+  initial begin
+    wait (run_index == 22);
+    run_error_count();
+    next_part();
   end
 
 endmodule
