@@ -37,7 +37,9 @@
       "+test=abort",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=id_rewrite"
+      "+test=id_rewrite",
+      "+test=break_wait",
+      "+test=link_edges"
     ]
   },
   "spec": "doc/interface.rst",

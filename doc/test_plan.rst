@@ -4,8 +4,9 @@ Test plan
 The top-level testbench (``scm_tb``) drives the block from its ports alone. On
 the south edge it plays the link layer and the initiator behind each of the
 eight phys: it sends OPEN address frames and SSP frames, answers the block's
-own OPENs, gives RRDY credit, acknowledges frames and takes part in the DONE
-and CLOSE exchange. On the north edge it plays the transport, with its own
+own OPENs, gives RRDY credit, acknowledges frames, takes part in the DONE
+and CLOSE exchange and answers the block's own BREAKs four cycles after they
+are taken. On the north edge it plays the transport, with its own
 ready pattern for every context, and on the west edge it is the register
 requester. A transaction-level reference model (``scm_ref_model``), written
 from the interface specification, predicts every OPEN answer (accept, or
@@ -27,8 +28,10 @@ Runs
 ----
 
 Each run is one plusargs entry of the bench, and the bench adds
-``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns. All nine runs
-together take about 5 s of Verilator time on the RTL.
+``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns. The first nine
+runs together take about 5 s of Verilator time on the RTL. break_wait runs
+about 90,000 cycles, 80,000 of them in its break timeout case, and takes about
+5 s.
 
 ===============  ================================================================  ===============
 Run              What it checks                                                    Finding
@@ -109,6 +112,29 @@ id_rewrite       Both halves of an ID table address written while OPENs end ever
                  model computes them. Entry 11 then takes the address of entry
                  4, and OPENs from it on all eight phys are bound under ID 4,
                  since the lower entry wins the lookup.
+break_wait       Phy 0 alone, every entry for port 0 only. Our BREAK from a close
+                 timeout answered 1, 5, 20 and 100 cycles after it, held by
+                 ``phy_tx_ready`` and answered right after it is taken, and
+                 answered while held. An open timeout with a late OPEN_ACCEPT
+                 and a frame with no RRDY outstanding as the source. Until the
+                 answer the block presents nothing else, and a context waiting
+                 for the phy opens only afterwards. The answer is not answered,
+                 and PHY_STAT reads 8 during the wait. Link loss ends the wait,
+                 and so does the break timeout (SOAF more than 80,000 and at
+                 most 80,160 cycles after our BREAK). The partner's BREAK in a
+                 connection, to our OPEN and inside an inbound address frame is
+                 answered once, and the phy is free at once. A BREAK at an idle
+                 phy is ignored. A BREAK or link loss 1 to 3 cycles after the
+                 CLOSE exchange leaves the context IDLE. PHY_ERR after every
+                 case.
+link_edges       The partner's frames of about 230 dwords drain at half rate
+                 across our DONE and CLOSE, and the partner's CLOSE follows ours
+                 after 1, 3 or 8 cycles. Nothing is presented from our CLOSE to
+                 the next connection, which sends one RRDY with its transport
+                 stalled and the next after 14 dwords are read. Links down for
+                 10 or 200 cycles, with SOAF 0, 1, 2 or 5 cycles after the link
+                 comes up. The OPEN is answered in 7 cycles and counted in
+                 PHY_OPENS.
 ===============  ================================================================  ===============
 
 The findings about the floorplan and synthesis (DR-7, DR-8 apart from the
@@ -122,8 +148,10 @@ It leaves 16 cycles between the end of a connection and an OPEN that competes
 for its context, and it judges the OPEN answers during an address ranking
 against both tables. A status is compared at rest, so the cycle in which
 CLOSING, DRAINING or BROKEN is first shown is not checked, and the status
-while a received DONE waits for the transport is not checked either. The
-PHY_ERR counters are compared only where no BREAK is involved.
+while a received DONE waits for the transport is not checked either. Outside
+break_wait the PHY_ERR counters are compared only where no BREAK is involved.
+A BREAK that cuts an inbound address frame may be counted alone or with the
+discarded frame, and break_wait accepts either.
 
 One mutant of the last sign-off mutant run survives: the condition of the
 arbiter's outbound ID register inverted for context 4 (``u_arbiter.outbound_id``).

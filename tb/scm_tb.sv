@@ -148,6 +148,8 @@ module scm_tb;
   int  breaks_seen [PHYS];
   int  break_cycle [PHYS];
   int  closes_completed [PHYS];
+  int  break_reply_delay [PHYS];
+  int  break_reply_at [PHYS];
 
   // address frames the bench sends
   bit  sending_af [PHYS];
@@ -443,6 +445,7 @@ module scm_tb;
       peer_reset(p);
       rrdy_total[p] = 0;
       break_due[p] = -1;
+      break_reply_at[p] = -1;
       break_is_answer[p] = 1'b0;
       breaking[p] = 1'b0;
       break_allowed[p] = 1'b0;
@@ -642,6 +645,13 @@ module scm_tb;
     answer_at[p] = cycle + delay;
   endfunction
 
+  // The partner answers the block's own BREAK, which ends the block's wait. A negative
+  // delay leaves the answer to the run.
+  function automatic void reply_to_break(int p);
+    if (break_reply_delay[p] >= 0)
+      break_reply_at[p] = cycle + break_reply_delay[p];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // drive phase, early in each cycle
   // ---------------------------------------------------------------------------
@@ -666,6 +676,11 @@ module scm_tb;
         answer = primitive_item(answer_to_send[p][23:16], answer_to_send[p][15:8]);
         urgent_queue[p].push_back(answer);
         answer_at[p] = -1;
+      end
+      if (break_reply_at[p] >= 0 && cycle >= break_reply_at[p]) begin
+        break_is_answer[p] = 1'b1;
+        urgent_queue[p].push_back(primitive_item(P_BREAK));
+        break_reply_at[p] = -1;
       end
 
       if (link_on[p]) begin
@@ -795,6 +810,10 @@ module scm_tb;
     taken = valid && phy_tx_ready[p];
     if (!checks_on || core_in_reset) begin
       tx_held[p] = 1'b0;
+
+      // the BREAK that every engine sends after the power-up reset is answered too
+      if (!core_in_reset && taken && is_primitive(dword, kchar) && dword[23:16] == P_BREAK)
+        reply_to_break(p);
       return;
     end
     if ($isunknown(valid)) begin
@@ -1008,10 +1027,15 @@ module scm_tb;
           break_due[p] = -1;
         end else if (break_allowed[p]) begin
           break_allowed[p] = 1'b0;
+
+          // the protocol error or timeout behind our BREAK counts in PHY_ERR
+          model.phy_errors[p]++;
           model.connection_broken(p);
           connection_over(p);
+          reply_to_break(p);
         end else if (cycle < reset_grace_until) begin
           connection_over(p);
+          reply_to_break(p);
         end else begin
           fail($sformatf("phy %0d: unexpected BREAK", p));
           model.connection_broken(p);
@@ -1985,6 +2009,7 @@ module scm_tb;
 
   // The peer answers our timed-out OPEN late and then our BREAK, and the block must stay silent.
   task automatic late_answer(int p, bit accept = 1'b1);
+    break_reply_at[p] = -1;
     if (accept)
       send_primitive(p, P_OPEN_ACCEPT);
     break_is_answer[p] = 1'b1;
@@ -3073,6 +3098,7 @@ module scm_tb;
       breaks_seen[p] = 0;
       break_cycle[p] = 0;
       closes_completed[p] = 0;
+      break_reply_delay[p] = 4;
       cross_same_wait[p] = 1'b1;
       cross_wait_extra[p] = 0;
       crossing[p] = 1'b0;
@@ -3140,6 +3166,8 @@ module scm_tb;
       "core_reset": run_index = 7;
       "reg_reset": run_index = 8;
       "id_rewrite": run_index = 9;
+      "break_wait": run_index = 10;
+      "link_edges": run_index = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3203,6 +3231,567 @@ module scm_tb;
   initial begin
     wait (run_index == 9);
     run_id_rewrite();
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // BREAK wait, RRDY after CLOSE and the first cycle of link up
+  // ---------------------------------------------------------------------------
+
+  localparam int BREAK_TIMEOUT_CYCLES = 1000 * CYCLES_PER_US;
+
+  // what the block presents on phy_tx, seen in the middle of each cycle
+  bit  edge_watch = 1'b0;
+  bit  was_valid [PHYS];
+  bit  was_taken [PHYS];
+  int  breaks_presented [PHYS];
+  int  soaf_presented_at [PHYS];
+
+  // the wait that follows our own BREAK
+  bit  wait_armed [PHYS];
+  bit  wait_spoiled [PHYS];
+  int  wait_start [PHYS];
+  int  wait_answered [PHYS];
+  int  answer_quiet_until [PHYS];
+
+  // from our CLOSE to the next connection
+  bit  close_watch [PHYS];
+  int  close_presented_at [PHYS];
+
+  initial begin
+    for (int p = 0; p < PHYS; p++) begin
+      was_valid[p] = 1'b0;
+      was_taken[p] = 1'b0;
+      breaks_presented[p] = 0;
+      soaf_presented_at[p] = -1;
+      wait_armed[p] = 1'b0;
+      wait_spoiled[p] = 1'b0;
+      wait_start[p] = -1;
+      wait_answered[p] = -1;
+      answer_quiet_until[p] = -1;
+      close_watch[p] = 1'b0;
+      close_presented_at[p] = -1;
+    end
+    forever begin
+      @(posedge core_clk);
+      #(period_ns / 2.0);
+      if (edge_watch)
+        for (int p = 0; p < PHYS; p++)
+          watch_phy(p);
+    end
+  end
+
+  // A dword presented in cycle n was chosen before the dword on phy_rx in cycle n reached
+  // the block, so presentations are judged up to and including the cycle of the answer.
+  function automatic void watch_phy(int p);
+    bit valid, fresh, is_break, rx_break;
+    bit [31:0] dword, rx_dword;
+    bit [3:0] kchar;
+    string name;
+    valid = phy_tx_valid[p] === 1'b1;
+    dword = phy_tx_dword[32 * p +: 32];
+    kchar = phy_tx_kchar[4 * p +: 4];
+    rx_dword = phy_rx_dword[32 * p +: 32];
+    fresh = valid && !(was_valid[p] && !was_taken[p]);
+    was_valid[p] = valid;
+    was_taken[p] = valid && phy_tx_ready[p];
+    is_break = is_primitive(dword, kchar) && dword[23:16] == P_BREAK;
+    rx_break = phy_link_up[p] && phy_rx_valid[p] && is_primitive(rx_dword, phy_rx_kchar[4 * p +: 4])
+               && rx_dword[23:16] == P_BREAK;
+    name = word_name(dword, kchar);
+
+    // only the first dword sent in a wait is reported
+    if (fresh && wait_start[p] >= 0) begin
+      if (is_break)
+        name = "a second BREAK";
+      if (!wait_spoiled[p])
+        fail($sformatf("phy %0d: %s presented in cycle %0d, during the wait that our BREAK of cycle %0d began",
+                       p, name, cycle, wait_start[p]));
+      wait_spoiled[p] = 1'b1;
+    end else if (fresh && is_break) begin
+      if (wait_armed[p]) begin
+        wait_armed[p] = 1'b0;
+        wait_spoiled[p] = 1'b0;
+        wait_start[p] = cycle;
+        wait_answered[p] = -1;
+      end else if (cycle <= answer_quiet_until[p]) begin
+        fail($sformatf("phy %0d: BREAK presented in cycle %0d answers the partner's BREAK of cycle %0d, which answered ours",
+                       p, cycle, wait_answered[p]));
+      end
+    end
+    if (fresh && is_break)
+      breaks_presented[p]++;
+    if (fresh && is_primitive(dword, kchar) && dword[23:16] == P_SOAF)
+      soaf_presented_at[p] = cycle;
+    if (fresh && close_presented_at[p] >= 0)
+      fail($sformatf("phy %0d: %s presented in cycle %0d, %0d cycles after our CLOSE", p, name, cycle,
+                     cycle - close_presented_at[p]));
+    if (fresh && close_watch[p] && is_primitive(dword, kchar) && dword[23:16] == P_CLOSE)
+      close_presented_at[p] = cycle;
+
+    // the wait ends on the partner's BREAK, the break timeout or link loss
+    if (wait_start[p] >= 0 && rx_break) begin
+      wait_answered[p] = cycle;
+      answer_quiet_until[p] = cycle + 64;
+      wait_start[p] = -1;
+    end else if (wait_start[p] >= 0 && (cycle >= wait_start[p] + BREAK_TIMEOUT_CYCLES || !phy_link_up[p])) begin
+      wait_start[p] = -1;
+    end
+  endfunction
+
+  function automatic int free_context();
+    for (int c = 0; c < CONTEXTS; c++)
+      if (model.context_free(c) && model.context_phy[c] < 0)
+        return c;
+    return -1;
+  endfunction
+
+  // a context that asks for a port 0 entry while phy 0, the only phy up, is busy
+  task automatic waiting_context(int entry, output int c);
+    c = free_context();
+    request_open(c, entry);
+    tick(2);
+    if (model.status[c] != S_OPENING || tp_conn_status[3 * c +: 3] !== S_OPENING)
+      fail($sformatf("context %0d is not waiting for a phy", c));
+  endtask
+
+  task automatic read_engine_state(int p, int expected, string what);
+    bit [31:0] rdata;
+    bit error, done;
+    csr_access(1'b0, A_PHY_BASE + 10'(4 * p), 32'h0, rdata, error, done);
+    if (!done || error)
+      fail($sformatf("read of PHY_STAT[%0d] %s failed", p, what));
+    else if (rdata[3:0] != 4'(expected))
+      fail($sformatf("PHY_STAT[%0d] shows engine state %0d %s, expected %0d", p, rdata[3:0], what, expected));
+  endtask
+
+  // After a failure the waiting context can be broken before its OPEN reaches the bench.
+  // Its status is then taken from the block, so that later cases are judged on their own.
+  function automatic void settle_waiter(int c);
+    if (model.status[c] == S_OPENING && model.context_phy[c] < 0 && model.is_idle_code(tp_conn_status[3 * c +: 3]))
+      model.status[c] = tp_conn_status[3 * c +: 3];
+  endfunction
+
+  // Context first holds an inbound connection on phy 0 and waiter asks for the phy.
+  // The partner never sends DONE, so first's close times out with our BREAK, which
+  // phy_tx_ready holds when hold is set.
+  task automatic close_timeout_break(int answer_delay, bit hold, output int first, output int waiter,
+                                     output int breaks_before);
+    connect(0, 1, first);
+    waiting_context(2, waiter);
+    breaks_before = breaks_presented[0];
+    peer_auto_close[0] = 1'b0;
+    break_allowed[0] = 1'b1;
+    break_reply_delay[0] = answer_delay;
+    wait_armed[0] = 1'b1;
+    close_pulse[first] = 1'b1;
+    `WAIT_FOR(done_seen[0], 100, "DONE on phy 0")
+    if (hold)
+      tx_ready_mode[0] = 2;
+    `WAIT_FOR(wait_start[0] >= 0, 4 * CYCLES_PER_US, "the BREAK of the close timeout on phy 0")
+    peer_auto_close[0] = 1'b1;
+  endtask
+
+  // after the answer the waiting context gets the phy, and nothing answers the answer
+  task automatic finish_wait(int waiter, int breaks_before, string what);
+    `WAIT_FOR(wait_start[0] < 0, 400, $sformatf("the answer to our BREAK after %s", what))
+    wait_status(waiter, S_CONNECTED, 300, $sformatf("context %0d to connect after %s", waiter, what));
+    tick(64);
+    if (breaks_presented[0] != breaks_before + 1)
+      fail($sformatf("phy 0: %0d BREAKs presented after %s, expected one", breaks_presented[0] - breaks_before, what));
+    check_contexts(what);
+    csr_check(A_PHY_BASE + 10'd3);
+    settle_waiter(waiter);
+    if (model.context_phy[waiter] >= 0)
+      close_context(waiter);
+    tick(20);
+    break_reply_delay[0] = 4;
+    tx_ready_mode[0] = 0;
+  endtask
+
+  task automatic close_timeout_round(int answer_delay, int hold);
+    int first, waiter, breaks_before;
+    string what;
+    what = hold > 0 ? $sformatf("a close timeout held %0d cycles, answered %0d cycles after it was taken", hold, answer_delay)
+                    : $sformatf("a close timeout answered after %0d cycles", answer_delay);
+    close_timeout_break(answer_delay, hold > 0, first, waiter, breaks_before);
+    if (hold > 0) begin
+      tick(hold);
+      tx_ready_mode[0] = 0;
+    end
+    finish_wait(waiter, breaks_before, what);
+  endtask
+
+  // the partner's BREAK while ours is still held on phy_tx
+  task automatic answer_while_held();
+    int first, waiter, breaks_before;
+    close_timeout_break(-1, 1'b1, first, waiter, breaks_before);
+    tick(3);
+    break_is_answer[0] = 1'b1;
+    send_primitive(0, P_BREAK);
+    tick(8);
+    tx_ready_mode[0] = 0;
+    finish_wait(waiter, breaks_before, "an answer while our BREAK was held");
+  endtask
+
+  // Opener's OPEN gets no answer. The partner answers late with OPEN_ACCEPT and then BREAK.
+  task automatic open_timeout_round(int answer_delay);
+    int opener, waiter, opens, breaks_before;
+    answer_mode[0] = ANSWER_NONE;
+    opener = free_context();
+    opens = dut_opens_seen[0];
+    request_open(opener, 8);
+    `WAIT_FOR(dut_opens_seen[0] > opens, 200, "the OPEN on phy 0")
+    answer_mode[0] = ANSWER_ACCEPT;
+    waiting_context(9, waiter);
+    breaks_before = breaks_presented[0];
+    break_reply_delay[0] = answer_delay;
+    wait_armed[0] = 1'b1;
+    `WAIT_FOR(wait_start[0] >= 0, 3 * CYCLES_PER_US, "the BREAK of the open timeout on phy 0")
+    tick(1);
+    send_primitive(0, P_OPEN_ACCEPT);
+    finish_wait(waiter, breaks_before, "an open timeout with a late OPEN_ACCEPT");
+  endtask
+
+  // a frame that starts with no RRDY outstanding
+  task automatic protocol_error_round(int answer_delay);
+    int first, waiter, breaks_before;
+    link_item_t start;
+    connect(0, 10, first);
+    rx_ready_mode[first] = 0;
+    send_frame(0, FRAME_WORDS);
+    `WAIT_FOR(frame_queue[0].size() == 0, 400, "the frame on phy 0")
+    tick(40);
+    waiting_context(11, waiter);
+    breaks_before = breaks_presented[0];
+    break_allowed[0] = 1'b1;
+    break_reply_delay[0] = answer_delay;
+    wait_armed[0] = 1'b1;
+    start = primitive_item(P_SOF);
+    start.credit = 1'b0;
+    frame_queue[0].push_back(start);
+    `WAIT_FOR(wait_start[0] >= 0, 100, "the BREAK for a frame without credit")
+    finish_wait(waiter, breaks_before, "a frame without credit");
+    rx_ready_mode[first] = 1;
+    wait_delivered();
+    tick(10);
+  endtask
+
+  // PHY_STAT is read while nothing answers our BREAK
+  task automatic releasing_state();
+    int first, waiter, breaks_before;
+    close_timeout_break(-1, 1'b0, first, waiter, breaks_before);
+    read_engine_state(0, 8, "while our BREAK waits for its answer");
+    break_is_answer[0] = 1'b1;
+    send_primitive(0, P_BREAK);
+    finish_wait(waiter, breaks_before, "a wait read through PHY_STAT");
+    check_phy_state(0);
+  endtask
+
+  // link loss ends the wait, and our BREAK is not sent again
+  task automatic link_loss_in_wait();
+    int first, waiter, breaks_before, link_cycle;
+    close_timeout_break(-1, 1'b0, first, waiter, breaks_before);
+    tick(30);
+    link_on[0] = 1'b0;
+    model.connection_broken(0);
+    connection_over(0);
+    tick(12);
+    link_cycle = cycle;
+    link_on[0] = 1'b1;
+    wait_status(waiter, S_CONNECTED, 200, "the waiting context to connect after link loss");
+    if (soaf_presented_at[0] < link_cycle)
+      fail($sformatf("phy 0: no SOAF after the link came back up in cycle %0d", link_cycle));
+    tick(64);
+    if (breaks_presented[0] != breaks_before + 1)
+      fail($sformatf("phy 0: %0d BREAKs presented around link loss in the wait, expected one", breaks_presented[0] - breaks_before));
+    check_contexts("link loss in the wait");
+    csr_check(A_PHY_BASE + 10'd3);
+    settle_waiter(waiter);
+    if (model.context_phy[waiter] >= 0)
+      close_context(waiter);
+    tick(20);
+    break_reply_delay[0] = 4;
+  endtask
+
+  // Nothing answers our BREAK, so the wait ends on the break timeout.
+  task automatic break_timeout_round();
+    int first, waiter, breaks_before, start;
+    close_timeout_break(-1, 1'b0, first, waiter, breaks_before);
+    start = wait_start[0];
+    while (cycle < start + BREAK_TIMEOUT_CYCLES / 2)
+      tick();
+    read_engine_state(0, 8, "half way through the break timeout");
+    `WAIT_FOR(model.status[waiter] == S_CONNECTED, BREAK_TIMEOUT_CYCLES, "the waiting context to connect after the break timeout")
+    note($sformatf("phy 0: SOAF %0d cycles after our BREAK with no answer", soaf_presented_at[0] - start));
+    if (soaf_presented_at[0] <= start + BREAK_TIMEOUT_CYCLES || soaf_presented_at[0] > start + BREAK_TIMEOUT_CYCLES + 2 * CYCLES_PER_US)
+      fail($sformatf("phy 0: SOAF %0d cycles after our unanswered BREAK, expected the break timeout of 1000 to 1001 us first",
+                     soaf_presented_at[0] - start));
+    wait_status(waiter, S_CONNECTED, 100, "the waiting context to show CONNECTED");
+    if (breaks_presented[0] != breaks_before + 1)
+      fail($sformatf("phy 0: %0d BREAKs presented around the break timeout, expected one", breaks_presented[0] - breaks_before));
+    check_contexts("the break timeout");
+    csr_check(A_PHY_BASE + 10'd3);
+    settle_waiter(waiter);
+    if (model.context_phy[waiter] >= 0)
+      close_context(waiter);
+    tick(20);
+    break_reply_delay[0] = 4;
+  endtask
+
+  // The partner's BREAK in a connection or an OPEN is answered once, and the engine does not wait.
+  task automatic partner_break_round(bit opening);
+    int first, waiter, breaks_before;
+    string what;
+    what = opening ? "the partner's BREAK to our OPEN" : "the partner's BREAK in a connection";
+    if (opening) begin
+      int opens = dut_opens_seen[0];
+      answer_mode[0] = ANSWER_NONE;
+      first = free_context();
+      request_open(first, 3);
+      `WAIT_FOR(dut_opens_seen[0] > opens, 200, "the OPEN on phy 0")
+      answer_mode[0] = ANSWER_ACCEPT;
+      break_allowed[0] = 1'b0;
+    end else begin
+      connect(0, 3, first);
+    end
+    waiting_context(4, waiter);
+    breaks_before = breaks_presented[0];
+    break_phy(0);
+    wait_status(waiter, S_CONNECTED, 200, $sformatf("context %0d to connect after %s", waiter, what));
+    tick(64);
+    if (breaks_presented[0] != breaks_before + 1)
+      fail($sformatf("phy 0: %0d BREAKs presented after %s, expected one", breaks_presented[0] - breaks_before, what));
+    check_contexts(what);
+    csr_check(A_PHY_BASE + 10'd3);
+    settle_waiter(waiter);
+    if (model.context_phy[waiter] >= 0)
+      close_context(waiter);
+    tick(20);
+  endtask
+
+  // a BREAK at an idle phy
+  task automatic idle_break();
+    int c, breaks_before;
+    breaks_before = breaks_presented[0];
+    break_is_answer[0] = 1'b1;
+    send_primitive(0, P_BREAK);
+    tick(64);
+    if (breaks_presented[0] != breaks_before)
+      fail("phy 0: a BREAK at the idle phy was answered");
+    csr_check(A_PHY_BASE + 10'd3);
+    connect(0, 5, c);
+    check_contexts("a BREAK at the idle phy");
+    close_context(c);
+    tick(20);
+  endtask
+
+  // A BREAK inside an inbound address frame discards the frame and is answered once. The
+  // discarded frame may be counted with the BREAK, so PHY_ERR is taken as read.
+  task automatic break_in_address_frame();
+    bit [31:0] rdata;
+    bit error, done;
+    int breaks_before;
+    send_open_head(0, open_from(0, initiator_address(6)));
+    `WAIT_FOR(frames_sent(8'h01), 40, "the first half of the OPEN")
+    tick(2);
+    breaks_before = breaks_presented[0];
+    send_primitive(0, P_BREAK);
+    tick(80);
+    breaking[0] = 1'b0;
+    sending_af[0] = 1'b0;
+    model.forget_lookup(0);
+    if (breaks_presented[0] != breaks_before + 1)
+      fail($sformatf("phy 0: %0d BREAKs answer a BREAK inside an address frame, expected one", breaks_presented[0] - breaks_before));
+    csr_access(1'b0, A_PHY_BASE + 10'd3, 32'h0, rdata, error, done);
+    if (rdata[15:0] != 16'(model.phy_errors[0]) && rdata[15:0] != 16'(model.phy_errors[0] + 1))
+      fail($sformatf("PHY_ERR[0] reads %0d after a BREAK inside an address frame, expected %0d or %0d",
+                     rdata[15:0], model.phy_errors[0], model.phy_errors[0] + 1));
+    model.phy_errors[0] = rdata[15:0];
+    check_contexts("a BREAK inside an address frame");
+    tick(20);
+  endtask
+
+  // BREAK or link loss lead cycles after the CLOSE that completes the exchange
+  task automatic after_close_exchange(int lead, bit link_loss, bit partner_first);
+    int c, closes, breaks_before;
+    string what;
+    string cause, last;
+    cause = "a BREAK";
+    last = "partner's";
+    if (link_loss)
+      cause = "link loss";
+    if (partner_first)
+      last = "block's";
+    what = $sformatf("%s %0d cycles after the %s CLOSE", cause, lead, last);
+    connect(0, 7, c);
+    peer_auto_close[0] = 1'b0;
+    closes = closes_completed[0];
+    close_pulse[c] = 1'b1;
+    `WAIT_FOR(done_seen[0], 100, "DONE on phy 0")
+    send_primitive(0, P_DONE);
+    if (partner_first) begin
+      send_primitive(0, P_CLOSE);
+    end else begin
+      `WAIT_FOR(close_seen[0], 100, "our CLOSE on phy 0")
+      send_primitive(0, P_CLOSE);
+    end
+    `WAIT_FOR(closes_completed[0] > closes, 100, "the CLOSE exchange on phy 0")
+    tick(lead - 1);
+    breaks_before = breaks_presented[0];
+    if (link_loss) begin
+      link_on[0] = 1'b0;
+      tick(10);
+      link_on[0] = 1'b1;
+    end else begin
+      break_is_answer[0] = 1'b1;
+      send_primitive(0, P_BREAK);
+    end
+    tick(64);
+    peer_auto_close[0] = 1'b1;
+    if (breaks_presented[0] != breaks_before)
+      fail($sformatf("phy 0: BREAK presented after %s", what));
+    check_contexts(what);
+    csr_check(A_PHY_BASE + 10'd3);
+  endtask
+
+  task automatic run_break_wait();
+    int answer_delays [4] = '{1, 5, 20, 100};
+    cycle_limit = cycle + 2 * BREAK_TIMEOUT_CYCLES;
+    program_table();
+    edge_watch = 1'b1;
+
+    // phy 0 alone, every entry for port 0 only
+    isolate(0);
+    for (int i = 0; i < IDS; i++)
+      csr_write_checked(A_ID_BASE + 10'(4 * i + 2), 32'h3);
+    csr_write_checked(A_OPEN_TMO, 32'd1);
+    csr_write_checked(A_CLOSE_TMO, 32'd1);
+    check_phy_errors();
+
+    // our BREAK and its answer
+    foreach (answer_delays[k])
+      close_timeout_round(answer_delays[k], 0);
+    close_timeout_round(1, 12);
+    answer_while_held();
+    open_timeout_round(20);
+    protocol_error_round(5);
+    releasing_state();
+    link_loss_in_wait();
+
+    // the partner's BREAK
+    partner_break_round(1'b0);
+    partner_break_round(1'b1);
+    idle_break();
+    break_in_address_frame();
+    for (int lead = 1; lead <= 3; lead++)
+      after_close_exchange(lead, 1'b0, 1'b0);
+    after_close_exchange(1, 1'b0, 1'b1);
+    after_close_exchange(1, 1'b1, 1'b0);
+    after_close_exchange(2, 1'b1, 1'b0);
+
+    break_timeout_round();
+    check_registers();
+    check_phy_errors();
+  endtask
+
+  // The partner's frames drain at half rate across our DONE and CLOSE.
+  task automatic close_with_frames(int round);
+    int c, next, rrdys, taken_before;
+    int partner_delay [3] = '{1, 3, 8};
+    connect(0, round, c);
+    peer_auto_close[0] = 1'b0;
+    rx_ready_mode[c] = 2;
+    close_pulse[c] = 1'b1;
+    `WAIT_FOR(done_seen[0], 100, "DONE on phy 0")
+    send_frame(0, 230 + round);
+    send_frame(0, 228 - round);
+    frame_queue[0].push_back(primitive_item(P_DONE));
+    close_watch[0] = 1'b1;
+    `WAIT_FOR(close_seen[0], 3000, "our CLOSE on phy 0")
+    tick(partner_delay[round] - 1);
+    send_primitive(0, P_CLOSE);
+    `WAIT_FOR(model.phy_context[0] < 0, 100, "the end of the connection on phy 0")
+    peer_auto_close[0] = 1'b1;
+    wait_delivered();
+    tick(40);
+    check_contexts($sformatf("round %0d of the close with frames in flight", round));
+
+    // the next connection has one RRDY while its transport is stalled
+    for (int k = 0; k < CONTEXTS; k++)
+      rx_ready_mode[k] = 0;
+    close_watch[0] = 1'b0;
+    close_presented_at[0] = -1;
+    rrdys = rrdy_total[0];
+    connect(0, round + 5, next);
+    tick(200);
+    if (rrdy_total[0] - rrdys != 1)
+      fail($sformatf("phy 0: %0d RRDYs at the start of the next connection, expected 1", rrdy_total[0] - rrdys));
+    send_frame(0, FRAME_WORDS);
+    `WAIT_FOR(frame_queue[0].size() == 0, 400, "the largest frame on phy 0")
+    tick(100);
+    if (rrdy_total[0] - rrdys != 1)
+      fail($sformatf("phy 0: %0d RRDYs with the transport stalled on a largest frame, expected 1", rrdy_total[0] - rrdys));
+    rx_ready_mode[next] = 1;
+    taken_before = rx_taken[next];
+    `WAIT_FOR(rrdy_total[0] - rrdys == 2, 400, "the second RRDY of the next connection")
+    if (rx_taken[next] - taken_before < 14)
+      fail($sformatf("phy 0: the second RRDY came after %0d dwords were read, expected 14", rx_taken[next] - taken_before));
+    for (int k = 0; k < CONTEXTS; k++)
+      rx_ready_mode[k] = 1;
+    wait_quiet();
+    close_context(next);
+    tick(20);
+  endtask
+
+  // the link comes up in cycle L with SOAF on phy_rx in cycle L + offset
+  task automatic open_at_link_up(int p, int down, int offset);
+    bit [31:0] rdata;
+    int c;
+    link_on[p] = 1'b0;
+    tick(down);
+    for (int k = 0; k < offset; k++)
+      frame_queue[p].push_back(idle_item());
+    send_open(p, open_from(p, initiator_address(p + offset)));
+    link_on[p] = 1'b1;
+    `WAIT_FOR(answers_done(8'(1 << p)), 80, $sformatf("the answer on phy %0d", p))
+
+    // after a missed OPEN the count is taken as read, so that later rounds are judged on their own
+    csr_read_checked(A_PHY_BASE + 10'(4 * p + 1), rdata);
+    model.phy_opens[p] = rdata[15:0];
+    c = context_of(p);
+    if (c >= 0) begin
+      send_frame(p, 4 + offset);
+      wait_quiet();
+      close_context(c);
+    end
+    tick(20);
+    check_contexts($sformatf("SOAF %0d cycles after link up on phy %0d", offset, p));
+  endtask
+
+  task automatic run_link_edges();
+    int downs [2] = '{10, 200};
+    int offsets [4] = '{0, 1, 2, 5};
+    cycle_limit = 30000;
+    program_table();
+    edge_watch = 1'b1;
+    for (int round = 0; round < 3; round++)
+      close_with_frames(round);
+    for (int round = 0; round < 8; round++)
+      open_at_link_up(1 + round % 7, downs[round % 2], offsets[round / 2]);
+    open_at_link_up(0, 10, 0);
+    check_registers();
+  endtask
+
+  initial begin
+    wait (run_index == 10);
+    run_break_wait();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 11);
+    run_link_edges();
     finish_run();
   end
 
