@@ -38,7 +38,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=id_rewrite",
-      "+test=key_order,csr_spacing,error_count +reg_period_ps=39996 +reg_phase_ps=7300"
+      "+test=key_order,csr_spacing,error_count +reg_period_ps=39996 +reg_phase_ps=7300",
+      "+test=break_wait",
+      "+test=link_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,8 +4,9 @@ Test plan
 The top-level testbench (``scm_tb``) drives the block from its ports alone. On
 the south edge it plays the link layer and the initiator behind each of the
 eight phys: it sends OPEN address frames and SSP frames, answers the block's
-own OPENs, gives RRDY credit, acknowledges frames and takes part in the DONE
-and CLOSE exchange. On the north edge it plays the transport, with its own
+own OPENs, gives RRDY credit, acknowledges frames, takes part in the DONE
+and CLOSE exchange and answers the block's own BREAKs four cycles after they
+are taken. On the north edge it plays the transport, with its own
 ready pattern for every context, and on the west edge it is the register
 requester. A transaction-level reference model (``scm_ref_model``), written
 from the interface specification, predicts every OPEN answer (accept, or
@@ -29,11 +30,13 @@ Runs
 Each run is one plusargs entry of the bench, and the bench adds
 ``+period_ns=12.5`` for ``core_clk``. ``reg_clk`` runs at 40 ns unless a run
 sets ``+reg_period_ps`` and ``+reg_phase_ps``. A ``+test`` list such as
-``+test=key_order,csr_spacing,error_count`` runs its parts in turn. The last
-three rows run that way as one entry, with ``reg_clk`` at 39,996 ps (25 MHz
-plus 100 ppm) and a phase of 7,300 ps, because sign-off takes at most twelve
-bench entries. The first nine runs together take about 5 s of Verilator time
-on the RTL, and the three parts about 4 s.
+``+test=key_order,csr_spacing,error_count`` runs its parts in turn. The
+key_order, csr_spacing and error_count rows run that way as one entry, with
+``reg_clk`` at 39,996 ps (25 MHz plus 100 ppm) and a phase of 7,300 ps,
+because sign-off takes at most twelve bench entries. The first nine runs
+together take about 5 s of Verilator time on the RTL, the three parts about
+4 s, and break_wait about 5 s, since 80,000 of its 90,000 cycles are its break
+timeout case.
 
 ===============  ================================================================  ===============
 Run              What it checks                                                    Finding
@@ -137,6 +140,29 @@ error_count      Only phy 3 is up. A close timeout (CLOSE_TMO 1, no DONE from
                  and by 3 with an unknown primitive (``32'hBC0D0000``) 3 to 9
                  cycles before the engine's BREAK. A BREAK after 0 to 8 dwords
                  of an inbound address frame raises it by 2 on every phy.
+break_wait       Phy 0 alone, every entry for port 0 only. Our BREAK from a close
+                 timeout answered 1, 5, 20 and 100 cycles after it, held by
+                 ``phy_tx_ready`` and answered right after it is taken, and
+                 answered while held. An open timeout with a late OPEN_ACCEPT
+                 and a frame with no RRDY outstanding as the source. Until the
+                 answer the block presents nothing else, and a context waiting
+                 for the phy opens only afterwards. The answer is not answered,
+                 and PHY_STAT reads 8 during the wait. Link loss ends the wait,
+                 and so does the break timeout (SOAF more than 80,000 and at
+                 most 80,160 cycles after our BREAK). The partner's BREAK in a
+                 connection, to our OPEN and inside an inbound address frame is
+                 answered once, and the phy is free at once. A BREAK at an idle
+                 phy is ignored. A BREAK or link loss 1 to 3 cycles after the
+                 CLOSE exchange leaves the context IDLE. PHY_ERR after every
+                 case.
+link_edges       The partner's frames of about 230 dwords drain at half rate
+                 across our DONE and CLOSE, and the partner's CLOSE follows ours
+                 after 1, 3 or 8 cycles. Nothing is presented from our CLOSE to
+                 the next connection, which sends one RRDY with its transport
+                 stalled and the next after 14 dwords are read. Links down for
+                 10 or 200 cycles, with SOAF 0, 1, 2 or 5 cycles after the link
+                 comes up. The OPEN is answered in 7 cycles and counted in
+                 PHY_OPENS.
 ===============  ================================================================  ===============
 
 The findings about the floorplan and synthesis (DR-7, DR-8 apart from the
@@ -151,10 +177,11 @@ for its context, and it judges the OPEN answers during an address ranking
 against both tables. A status is compared at rest, so the cycle in which
 CLOSING, DRAINING or BROKEN is first shown is not checked, and the status
 while a received DONE waits for the transport is not checked either. The
-model counts received BREAKs, unknown primitives and discarded address frames
-but no timeouts or other protocol errors, so PHY_ERR is compared only where
-those do not occur or, in error_count, where the bench adds them. Whether an
-engine answers a BREAK inside an inbound address frame is left open.
+model counts received BREAKs, unknown primitives, discarded address frames and
+the protocol error or timeout behind the block's own BREAK, but no other
+protocol errors, so PHY_ERR is compared only where those do not occur or, in
+error_count, where the bench adds them. break_wait accepts either count for a
+BREAK that cuts an inbound address frame, which error_count checks exactly.
 
 The tick that counts microseconds cannot be seen at the ports. error_count
 therefore measures in its first case of each kind when the engine's timeout
