@@ -139,7 +139,8 @@ error_count      Only phy 3 is up. A close timeout (CLOSE_TMO 1, no DONE from
                  followed by the partner's BREAK, raise PHY_ERR by exactly 2,
                  and by 3 with an unknown primitive (``32'hBC0D0000``) 3 to 9
                  cycles before the engine's BREAK. A BREAK after 0 to 8 dwords
-                 of an inbound address frame raises it by 2 on every phy.
+                 of an inbound address frame is answered once and raises it by
+                 2 on every phy.
 break_wait       Phy 0 alone, every entry for port 0 only. Our BREAK from a close
                  timeout answered 1, 5, 20 and 100 cycles after it, held by
                  ``phy_tx_ready`` and answered right after it is taken, and
@@ -179,9 +180,9 @@ CLOSING, DRAINING or BROKEN is first shown is not checked, and the status
 while a received DONE waits for the transport is not checked either. The
 model counts received BREAKs, unknown primitives, discarded address frames and
 the protocol error or timeout behind the block's own BREAK, but no other
-protocol errors, so PHY_ERR is compared only where those do not occur or, in
-error_count, where the bench adds them. break_wait accepts either count for a
-BREAK that cuts an inbound address frame, which error_count checks exactly.
+protocol errors, so PHY_ERR is compared only where those do not occur.
+break_wait accepts either count for a BREAK that cuts an inbound address
+frame, which error_count checks exactly.
 
 The tick that counts microseconds cannot be seen at the ports. error_count
 therefore measures in its first case of each kind when the engine's timeout

@@ -3552,13 +3552,8 @@ module scm_tb;
     else if (break_cycle[3] != start + delay)
       note($sformatf("phy 3: BREAK %0d cycles after the start, expected %0d", break_cycle[3] - start, delay));
 
-    // The model sees the answering BREAK but not the timeout, so the timeout is counted here.
-    model.phy_errors[3]++;
-
-    // the partner answers the BREAK
-    break_is_answer[3] = 1'b1;
-    send_primitive(3, P_BREAK);
-    `WAIT_FOR(urgent_queue[3].size() == 0, 20, "the answering BREAK on phy 3")
+    // the partner's automatic answer
+    `WAIT_FOR(break_reply_at[3] < 0 && urgent_queue[3].size() == 0, 20, "the answering BREAK on phy 3")
     tick(20);
     peer_auto_close[3] = 1'b1;
     answer_mode[3] = ANSWER_ACCEPT;
@@ -3566,7 +3561,8 @@ module scm_tb;
     check_contexts(what);
   endtask
 
-  // A BREAK after length dwords of an inbound address frame discards the frame.
+  // A BREAK after length dwords of an inbound address frame discards the frame and is
+  // answered once.
   task automatic broken_frame_case(int p, int length);
     bit [31:0] earlier;
     frame_words_t words;
@@ -3575,14 +3571,9 @@ module scm_tb;
     frame_queue[p].push_back(primitive_item(P_SOAF));
     for (int k = 0; k < length; k++)
       frame_queue[p].push_back(data_item(words[k]));
-
-    // Whether the engine answers this BREAK is left open, so either way passes.
-    break_is_answer[p] = 1'b1;
-    break_allowed[p] = 1'b1;
     frame_queue[p].push_back(primitive_item(P_BREAK));
     `WAIT_FOR(frames_sent(8'(1 << p)), 40, $sformatf("the cut address frame on phy %0d", p))
     tick(40);
-    break_allowed[p] = 1'b0;
     check_error_rise(p, earlier[15:0], 2, $sformatf("BREAK after %0d dwords of an address frame", length));
     check_contexts("address frame cut by BREAK");
   endtask
