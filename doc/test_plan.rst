@@ -35,8 +35,8 @@ key_order, csr_spacing and error_count rows run that way as one entry, with
 ``reg_clk`` at 39,996 ps (25 MHz plus 100 ppm) and a phase of 7,300 ps,
 because sign-off takes at most twelve bench entries. The first nine runs
 together take about 5 s of Verilator time on the RTL, the three parts about
-4 s, and break_wait about 5 s, since 80,000 of its 90,000 cycles are its break
-timeout case.
+5 s, break_wait 3 to 5 s, since 80,000 of its 90,000 cycles are its break
+timeout case, and link_edges under 1 s.
 
 ===============  ================================================================  ===============
 Run              What it checks                                                    Finding
@@ -138,9 +138,11 @@ error_count      Only phy 3 is up. A close timeout (CLOSE_TMO 1, no DONE from
                  the partner) and an open timeout (OPEN_TMO 1, no answer), each
                  followed by the partner's BREAK, raise PHY_ERR by exactly 2,
                  and by 3 with an unknown primitive (``32'hBC0D0000``) 3 to 9
-                 cycles before the engine's BREAK. A BREAK after 0 to 8 dwords
-                 of an inbound address frame is answered once and raises it by
-                 2 on every phy.
+                 cycles before the engine's BREAK. Then, with every link up, a
+                 BREAK after 0 to 8 dwords of an inbound address frame, each
+                 length on each of the eight phys, is answered once and raises
+                 PHY_ERR by 2. After 8 dwords the BREAK stands where EOAF
+                 belongs, and the frame must still be discarded.
 break_wait       Phy 0 alone, every entry for port 0 only. Our BREAK from a close
                  timeout answered 1, 5, 20 and 100 cycles after it, held by
                  ``phy_tx_ready`` and answered right after it is taken, and
@@ -160,10 +162,11 @@ link_edges       The partner's frames of about 230 dwords drain at half rate
                  across our DONE and CLOSE, and the partner's CLOSE follows ours
                  after 1, 3 or 8 cycles. Nothing is presented from our CLOSE to
                  the next connection, which sends one RRDY with its transport
-                 stalled and the next after 14 dwords are read. Links down for
-                 10 or 200 cycles, with SOAF 0, 1, 2 or 5 cycles after the link
-                 comes up. The OPEN is answered in 7 cycles and counted in
-                 PHY_OPENS.
+                 stalled and the next after 14 dwords are read. Then every phy
+                 takes its link down for 10 or 200 cycles, four times, with SOAF
+                 0, 1, 2 or 5 cycles after the link comes up (0 is the first
+                 cycle of ``phy_link_up``). Each OPEN is answered in 7 cycles
+                 and counted in PHY_OPENS.
 ===============  ================================================================  ===============
 
 The findings about the floorplan and synthesis (DR-7, DR-8 apart from the
@@ -188,13 +191,21 @@ The tick that counts microseconds cannot be seen at the ports. error_count
 therefore measures in its first case of each kind when the engine's timeout
 BREAK appears, and starts the later cases on the same phase of the tick.
 
-One mutant of the last sign-off mutant run survives: the condition of the
-arbiter's outbound ID register inverted for context 4 (``u_arbiter.outbound_id``).
-That register is read only when an engine takes an outbound grant, three
-cycles after the context's request pulse. The context's ID cannot change from
-the pulse to the grant, and pulses are at least four cycles apart, so the
-mutated and the correct register hold the same value in every cycle in which
-it is read. A copy of the bench that compared the two registers in every run,
-with three seeds, found them different in up to 14,000 cycles and never in the
-179 cycles of a grant. No port test can tell them apart, so the survivor is
+Two mutants are equivalent at the ports and survive whenever the sign-off
+mutant run picks them. No port test can tell them from the design, so they are
 listed here rather than given a test.
+
+The first is the condition of the arbiter's outbound ID register inverted for
+context 4 (``u_arbiter.outbound_id``). That register is read only when an
+engine takes an outbound grant, three cycles after the context's request pulse.
+The context's ID cannot change from the pulse to the grant, and pulses are at
+least four cycles apart, so the mutated and the correct register hold the same
+value in every cycle in which it is read. A copy of the bench that compared the
+two registers in every run, with three seeds, found them different in up to
+14,000 cycles and never in the 179 cycles of a grant.
+
+The second is the clock-gate enable of a phy's counter bank in the register
+block stuck at 1 (``u_bank_gate`` in ``g_counter_bank``). Every counter of the
+bank adds its own event count on each edge, and all of those counts are 0
+whenever the correct enable is low, so PHY_OPENS, PHY_REJ and PHY_ERR hold the
+same values either way. Only the clock power of the bank differs.

@@ -3603,15 +3603,13 @@ module scm_tb;
       timeout_case(1'b1, leads[k], anchor, delay);
     csr_write_checked(A_OPEN_TMO, 32'd1000);
 
-    // BREAK inside an inbound address frame, then on every phy
-    broken_frame_case(3, 0);
-    broken_frame_case(3, 4);
-    broken_frame_case(3, 8);
+    // BREAK inside an inbound address frame on every phy
     for (int p = 0; p < PHYS; p++)
       link_on[p] = 1'b1;
     tick(20);
-    for (int p = 0; p < PHYS; p++)
-      broken_frame_case(p, 1 + p);
+    for (int length = 0; length <= 8; length++)
+      for (int p = 0; p < PHYS; p++)
+        broken_frame_case(p, length);
     check_contexts("after the error counts");
     check_registers();
     check_phy_errors();
@@ -4178,9 +4176,9 @@ module scm_tb;
     edge_watch = 1'b1;
     for (int round = 0; round < 3; round++)
       close_with_frames(round);
-    for (int round = 0; round < 8; round++)
-      open_at_link_up(1 + round % 7, downs[round % 2], offsets[round / 2]);
-    open_at_link_up(0, 10, 0);
+    foreach (offsets[k])
+      for (int p = 0; p < PHYS; p++)
+        open_at_link_up(p, downs[(p + k) % 2], offsets[k]);
     check_registers();
   endtask
 
