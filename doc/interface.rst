@@ -460,8 +460,8 @@ OPEN_ACCEPT held there by ``phy_tx_ready`` low reads 6. PHY_ERR counts protocol
 errors (unknown primitives, discarded address frames, a frame with no RRDY
 outstanding or inside a frame, a CLOSE before DONE has gone both ways), open
 and close timeouts, and received BREAKs, one count each, also when several
-fall in one cycle. Our answers to a BREAK
-and our BREAKs after a protocol error or a core reset are not counted.
+fall in one cycle. Our answers to a BREAK and our BREAKs after a protocol
+error or a core reset are not counted.
 
 Addresses and their ranks change together. A write to a ``_HI`` address
 stages bits 63:32, and the write to the matching ``_LO`` address stages bits

@@ -230,6 +230,12 @@ eco_12       799ba7a   routed      +0.182    --         +0.073    --        0   
 signoff_8    799ba7a   sign-off    +0.181    0.0        +0.073    --        0         1,141,395
 release_5    799ba7a   release     +0.181    0.0        +0.073    --        0         1,141,395
                        run
+route_17     42148f8   detailed    +0.261    0.0        +0.079    163       0         --
+                       route
+eco_13       42148f8   routed      +0.257    --         +0.079    --        0         --
+                       repair
+signoff_9    78ea2c2   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
+signoff_9b   356c0f0   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -379,6 +385,16 @@ ratio mended in two new sessions), signoff_8 the sign-off inside that
 command, and release_5 the release run on the same build after it
 (runs/route_16.rst, runs/signoff_8.rst).
 
+route_17 is ``make signoff FLOW_THREADS=12`` in a clean clone of 42148f8,
+the repaired RTL at the frozen outline, with an empty build folder; its
+checkout was moved forward to 78ea2c2 (bench and documents only) during the
+detailed route, before the sign-off stage. eco_13 is its routed repair's
+reading of the taken candidate ``7_eco_fix`` (5 nets over the ratio mended
+in one new session), signoff_9 the sign-off inside that command (failed on
+the ``core_clk`` port-register skew at ss alone), and signoff_9b the same
+sign-off with that item on the pending list of 356c0f0 (runs/route_17.rst,
+runs/signoff_9.rst).
+
 Records
 -------
 
@@ -447,3 +463,7 @@ Records
   against route_14, its detailed route and routed repair (eco_12)
 - signoff_8.rst: sign-off of route_16 (signoff_8) and release run 1.4
   (release_5), with the before-and-after table by class
+- route_17.rst: the build of the repaired RTL at the frozen outline
+  (route_17), its repairs, detailed route and routed repair (eco_13)
+- signoff_9.rst: sign-off of route_17 (signoff_9, signoff_9b), the
+  port-register skew miss and the before-and-after table

@@ -10,8 +10,8 @@ sky130hd with a restricted cell list at 80 MHz.
 
 ![scm_top, routed](doc/scm_top_routed.png)
 
-The picture (made by `make image`, scripts/layout_image.py, from the final
-database of route_16, the build of signoff_8 and release 1.4) shows the cells
+The picture (made by scripts/layout_image.py, the command of `make image`,
+from the final database of route_17, the build of signoff_9) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -22,44 +22,58 @@ fuse-bank keep-out (hatched) at the north-east corner.
 ## Status
 
 The RTL is frozen: from here an RTL change needs a reason from a report, a
-review or a failing test. The outline is fixed with it, at 45% utilization
-and 3:2 from the synthesized area (0.664 mm2 of cells, 0.089 mm2 more for the
-scan flops and 2.276 mm2 of SRAMs): a core of 3,177.22 x 2,116.16 um
-(6,723,506 um2) inside a die of 3,197.46 x 2,137.92 um (6,835,914 um2).
+review or a failing test. The outline is frozen with it, as a core of
+3,177.22 x 2,116.16 um (6,723,506 um2) inside a die of 3,197.46 x 2,137.92 um
+(6,835,914 um2), which the flow takes as given and the floorplan check
+compares with every build. The cells of this RTL (0.669 mm2, 0.090 mm2 more
+for the scan flops and 2.276 mm2 of SRAMs) fill 45.14% of that core.
 
 The RTL, the testbench, the protocol models and the flow to GDS and the
-hand-off views are in place. All nine bench runs pass, and line and branch
-coverage and the mutant score meet sign-off's bars. Every figure below comes
-from the build route_16 (runs/route_16.rst, runs/signoff_8.rst): `make
-signoff FLOW_THREADS=12` run once, as a single command, in a clean clone of
-commit 799ba7a with an empty build folder, alone on the machine. Its
-sign-off, signoff_8, ended:
+hand-off views are in place. All twelve bench entries pass, and line and
+branch coverage and the mutant score meet sign-off's bars. This build
+includes seven repairs, six of them with a bench run that fails without
+them: the engine waits for the answer to its own BREAK (up to a break timeout of
+1 ms), waiting outbound requests meet in every allocation in key order, a
+register access that meets an address ranking waits for it instead of
+failing, no RRDY follows our CLOSE, PHY_ERR counts every event of a cycle, an
+OPEN whose SOAF comes in the first cycle of link up is answered. The
+seventh fixes the outline, and `make floorplan-case` shows the floorplan
+check failing on a moved die edge (doc/test_plan.rst; runs/route_17.rst).
 
-    SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+Every figure below comes from the build route_17 (runs/route_17.rst,
+runs/signoff_9.rst): `make signoff FLOW_THREADS=12` run once, as a single
+command, in a clean clone of commit 42148f8 with an empty build folder.
+Before its sign-off stage began, that checkout was moved forward to commit
+78ea2c2, which changes only the testbench, the bench entries in design.json
+and documents, so the sign-off judged the layout of 42148f8's RTL and flow
+with the final bench. Its sign-off, signoff_9, ended:
 
-`make signoff` ended `SIGNOFF TARGET PASS` with every project check, and the
-release run on the same build (release_5) ended:
+    SIGNOFF FAIL scm_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+So `scm_top` is not signed off on this build. The one miss is the
+port-register skew of `core_clk` at ss_100C_1v60: 0.768 ns against the
+sign-off limit of 0.5 ns, with 17 of 3,162 port registers over, all of them
+context 0's prefetch and `tp_rx_data` registers, which the tree stage's
+far-register clock chains reach by a detour (runs/signoff_9.rst). It stands
+in the pending list (signoff/pending) with its figure and cause, and the
+same sign-off with that list (signoff_9b, commit 356c0f0) ended:
 
-So `scm_top` is signed off from one `make signoff` of one commit on a clean
-checkout. The flow's results repeat only on an idle machine at a fixed
-thread count: route_16 repeated route_14 (the same flow) through placement
-(identical netlists) and in the tree stage's port-skew, clock-slew and
-summary reports, and its later stages differ by the
-trace that the tree stage's repair leaves of the thread schedule, which moved
-the setup figure from +0.269 ns (route_15) to +0.181 ns (runs/signoff_8.rst).
+    (signoff_9b had not ended when this record was written)
+
+`make signoff` ended `SIGNOFF TARGET FAIL` on the sign-off alone; every
+project check passed (scan, xcheck, compliance, floorplan, lef-keepout,
+timing-model, clock-report). The release run was not made, since the
+release bars admit nothing open.
 
 Closed on this build, by sign-off: setup and hold in both modes at every
-corner (setup +0.181 ns at ss, hold +0.073 ns at ff), slew and capacitance
-(worst slew 0.862 ns at ss against 1.0), clock slew (137.29 ps at tt against
-150) and port-register skew (0.455 ns at ss against 0.5, none of 3,163 over),
-antenna (no net over the ratio, from 15 in release 1.2), routing (no router
-violation, no short, no open), the DRC deck (0 markers; the SRAMs are the
-kit's black boxes) and LVS (623,304 instances compared, no short or open), IR
-drop, power and every other sign-off check. The project's own checks passed
-(scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
-clock-report).
+corner (setup +0.256 ns at ss, hold +0.072 ns at ff), slew and capacitance
+(worst slew 0.898 ns at ss against 1.0), clock slew (147.92 ps at tt against
+150), the port-register skew of `reg_clk` and of `core_clk` at tt and ff,
+antenna (no net over the ratio), routing (no router violation, no short, no
+open), the DRC deck (0 markers; the SRAMs are the kit's black boxes) and LVS
+(621,813 instances compared, no short or open), IR drop, power, the outline
+(die 3,197.46 x 2,137.92 um, inside the locked bounds) and every other
+sign-off check.
 
 The detailed route now places its antenna diodes at the end of saved route
 parts and routes them in a new session, which settled where routes in the
@@ -67,13 +81,14 @@ session of the diodes had not (release 1.2); the routed repair, on a route
 that meets timing, mends only what the route still misses, the same way
 (runs/route_14.rst, runs/route_16.rst).
 
-What is still open, none of it a sign-off miss: each detailed route session
-clears and routes again the 502 to 541 reset nets on flops' `RESET_B` pins
+What is still open besides the port skew: each detailed route session
+clears and routes again the 510 to 513 reset nets on flops' `RESET_B` pins
 before its first pass, which lengthens every session and makes a few new
 nets over the antenna ratio each time; the tree stage's halfway root-wire
 buffer ahead of context 4's far register groups; the detailed route stage's
-own summary reads the SDC before the extracted parasitics and so reads input
-paths better than the routed repair and sign-off do (runs/route_16.rst).
+own summary reads the SDC before the extracted parasitics; the flow's
+results repeat only at a fixed thread count on an idle machine
+(runs/route_17.rst).
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -92,34 +107,38 @@ gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
 shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
 
-Every target below is met on route_16 except the cell count, which is over
-by choice; nothing is open at sign-off (there is no pending list). The open
-items are those of the flow listed above.
+Every target below is met on route_17 except the cell count, which is over
+by choice, and the sign-off verdict, which is open on the port-register skew
+of `core_clk` at ss (signoff/pending).
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top`, and under the release bars, from one build of one commit | `SIGNOFF PASS` (28 passed) and release `SIGNOFF PASS` (29 passed); project checks all pass | met | signoff_8 and release_5 on route_16, 799ba7a |
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_8, 799ba7a |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_8, 799ba7a |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_8, 799ba7a |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.181 ns | met | signoff_8 on route_16, 799ba7a (runs/signoff_8.rst) |
-| hold at ff_n40C_1v95 | +0.073 ns in func and in shift (+0.305 ns at ss, +0.133 ns at tt) | met | signoff_8 on route_16, 799ba7a |
-| scan shift 20 MHz | shift setup +18.577 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_8 and `final-scan` on route_16, 799ba7a |
-| starting utilization 45% | 45.05% | met | floorplan report, groute_10, commit 0ca3a34 |
-| outline 3:2 | core 3,177.2 x 2,116.2 um (1.501) | met | signoff_8 on route_16, 799ba7a |
-| eight balanced chains | 1,775 or 1,776 scan flops each | met | `final-scan` on route_16, 799ba7a |
-| zero cells outside the list | 121,149 instances of 139 masters, none outside the list | met | compliance report of route_16's views, 799ba7a |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_8 on route_16, 799ba7a |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.862 ns at ss (`_105825_/B`), no pin over | met | signoff_8 on route_16, 799ba7a |
-| clock slew at most 150 ps at tt (sign-off limit) | 137.29 ps, none of 14,205 clock pins over | met | signoff_8 on route_16, 799ba7a |
-| port-register skew at most 0.5 ns (sign-off limit) | 0.455 ns at ss, none of 3,163 port registers over | met | signoff_8 on route_16, 799ba7a |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.84 mW | met, weakly judged | signoff_8 on route_16, 799ba7a |
-| about 38,000 cells | 86,005 synthesized | over; N_CTX = 8 kept (runs/synth_cells.rst) | signoff_8 on route_16, 799ba7a |
+| sign-off at `scm_top` from one build of one commit | `SIGNOFF FAIL` (27 passed, failed: clocks); with the pending list, signoff_9b not ended; project checks all pass | open: port-register skew (row below) | signoff_9 and signoff_9b on route_17, 42148f8 (sign-off at 78ea2c2 and 356c0f0) |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_9, 78ea2c2 |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.256 ns | met | signoff_9 on route_17, 42148f8 (runs/signoff_9.rst) |
+| hold at ff_n40C_1v95 | +0.072 ns in shift, +0.079 ns in func (+0.342 ns at ss, +0.143 ns at tt) | met | signoff_9 on route_17, 42148f8 |
+| scan shift 20 MHz | shift setup +19.371 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_9 and `final-scan` on route_17, 42148f8 |
+| starting utilization 45% | 45.14% of the frozen core | met | floorplan report of route_17, 42148f8 |
+| outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_9 and `final-floorplan` on route_17, 42148f8 |
+| eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_17, 42148f8 |
+| zero cells outside the list | 121,181 instances of 136 masters, none outside the list | met | compliance report of route_17, 42148f8 |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_9 on route_17, 42148f8 |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.898 ns at ss (`_105744_/B1`), no pin over | met | signoff_9 on route_17, 42148f8 |
+| clock slew at most 150 ps at tt (sign-off limit) | 147.92 ps, none of 14,309 clock pins over | met | signoff_9 on route_17, 42148f8 |
+| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.768 ns at ss, 17 of 3,162 port registers over (0.403 ns at tt, 0.264 ns at ff) | not met, pending | signoff_9 on route_17, 42148f8 |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_9 on route_17, 42148f8 |
+| about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_17, 42148f8 |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
 ## Releases
+
+No release has been made from route_17, whose sign-off is open (Status).
+Release 1.4 is the last signed-off build, of the RTL before the seven
+repairs.
 
 ### Release 1.4
 
