@@ -23,13 +23,14 @@ The one failing item::
 
 signoff_9b, with that item on the pending list::
 
-    (signoff_9b had not ended when this record was written)
+    SIGNOFF OPEN scm_top (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every other check passed, among them gatesim (24 of 24: all twelve bench
 entries on the synthesized and the final netlist from four starts each),
 placement (the die at 3,197.46 x 2,137.92 um, inside the locked bounds),
 mutants (100%, control 95%, one equivalent survivor) and coverage (lines
-99.17%, branches 98.73%). Its ``--record`` wrote runs/signoff.csv.
+99.17%, branches 98.73%). signoff_9b's ``--record`` wrote runs/signoff.csv,
+the file committed with these records.
 
 Figures
 -------

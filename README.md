@@ -58,7 +58,7 @@ far-register clock chains reach by a detour (runs/signoff_9.rst). It stands
 in the pending list (signoff/pending) with its figure and cause, and the
 same sign-off with that list (signoff_9b, commit 356c0f0) ended:
 
-    (signoff_9b had not ended when this record was written)
+    SIGNOFF OPEN scm_top (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 `make signoff` ended `SIGNOFF TARGET FAIL` on the sign-off alone; every
 project check passed (scan, xcheck, compliance, floorplan, lef-keepout,
@@ -113,7 +113,7 @@ of `core_clk` at ss (signoff/pending).
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top` from one build of one commit | `SIGNOFF FAIL` (27 passed, failed: clocks); with the pending list, signoff_9b not ended; project checks all pass | open: port-register skew (row below) | signoff_9 and signoff_9b on route_17, 42148f8 (sign-off at 78ea2c2 and 356c0f0) |
+| sign-off at `scm_top` from one build of one commit | `SIGNOFF FAIL` (27 passed, failed: clocks); with the pending list `SIGNOFF OPEN` (open: clocks); project checks all pass | open: port-register skew (row below) | signoff_9 and signoff_9b on route_17, 42148f8 (sign-off at 78ea2c2 and 356c0f0) |
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_9, 78ea2c2 |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
