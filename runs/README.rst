@@ -230,6 +230,9 @@ eco_12       799ba7a   routed      +0.182    --         +0.073    --        0   
 signoff_8    799ba7a   sign-off    +0.181    0.0        +0.073    --        0         1,141,395
 release_5    799ba7a   release     +0.181    0.0        +0.073    --        0         1,141,395
                        run
+place_12     113de26   placement   --        --         --        --        --        --
+route_17a    42148f8   synthesis   --        --         --        --        --        --
+gatesim_1    78ea2c2   gate sim    --        --         --        --        --        --
 route_17     42148f8   detailed    +0.261    0.0        +0.079    163       0         --
                        route
 eco_13       42148f8   routed      +0.257    --         +0.079    --        0         --
@@ -384,6 +387,16 @@ repair's reading of the taken candidate ``7_eco_fix`` (5 nets over the
 ratio mended in two new sessions), signoff_8 the sign-off inside that
 command, and release_5 the release run on the same build after it
 (runs/route_16.rst, runs/signoff_8.rst).
+
+place_12 was ``make place FLOW_THREADS=4`` on the RTL with all repairs but the
+register ranking, an early look at timing, stopped in placement when that repair
+landed. route_17a was the same ``make signoff`` as route_17 at 14 threads,
+stopped in synthesis after a few seconds to leave cores for the bench work
+(one of its synthesis processes outlived the stop and was killed before
+route_17 started in an emptied folder). gatesim_1 ran sign-off's gate-level
+simulations alone on route_17's synthesized netlist at 78ea2c2: all twelve
+bench entries passed from four starts each (break_wait 20 s), and the final
+netlist's half failed as expected for want of a routed database.
 
 route_17 is ``make signoff FLOW_THREADS=12`` in a clean clone of 42148f8,
 the repaired RTL at the frozen outline, with an empty build folder; its
