@@ -30,7 +30,7 @@ $(S)/droute_part: flow/droute_part.tcl flow/routed.tcl flow/routing_resources.tc
 	$(content_stamp)
 $(S)/droute: flow/droute.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
-$(S)/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/clock_edits.tcl flow/hold.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
+$(S)/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/clock_edits.tcl flow/clock_feed.tcl flow/hold.tcl flow/routed.tcl flow/routing_resources.tcl $(BACKEND_SETTINGS) flow/constraints/func.sdc FORCE
 	$(content_stamp)
 $(S)/finish: flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(content_stamp)

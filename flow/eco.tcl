@@ -52,6 +52,46 @@ foreach net [$block getNets] {
   }
 }
 
+# A net whose pins changed or moved loses its wires and is routed again.
+proc clear_changed_wires {} {
+  global placed pins
+  set rerouted 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![info exists pins($name)] || $pins($name) ne [pin_list $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      set changed [expr {![info exists placed($inst_name)] ||
+        $placed($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: [expr {[llength [$::block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
+}
+proc restore_reset_guides {} {
+  global pins
+  set restored 0
+  dict for {name guides} $::saved_guides {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || ![llength $guides] || $pins($name) ne [pin_list $net]} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested term
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "eco: $restored of [dict size $::saved_guides] reset nets get back their first guides"
+}
 
 # The classes in which a candidate is worse than the route it started from.
 # A count is worse when it grows. Setup or hold is worse when its slack falls
@@ -219,8 +259,52 @@ if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     && ![llength $split_nets]} {
   close $split_report
   set candidates {}
-  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no timing repair run"]
-  if {[dict get $before drc] > 0 || [dict get $before antenna_nets] > 0} {
+  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no timing repair run but the clock feed's hold cells"]
+  # Far register groups whose clock detours are fed anew (clock_feed.tcl).
+  # A group fed anew launches earlier, and a scan hop from it that has no
+  # data delay can then miss hold at ff: context 4's u_buffer.read_data to
+  # an engine's queue_data SCD pin read -22 ps on route_17's routed
+  # parasitics with that group fed anew and 0.12 ns early. So the hold paths
+  # under feed_hold_margin ns get hold cells, with the clock nets untouched;
+  # 0.05 ns clears the verdict's 0.02 ns guard with room for the new wires'
+  # extraction. The feed's cells and the hold cells go on free sites; no
+  # placed cell moves.
+  set feed_hold_margin 0.05
+  global_route -start_incremental
+  clock_grid_init
+  free_sites_init
+  set fed [clock_feed $report_dir/7_eco_clock_feed.rpt {routed_parasitics; read_sdc $::func_sdc}]
+  if {[llength $fed]} {
+    set before_hold [lmap inst [$block getInsts] {$inst getName}]
+    set clock_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+      }
+    }
+    set_dont_use [get_lib_cells $data_dont_use]
+    hold_repair $feed_hold_margin
+    foreach net $clock_nets {
+      $net setDoNotTouch 0
+    }
+    set known [dict create]
+    foreach name $before_hold { dict set known $name 1 }
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $known [$inst getName]]} continue
+      lassign [inst_point $inst] x y
+      place_free $inst $x $y
+      incr hold_cells
+    }
+    check_placement -verbose
+    clear_changed_wires
+    lappend notes "7_eco_fix: far register groups fed anew, $hold_cells hold cells (reports/7_eco_clock_feed.rpt)"
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report_dir/7_eco_congestion.rpt
+  restore_reset_guides
+  if {[dict get $before drc] > 0 || [dict get $before antenna_nets] > 0 || [llength $fed]} {
     if {[dict get $before drc] > 0} {
       set cleared [clear_wires [violation_nets $report_dir/6_route.drc.rpt]]
       lappend notes "7_eco_fix: wires of $cleared nets named in the route's [dict get $before drc] violations removed"
@@ -360,42 +444,10 @@ if {[catch {check_placement -verbose} message]} {
   check_placement -verbose
 }
 
-# A net whose pins changed or moved loses its wires and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed [expr {![info exists pins($name)] || $pins($name) ne [pin_list $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} break
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    set changed [expr {![info exists placed($inst_name)] ||
-      $placed($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
+clear_changed_wires
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/7_eco_congestion.rpt
-set restored 0
-dict for {name guides} $saved_guides {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || ![llength $guides] || $pins($name) ne [pin_list $net]} continue
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested term
-    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $new setIsConnectedToTerm $term
-  }
-  incr restored
-}
-puts "eco: $restored of [dict size $saved_guides] reset nets get back their first guides"
+restore_reset_guides
 detailed_route_with_antennas $report_dir/7_eco eco $eco_antenna_args $eco_antenna_routes
 
 # candidates
