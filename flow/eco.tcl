@@ -5,6 +5,7 @@ source flow/setup.tcl
 source flow/backend_config.tcl
 source flow/routed.tcl
 source flow/clock_edits.tcl
+source flow/clock_feed.tcl
 source flow/hold.tcl
 source flow/eco_procs.tcl
 set ::clock_tree_built 1
