@@ -9,12 +9,12 @@ chip the block is timed by its Liberty model. The ports, registers and protocol
 rules are in the interface specification, and how the block is built is in the
 implementation plan.
 
-Every figure below is from the final database of route_17 and its sign-off
-run signoff_9 (``make signoff`` from a clean checkout of commit 42148f8;
-runs/route_17.rst and runs/signoff_9.rst), unless it names another run. That
-build is not signed off: the port-register skew of ``core_clk`` at
-ss_100C_1v60 is 0.768 ns against 0.5 (signoff/pending). Release 1.4 went out
-from the build route_16, release 1.3 from route_15,
+Every figure below is from the final database of route_18 and its sign-off
+run signoff_10, unless it names another run. route_18 is the build of
+commit 42148f8 (``make signoff`` from a clean checkout) up to the detailed
+route, with the routed repair, finish stage, views and checks of commit
+22e4ebb (runs/route_18.rst and runs/signoff_10.rst). Release 1.5 went out
+from route_18, release 1.4 from the build route_16, release 1.3 from route_15,
 release 1.2 from route_13, release 1.1 from route_8, and release 1.0 from
 route_7.
 
@@ -138,7 +138,7 @@ The two nets alternate 13.6 um apart. Below met5 the block has met4 straps
 (1.6 um at a 27.14 um pitch) and met1 rails, which the chip does not reach.
 
 The static IR drop limit is 3% on each rail, which is the block's share, so the
-chip's own drop to the straps adds to it. Run signoff_9 measured 0.04% on
+chip's own drop to the straps adds to it. Run signoff_10 measured 0.04% on
 ``VPWR`` and on ``VGND`` (worst 0.755 mV and 0.757 mV). Sign-off computed it
 at the typical corner, in the functional mode, from the power of the bench
 workload (``test=workload``) on the final netlist: 178.21 mW in all, 67.67 mW
@@ -163,25 +163,25 @@ SRAM pins are ``clk0`` and ``clk1`` of the eight macros, all on ``core_clk``.
 ==============  ========  =========  =====  ========  =========  ========  =========
 Corner          Clock     Sinks      Pins   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 ==============  ========  =========  =====  ========  =========  ========  =========
-ss_100C_1v60    core_clk  registers  14222  4.998     5.479      6.245     1.247
-ss_100C_1v60    core_clk  SRAM       16     5.330     6.211      7.232     1.902
+ss_100C_1v60    core_clk  registers  14222  4.999     5.479      6.062     1.063
+ss_100C_1v60    core_clk  SRAM       16     5.329     6.210      7.231     1.902
 ss_100C_1v60    reg_clk   registers  87     5.199     5.754      6.514     1.315
-tt_025C_1v80    core_clk  registers  14222  2.818     3.075      3.477     0.659
-tt_025C_1v80    core_clk  SRAM       16     3.004     3.498      4.059     1.054
+tt_025C_1v80    core_clk  registers  14222  2.818     3.075      3.372     0.554
+tt_025C_1v80    core_clk  SRAM       16     3.004     3.497      4.058     1.054
 tt_025C_1v80    reg_clk   registers  87     2.910     3.224      3.622     0.713
-ff_n40C_1v95    core_clk  registers  14222  1.852     2.020      2.283     0.431
-ff_n40C_1v95    core_clk  SRAM       16     1.980     2.302      2.658     0.678
+ff_n40C_1v95    core_clk  registers  14222  1.852     2.020      2.209     0.357
+ff_n40C_1v95    core_clk  SRAM       16     1.980     2.302      2.657     0.678
 ff_n40C_1v95    reg_clk   registers  87     1.926     2.130      2.378     0.452
 ==============  ========  =========  =====  ========  =========  ========  =========
 
-These are route_17's figures (``make clock-report`` in its ``make signoff``).
-The register skew of ``core_clk`` at ss_100C_1v60 is 1.247 ns (1.340 ns on
-route_16, 1.387 ns on route_15). The port budgets rest on the port
+These are route_18's figures (``make clock-report`` in its ``make signoff``).
+The register skew of ``core_clk`` at ss_100C_1v60 is 1.063 ns (1.247 ns on
+route_17, 1.340 ns on route_16). The port budgets rest on the port
 registers' spread around the registers' mean, which sign-off measures with
-the block's constraints: on route_17, 17 of 3,162 port registers of
-``core_clk`` lie beyond 0.5 ns of the mean at ss (worst 0.768 ns, context
-0's prefetch and ``tp_rx_data`` registers, signoff_9), which is open on the
-pending list, and all lie within 0.403 ns at tt and 0.264 ns at ff. The SRAM ``clk1`` pins come late (up to 7.232 ns
+the block's constraints: on route_18 every one of the 3,162 port registers
+of ``core_clk`` lies within 0.369 ns of the mean at ss, 0.223 ns at tt and
+0.148 ns at ff (limit 0.5 ns; signoff_10), and the 81 of ``reg_clk`` within
+0.763 ns at ss (limit 1.2 ns). The SRAM ``clk1`` pins come late (up to 7.231 ns
 at ss_100C_1v60) because each long wire to them carries a chain of
 ``clkbuf_8`` repeaters; the block's own repair times the read paths with it. The chip
 should budget its paths to the block's ports with the model's arcs, which
@@ -242,13 +242,13 @@ same timer, parasitics and constraints as the model, and they agree to
 0.1 ps. For the clock-to-output arcs the model takes the output buffer's delay
 into a lumped load from the buffer's own table, while the block sees the
 routed net to the pin with the load at its end. At 10 fF that leaves the model
-up to 13.7 ps below the block on route_17 (``csr_ack``; 11.8 ps on route_16, route_15 and route_13, 11.4 ps on route_8,
+up to 13.7 ps below the block on route_18 and route_17 (``csr_ack``; 11.8 ps on route_16, route_15 and route_13, 11.4 ps on route_8,
 2 to 10 ps on route_7, 3 to 15 ps on signoff_1's block). An error of
 0.02 ns is under half the 0.05 ns hold uncertainty of the block's constraints
 and 0.4% of the tightest port budget, so it does not change what the budgets
 mean. A model from another corner (1 ns and more apart), a clock driver counted
 into every arc, or the output load counted twice (15 to 59 ps, found by this
-check and mended) are all larger. On the views of route_17 all 144 arcs
+check and mended) are all larger. On the views of route_18 all 144 arcs
 pass, 48 at each corner,
 and ``make timing-model-case`` shows the check failing on a copy of the typical
 model with one setup arc moved by 0.2 ns.
@@ -285,10 +285,10 @@ Chain  Ports                  Scan flops   Clock
        ``scan_out[7]``                     flop, then 87 ``reg_clk`` flops at the tail
 =====  =====================  ===========  ============================================
 
-The chains hold 1,788 or 1,789 flops each (route_17), the retiming flop among them. The retiming flop lets chain 7 tolerate skew
+The chains hold 1,788 or 1,789 flops each (route_18), the retiming flop among them. The retiming flop lets chain 7 tolerate skew
 between the two clock ports of up to about half a scan period. The shift
 simulation through all eight chains passed on the routed netlist with aligned
-and skewed clocks (``final-scan`` in route_17's ``make signoff``, commit 42148f8). The SRAM arrays are
+and skewed clocks (``final-scan`` in route_18's ``make signoff``, commit 22e4ebb). The SRAM arrays are
 not covered by scan.
 
 Checks

@@ -166,6 +166,23 @@ placements (cts_7f), they left no port register beyond the window on
 route_8's placement and 15 on a placement with the 520 um split, all of
 them late.
 
+The tree stage feeds each far register group from its leaf's buffer, which
+can sit on the far side of the tree from the group. The routed repair
+(``flow/clock_feed.tcl``) follows each group's clock path up to the top of
+its tree, the last buffer below its clock gate, the balance cells or the
+port. A group below a clock gate whose path runs more than 200 um longer
+than the direct distance from the top is fed from the deepest buffer of its
+path within that limit. Near groups with the same feed share one new chain
+of ``clkbuf_8`` repeaters at most 350 um apart, a cluster that comes out
+more than 0.20 ns early gets balance cells, and a feed is kept only where it
+brings its groups' mean arrival at ss closer to the clock's mean on the
+routed parasitics, which hold none of the new wires. Hold paths under
+0.05 ns then get hold cells, and every new cell goes on a free site. On
+route_18 it fed nine groups of contexts 0 and 4 from their gated trees' tops
+and took the ``core_clk`` port-register skew at ss from 0.768 ns to 0.369 ns
+(runs/route_18.rst). The groups of the ungated trees, reg_clk's near the
+register port among them, are left as built.
+
 Hold repair in every stage drops the crossing's ``set_false_path -hold`` for
 the while, so that the crossing has hold in ``shift``, where it is timed as
 one clock.

@@ -24,9 +24,13 @@
 # feed skips tree levels, so a group can come out early: a cluster more than
 # clock_feed_early ns ahead of its clock's register mean gets the clock tree
 # stage's balance cells ahead of its last repeaters. Each new feed is kept
-# only where, at the slow corner on the routed parasitics with placement
-# estimates for the new wires, it brings the groups' mean arrival closer to
-# their clock's register mean than it was; else it is undone.
+# only where, at the slow corner on the routed parasitics, it brings the
+# groups' mean arrival closer to their clock's register mean than it was;
+# else it is undone. The routed parasitics hold no wire of the new nets, and
+# the buffers that take a new load keep their routed wire without its new
+# branch, so the judgement sees the new cells but not the new wires: on
+# route_17 the three kept feeds read -0.13 to +0.09 ns there and +0.10 to
+# +0.57 ns once routed and extracted (runs/route_18.rst).
 #
 # The groups of the ungated trees are left as built and are listed in the
 # report with their detours. reg_clk's groups near the register port detour

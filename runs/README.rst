@@ -239,6 +239,19 @@ eco_13       42148f8   routed      +0.257    --         +0.079    --        0   
                        repair
 signoff_9    78ea2c2   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
 signoff_9b   356c0f0   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
+feed_probe1  (probe)   routed      +0.159    --         -0.022    --        --        --
+                       repair
+feed_probe2  (probe)   routed      +0.261    --         -0.022    --        --        --
+                       repair
+feed_probe3  (probe)   routed      +0.261    --         +0.054    --        --        --
+                       repair
+eco_14a      9436fc2   routed      --        --         --        --        --        --
+                       repair
+eco_14       22e4ebb   routed      +0.261    --         +0.079    --        0         --
+                       repair
+signoff_10   22e4ebb   sign-off    +0.260    0.0        +0.072    --        0         1,149,491
+release_6    a9b00f4   release     +0.260    0.0        +0.072    --        0         1,149,491
+                       run
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -408,6 +421,18 @@ the ``core_clk`` port-register skew at ss alone), and signoff_9b the same
 sign-off with that item on the pending list of 356c0f0 (runs/route_17.rst,
 runs/signoff_9.rst).
 
+feed_probe1 to feed_probe3 ran forms of the routed repair's clock feed on
+route_17's routed database with its extracted parasitics and placement
+estimates for the new nets, without writing (setup at ss and hold at ff of
+the edited database on those parasitics). route_18 is route_17's build up
+to the detailed route with the routed repair and later stages of commit
+22e4ebb: eco_14a, at 9436fc2, stopped before its first edit (the clock
+feed's procedures were not sourced); eco_14 is the routed repair's reading
+of its taken candidate ``7_eco_fix`` (three new feeds of nine far register
+groups, two new route sessions); signoff_10 is the sign-off inside that
+``make signoff``, which passed; release_6 is the release run on the same
+build (runs/route_18.rst, runs/signoff_10.rst).
+
 Records
 -------
 
@@ -480,3 +505,8 @@ Records
   (route_17), its repairs, detailed route and routed repair (eco_13)
 - signoff_9.rst: sign-off of route_17 (signoff_9, signoff_9b), the
   port-register skew miss and the before-and-after table
+- route_18.rst: the clock feed of the routed repair, its probes on route_17's
+  routed database (feed_probe1 to feed_probe3) and its run on that build
+  (eco_14a, eco_14), with the groups' arrivals before and after
+- signoff_10.rst: sign-off of route_18 (signoff_10) and release run 1.5
+  (release_6), with the before-and-after table

@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by scripts/layout_image.py, the command of `make image`,
-from the final database of route_17, the build of signoff_9) shows the cells
+from the final database of route_18, the build of signoff_10) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -40,55 +40,60 @@ OPEN whose SOAF comes in the first cycle of link up is answered. The
 seventh fixes the outline, and `make floorplan-case` shows the floorplan
 check failing on a moved die edge (doc/test_plan.rst; runs/route_17.rst).
 
-Every figure below comes from the build route_17 (runs/route_17.rst,
-runs/signoff_9.rst): `make signoff FLOW_THREADS=12` run once, as a single
-command, in a clean clone of commit 42148f8 with an empty build folder.
-Before its sign-off stage began, that checkout was moved forward to commit
-78ea2c2, which changes only the testbench, the bench entries in design.json
-and documents, so the sign-off judged the layout of 42148f8's RTL and flow
-with the final bench. Its sign-off, signoff_9, ended:
+Every figure below comes from the build route_18 (runs/route_18.rst,
+runs/signoff_10.rst). Its stages up to the detailed route are those of
+route_17 (runs/route_17.rst): `make signoff FLOW_THREADS=12` in a clean
+clone of commit 42148f8 with an empty build folder. Its routed repair,
+finish stage, views, project checks and sign-off are `make signoff
+FLOW_THREADS=12` in a clean clone of commit 22e4ebb on a copy of route_17's
+build folder; between the two commits no file of the RTL, of the flow up to
+the detailed route or of the scripts changed (design.json changed only in
+its bench entries), so `make -t` marked those stages current and make ran
+the routed repair, whose content changed, and what follows it. In 22e4ebb
+the routed repair feeds far register groups below a clock gate anew where
+their clock path detours (flow/clock_feed.tcl): on route_17, context 0's
+prefetch and `tp_rx_data` groups were clocked through leaves about 650 um
+south of them and came up to 0.77 ns late. Its sign-off, signoff_10, with
+an empty pending list, ended:
 
-    SIGNOFF FAIL scm_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-So `scm_top` is not signed off on this build. The one miss is the
-port-register skew of `core_clk` at ss_100C_1v60: 0.768 ns against the
-sign-off limit of 0.5 ns, with 17 of 3,162 port registers over, all of them
-context 0's prefetch and `tp_rx_data` registers, which the tree stage's
-far-register clock chains reach by a detour (runs/signoff_9.rst). It stands
-in the pending list (signoff/pending) with its figure and cause, and the
-same sign-off with that list (signoff_9b, commit 356c0f0) ended:
-
-    SIGNOFF OPEN scm_top (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-`make signoff` ended `SIGNOFF TARGET FAIL` on the sign-off alone; every
-project check passed (scan, xcheck, compliance, floorplan, lef-keepout,
-timing-model, clock-report). The release run was not made, since the
-release bars admit nothing open.
+and `make signoff` ended `SIGNOFF TARGET PASS`, with every project check
+passing (scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
+clock-report). The release run on that build is release 1.5 (Releases).
 
 Closed on this build, by sign-off: setup and hold in both modes at every
-corner (setup +0.256 ns at ss, hold +0.072 ns at ff), slew and capacitance
+corner (setup +0.260 ns at ss, hold +0.072 ns at ff), slew and capacitance
 (worst slew 0.898 ns at ss against 1.0), clock slew (147.92 ps at tt against
-150), the port-register skew of `reg_clk` and of `core_clk` at tt and ff,
-antenna (no net over the ratio), routing (no router violation, no short, no
-open), the DRC deck (0 markers; the SRAMs are the kit's black boxes) and LVS
-(621,813 instances compared, no short or open), IR drop, power, the outline
-(die 3,197.46 x 2,137.92 um, inside the locked bounds) and every other
-sign-off check.
+150), the port-register skew of `core_clk` (0.369 ns at ss, 0.223 ns at tt,
+0.148 ns at ff, against 0.5) and of `reg_clk`, antenna (no net over the
+ratio), routing (no router violation, no short, no open), the DRC deck (0
+markers; the SRAMs are the kit's black boxes) and LVS (621,812 instances
+compared, no short or open), IR drop, power, the outline (die 3,197.46 x
+2,137.92 um, inside the locked bounds) and every other sign-off check.
 
 The detailed route now places its antenna diodes at the end of saved route
 parts and routes them in a new session, which settled where routes in the
 session of the diodes had not (release 1.2); the routed repair, on a route
-that meets timing, mends only what the route still misses, the same way
-(runs/route_14.rst, runs/route_16.rst).
+that meets timing, feeds detouring far register groups anew and otherwise
+mends only what the route still misses, the same way (runs/route_14.rst,
+runs/route_16.rst, runs/route_18.rst).
 
-What is still open besides the port skew: each detailed route session
-clears and routes again the 510 to 513 reset nets on flops' `RESET_B` pins
-before its first pass, which lengthens every session and makes a few new
-nets over the antenna ratio each time; the tree stage's halfway root-wire
-buffer ahead of context 4's far register groups; the detailed route stage's
-own summary reads the SDC before the extracted parasitics; the flow's
-results repeat only at a fixed thread count on an idle machine
-(runs/route_17.rst).
+What is still open: the clock feed judges a new feed on the routed
+parasitics, which hold none of the new wires, so it read the three kept
+feeds 0.23 to 0.48 ns early, and context 4's read-data groups (21
+registers, not port registers) came 0.09 ns later on average than before
+(+0.573 ns from the mean at ss); the tree stage still builds the
+far-register chains from their leaf's buffer, and only the routed repair
+re-feeds the gated ones; reg_clk's groups near the register port keep
+their detours of up to 1,905 um, inside reg_clk's window; each detailed
+route session clears and routes again the 512 or 513 reset nets on flops'
+`RESET_B` pins before its first pass, which lengthens every session and
+makes a few new nets over the antenna ratio each time; the tree stage's
+halfway root-wire buffer ahead of context 4's far register groups; the
+detailed route stage's own summary reads the SDC before the extracted
+parasitics; the flow's results repeat only at a fixed thread count on an
+idle machine (runs/route_18.rst).
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -105,30 +110,32 @@ session. Its clock tree stage buffers long SRAM clock
 wires and far leaf registers, delays early port leaves, moves late clock
 gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
-shift mode (doc/plan.rst; runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst).
+shift mode; its routed repair feeds far register groups below a clock gate
+anew from the gated tree's top where their clock path detours (doc/plan.rst;
+runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst, runs/route_18.rst).
 
-Every target below is met on route_17 except the cell count, which is over
-by choice, and the sign-off verdict, which is open on the port-register skew
-of `core_clk` at ss (signoff/pending).
+Every target below is met on route_18 except the cell count, which is over
+by choice. route_18 is route_17's build (42148f8) to the detailed route with
+the routed repair and later stages of 22e4ebb.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top` from one build of one commit | `SIGNOFF FAIL` (27 passed, failed: clocks); with the pending list `SIGNOFF OPEN` (open: clocks); project checks all pass | open: port-register skew (row below) | signoff_9 and signoff_9b on route_17, 42148f8 (sign-off at 78ea2c2 and 356c0f0) |
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_9, 78ea2c2 |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_9, 78ea2c2 |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.256 ns | met | signoff_9 on route_17, 42148f8 (runs/signoff_9.rst) |
-| hold at ff_n40C_1v95 | +0.072 ns in shift, +0.079 ns in func (+0.342 ns at ss, +0.143 ns at tt) | met | signoff_9 on route_17, 42148f8 |
-| scan shift 20 MHz | shift setup +19.371 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_9 and `final-scan` on route_17, 42148f8 |
+| sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed); project checks all pass; release run `SIGNOFF PASS` (29 passed) | met | signoff_10 and release_6 on route_18, 22e4ebb (release at a9b00f4) |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_10, 22e4ebb |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.260 ns | met | signoff_10 on route_18, 22e4ebb (runs/signoff_10.rst) |
+| hold at ff_n40C_1v95 | +0.072 ns in shift, +0.079 ns in func (+0.342 ns at ss, +0.142 ns at tt) | met | signoff_10 on route_18, 22e4ebb |
+| scan shift 20 MHz | shift setup +19.371 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_10 and `final-scan` on route_18, 22e4ebb |
 | starting utilization 45% | 45.14% of the frozen core | met | floorplan report of route_17, 42148f8 |
-| outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_9 and `final-floorplan` on route_17, 42148f8 |
-| eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_17, 42148f8 |
-| zero cells outside the list | 121,181 instances of 136 masters, none outside the list | met | compliance report of route_17, 42148f8 |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_9 on route_17, 42148f8 |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.898 ns at ss (`_105744_/B1`), no pin over | met | signoff_9 on route_17, 42148f8 |
-| clock slew at most 150 ps at tt (sign-off limit) | 147.92 ps, none of 14,309 clock pins over | met | signoff_9 on route_17, 42148f8 |
-| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.768 ns at ss, 17 of 3,162 port registers over (0.403 ns at tt, 0.264 ns at ff) | not met, pending | signoff_9 on route_17, 42148f8 |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_9 on route_17, 42148f8 |
+| outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_10 and `final-floorplan` on route_18, 22e4ebb |
+| eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_18, 22e4ebb |
+| zero cells outside the list | 121,184 instances of 136 masters, none outside the list | met | compliance report of route_18, 22e4ebb |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_10 on route_18, 22e4ebb |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.898 ns at ss (`_105744_/B1`), no pin over | met | signoff_10 on route_18, 22e4ebb |
+| clock slew at most 150 ps at tt (sign-off limit) | 147.92 ps, none of 14,309 clock pins over | met | signoff_10 on route_18, 22e4ebb |
+| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.369 ns at ss, 0.223 ns at tt, 0.148 ns at ff, none of 3,162 port registers over; `reg_clk` 0.763 ns at ss (limit 1.2) | met | signoff_10 on route_18, 22e4ebb |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_10 on route_18, 22e4ebb |
 | about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_17, 42148f8 |
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
@@ -136,9 +143,27 @@ by 10% at every corner.
 
 ## Releases
 
-No release has been made from route_17, whose sign-off is open (Status).
-Release 1.4 is the last signed-off build, of the RTL before the seven
-repairs.
+### Release 1.5
+
+Release 1.5 is the build route_18 (Status, above; runs/route_18.rst,
+runs/signoff_10.rst): route_17's stages up to the detailed route (`make
+signoff FLOW_THREADS=12` in a clean clone of commit 42148f8 with an empty
+build folder), and the routed repair, finish stage, views, project checks
+and sign-off (signoff_10) from `make signoff FLOW_THREADS=12` in a clean
+clone of commit 22e4ebb, with an empty pending list. Its release run,
+`signoff run signoff/scm_top.toml --release -j 8 --out build/signoff-release`
+on that build with the clone at a9b00f4, which commits signoff_10's
+runs/signoff.csv (release_6, after signoff_10, beside the last project
+checks of its `make signoff`), ended:
+
+    SIGNOFF PASS scm_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The routed repair's clock feed runs in the flow itself (flow/clock_feed.tcl,
+called by flow/eco.tcl from commit 22e4ebb on); no ECO or metal-change script
+outside the flow belongs to this build. The views are written by `make views`
+(and `make signoff`) into `build/flow/views/`, as listed under release 1.2,
+from route_18's final database: 121,184 instances of 136 masters, none
+outside the list. doc/integration.rst gives the figures of this build.
 
 ### Release 1.4
 
