@@ -178,7 +178,7 @@ more than 0.20 ns early gets balance cells, and a feed is kept only where it
 brings its groups' mean arrival at ss closer to the clock's mean on the
 routed parasitics, which hold none of the new wires. Hold paths under
 0.05 ns then get hold cells, and every new cell goes on a free site. On
-route_18 it fed nine groups of contexts 0 and 4 from their gated trees' tops
+route_18 it fed eight groups of contexts 0 and 4 from their gated trees' tops
 and took the ``core_clk`` port-register skew at ss from 0.768 ns to 0.369 ns
 (runs/route_18.rst). The groups of the ungated trees, reg_clk's near the
 register port among them, are left as built.

@@ -428,7 +428,7 @@ the edited database on those parasitics). route_18 is route_17's build up
 to the detailed route with the routed repair and later stages of commit
 22e4ebb: eco_14a, at 9436fc2, stopped before its first edit (the clock
 feed's procedures were not sourced); eco_14 is the routed repair's reading
-of its taken candidate ``7_eco_fix`` (three new feeds of nine far register
+of its taken candidate ``7_eco_fix`` (three new feeds of eight far register
 groups, two new route sessions); signoff_10 is the sign-off inside that
 ``make signoff``, which passed; release_6 is the release run on the same
 build (runs/route_18.rst, runs/signoff_10.rst).

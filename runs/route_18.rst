@@ -75,7 +75,7 @@ feed_probe2       as 1, with balance cells for a group over 0.20 ns early: 26
                   of 30 feeds kept, 18 reg_clk groups among them with two or
                   three delay cells each on one root buffer (``wire23957``),
                   hold at ff still -0.022 ns
-feed_probe3       gated trees only, near groups sharing a chain: 3 feeds (9
+feed_probe3       gated trees only, near groups sharing a chain: 3 feeds (8
                   groups), -0.299, +0.094 and -0.129 ns from the mean, setup
                   +0.261 ns, hold at ff +0.054 ns; the fourth rule (the
                   smallest balance cell for a rest over half its delay) came
