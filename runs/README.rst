@@ -239,6 +239,10 @@ eco_13       42148f8   routed      +0.257    --         +0.079    --        0   
                        repair
 signoff_9    78ea2c2   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
 signoff_9b   356c0f0   sign-off    +0.256    0.0        +0.072    --        0         1,149,464
+trace_17     (probe)   clock       --        --         --        --        --        --
+                       arrivals
+feed_probe0  (probe)   routed      --        --         --        --        --        --
+                       repair
 feed_probe1  (probe)   routed      +0.159    --         -0.022    --        --        --
                        repair
 feed_probe2  (probe)   routed      +0.261    --         -0.022    --        --        --
@@ -252,6 +256,9 @@ eco_14       22e4ebb   routed      +0.261    --         +0.079    --        0   
 signoff_10   22e4ebb   sign-off    +0.260    0.0        +0.072    --        0         1,149,491
 release_6    a9b00f4   release     +0.260    0.0        +0.072    --        0         1,149,491
                        run
+trace_18     (probe)   clock       --        --         --        --        --        --
+                       arrivals
+annot_1      (probe)   parasitics  --        --         --        --        --        --
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -420,6 +427,16 @@ in one new session), signoff_9 the sign-off inside that command (failed on
 the ``core_clk`` port-register skew at ss alone), and signoff_9b the same
 sign-off with that item on the pending list of 356c0f0 (runs/route_17.rst,
 runs/signoff_9.rst).
+
+trace_17 and trace_18 are OpenSTA sessions on route_17's and route_18's
+final databases with the ss view's SPEF, which read the clock arrival at
+every register and traced each far register group's clock path up its tree
+(runs/route_18.rst). feed_probe0 is three attempts at the first probe that
+stopped on errors in the rule's own code (a chain of one repeater, and a
+clock lookup before timing was updated) before it reported anything.
+annot_1 loaded the routed repair's saved database with the routed
+parasitics and found the seven new clock drivers unannotated, which is why
+the rule's judgement reads the new feeds early.
 
 feed_probe1 to feed_probe3 ran forms of the routed repair's clock feed on
 route_17's routed database with its extracted parasitics and placement

@@ -138,6 +138,13 @@ the routed repair and later stages of 22e4ebb.
 | static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_10 on route_18, 22e4ebb |
 | about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_17, 42148f8 |
 
+Closed: every row above but the cell count, all on route_18. Open, outside
+the targets: the clock feed's judgement does not see its new wires, and
+context 4's read-data registers came 0.09 ns later than before; the tree
+stage still builds the detouring chains and only the routed repair re-feeds
+them; reg_clk's groups keep their detours; and the flow items listed under
+"What is still open" above.
+
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
 
