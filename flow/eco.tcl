@@ -94,6 +94,23 @@ proc restore_reset_guides {} {
   puts "eco: $restored of [dict size $::saved_guides] reset nets get back their first guides"
 }
 
+# Runs a repair script at the top level with the clock trees left alone and
+# clock cells kept out of data paths; the clock nets are free again after it.
+proc with_trees_untouched {script} {
+  set clock_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend clock_nets $net
+    }
+  }
+  set_dont_use [get_lib_cells $::data_dont_use]
+  uplevel #0 $script
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # The classes in which a candidate is worse than the route it started from.
 # A count is worse when it grows. Setup or hold is worse when its slack falls
 # and ends below slack_guard (ns): a candidate that keeps the slack above it
@@ -272,23 +289,11 @@ if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
   # placed cell moves.
   set feed_hold_margin 0.05
   global_route -start_incremental
-  clock_grid_init
   free_sites_init
   set fed [clock_feed $report_dir/7_eco_clock_feed.rpt {routed_parasitics; read_sdc $::func_sdc}]
   if {[llength $fed]} {
     set before_hold [lmap inst [$block getInsts] {$inst getName}]
-    set clock_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend clock_nets $net
-      }
-    }
-    set_dont_use [get_lib_cells $data_dont_use]
-    hold_repair $feed_hold_margin
-    foreach net $clock_nets {
-      $net setDoNotTouch 0
-    }
+    with_trees_untouched {hold_repair $feed_hold_margin}
     set known [dict create]
     foreach name $before_hold { dict set known $name 1 }
     set hold_cells 0
@@ -403,23 +408,12 @@ if {$split_count + $repeat_count > 0} {
   read_sdc $func_sdc
 }
 # repair
-# The trees are left alone, and clock cells are not used as data repeaters.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend clock_nets $net
-  }
-}
-set_dont_use [get_lib_cells $data_dont_use]
-design_repair -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # Removing a buffer joins two routed nets, which stopped the incremental
 # global route (GRT-0703).
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
-
-hold_repair $hold_margin
-foreach net $clock_nets {
-  $net setDoNotTouch 0
+with_trees_untouched {
+  design_repair -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+  hold_repair $hold_margin
 }
 
 # Only new and resized cells are legalized, so that the routed cells around
