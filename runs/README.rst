@@ -259,6 +259,8 @@ release_6    a9b00f4   release     +0.260    0.0        +0.072    --        0   
 trace_18     (probe)   clock       --        --         --        --        --        --
                        arrivals
 annot_1      (probe)   parasitics  --        --         --        --        --        --
+eco_14r      bf43cc8   routed      +0.261    --         +0.079    --        0         --
+                       repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -436,7 +438,12 @@ stopped on errors in the rule's own code (a chain of one repeater, and a
 clock lookup before timing was updated) before it reported anything.
 annot_1 loaded the routed repair's saved database with the routed
 parasitics and found the seven new clock drivers unannotated, which is why
-the rule's judgement reads the new feeds early.
+the rule's judgement reads the new feeds early. eco_14r ran the routed
+repair of bf43cc8, whose eco.tcl only gathers two copies of the code that
+leaves the trees untouched into one procedure, on a copy of route_18's build
+(``openroad flow/eco.tcl``, 12 threads): the same clock feed report, verdict
+and summaries as eco_14, and slow-corner SPEF equal to eco_14's but for its
+date line.
 
 feed_probe1 to feed_probe3 ran forms of the routed repair's clock feed on
 route_17's routed database with its extracted parasitics and placement

@@ -120,6 +120,12 @@ net over the ratio. The verdict took the candidate:
 Stage times: eco 1,700 s (route_17's 944 s), finish 100 s, views 17 s and
 90 s a corner.
 
+eco_14r, the routed repair of bf43cc8 (one procedure in place of two copies
+of the code that leaves the trees untouched around a repair; no other
+change) run alone at 12 threads on a copy of this build, gave the same clock
+feed report, verdict and stage summaries, and a slow-corner SPEF equal to
+eco_14's but for its date line.
+
 The groups once routed
 ----------------------
 
