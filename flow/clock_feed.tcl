@@ -24,13 +24,15 @@
 # feed skips tree levels, so a group can come out early: a cluster more than
 # clock_feed_early ns ahead of its clock's register mean gets the clock tree
 # stage's balance cells ahead of its last repeaters. Each new feed is kept
-# only where, at the slow corner on the routed parasitics, it brings the
-# groups' mean arrival closer to their clock's register mean than it was;
-# else it is undone. The routed parasitics hold no wire of the new nets, and
-# the buffers that take a new load keep their routed wire without its new
-# branch, so the judgement sees the new cells but not the new wires: on
-# route_17 the three kept feeds read -0.13 to +0.09 ns there and +0.10 to
-# +0.57 ns once routed and extracted (runs/route_18.rst).
+# only where it brings the groups' mean arrival at the slow corner closer to
+# their clock's register mean. The routed parasitics hold no wire of the new
+# nets, and a buffer that takes a new load keeps its routed wire without the
+# new branch, so a feed is judged by its groups' offset on the routed
+# parasitics before the edit plus the change that the edit makes on
+# placement estimates, which hold the new wires as they hold the old. Once
+# the new feeds are routed and extracted, a cluster still more than
+# clock_feed_early ns from its clock's mean is trimmed, once
+# (clock_feed_trim), and routed again.
 #
 # The groups of the ungated trees are left as built and are listed in the
 # report with their detours. reg_clk's groups near the register port detour
@@ -380,16 +382,33 @@ proc cluster_registers {cluster} {
   return [concat {*}[lmap entry $cluster {dict get $entry registers}]]
 }
 
-# The whole rule: plans, feeds, judges on the parasitics that refresh (a
-# script that reads the routed files again after an edit) gives, and writes
-# its report. Returns the nets whose pins changed, whose wires must go.
-proc clock_feed {report refresh} {
-  set handle [open $report w]
-  set plan [clock_feed_plan]
+# The mean offset (ns) of each cluster's registers from its clock's mean.
+proc cluster_offsets {clusters means} {
+  return [lmap cluster $clusters {
+    expr {[feed_mean [dict get $cluster registers]] - [dict get $means [dict get $cluster clock]]}
+  }]
+}
+proc clock_means {} {
   set means [dict create]
   dict for {clock iterms} [clock_registers] {
     dict set means $clock [feed_mean $iterms]
   }
+  return $means
+}
+
+# The whole rule: plans, feeds, judges and writes its report. A new feed is
+# judged by the change that it makes on placement estimates, which cover the
+# new wires as they cover the old: each cluster's offset from its clock's
+# mean is read on the estimates before and after the edit, and the
+# difference is added to the offset that the routed parasitics gave before
+# it. refresh is a script that reads the routed files again once the edits
+# are done. The kept clusters go to records (a Tcl list of dicts), for the
+# trim after their route (clock_feed_trim). Returns the nets whose pins
+# changed, whose wires must go.
+proc clock_feed {report refresh records} {
+  set handle [open $report w]
+  set plan [clock_feed_plan]
+  set means [clock_means]
   puts $handle "far register groups: [llength $plan]; a group below a clock gate whose path detours more than $::clock_feed_detour um is fed anew"
   puts $handle "register means at the slow corner, routed parasitics: [join [lmap {clock mean} $means {format {%s %.3f ns} $clock $mean}] {, }]"
   puts $handle [format "%-16s %-8s %5s %9s %9s  %s" group clock regs "detour um" "offset ns" "feed"]
@@ -419,23 +438,36 @@ proc clock_feed {report refresh} {
   foreach cluster [feed_clusters $chosen] {
     set registers [cluster_registers $cluster]
     set clock [dict get [lindex $cluster 0] clock]
-    set name "clock_feed_$index"
-    lappend clusters [dict create name $name groups $cluster registers $registers clock $clock \
-      before [expr {[feed_mean $registers] - [dict get $means $clock]}] record [clock_feed_apply $cluster $name]]
+    lappend clusters [dict create name "clock_feed_$index" groups $cluster registers $registers clock $clock \
+      before [expr {[feed_mean $registers] - [dict get $means $clock]}]]
     incr index
   }
+  set handle_records [open $records w]
   if {![llength $clusters]} {
     puts $handle "no group to feed anew"
     close $handle
+    close $handle_records
     return {}
   }
-  uplevel #0 $refresh
+
+  # estimates before the edits
+  estimate_parasitics -placement
+  set estimate_means [clock_means]
+  set estimated [cluster_offsets $clusters $estimate_means]
+  set applied {}
+  foreach cluster $clusters estimate $estimated {
+    dict set cluster estimate $estimate
+    dict set cluster record [clock_feed_apply [dict get $cluster groups] [dict get $cluster name]]
+    lappend applied $cluster
+  }
+  set clusters $applied
+  estimate_parasitics -placement
   # A cluster that the new feed leaves more than clock_feed_early ns ahead of
   # its clock's mean gets delay cells.
   set delayed 0
   set retimed {}
-  foreach cluster $clusters {
-    set first [expr {[feed_mean [dict get $cluster registers]] - [dict get $means [dict get $cluster clock]]}]
+  foreach cluster $clusters estimate [cluster_offsets $clusters $estimate_means] {
+    set first [expr {[dict get $cluster before] + $estimate - [dict get $cluster estimate]}]
     dict set cluster first $first
     dict set cluster cells {}
     if {$first < -$::clock_feed_early} {
@@ -447,14 +479,15 @@ proc clock_feed {report refresh} {
     lappend retimed $cluster
   }
   if {$delayed} {
-    uplevel #0 $refresh
+    estimate_parasitics -placement
   }
   set changed {}
   set kept 0
+  puts $handle "offsets: routed parasitics before the edit, plus the change on placement estimates"
   puts $handle [format "%-16s %-8s %5s %9s %9s  %s" feed clock regs groups "offset ns" "new feed"]
-  foreach cluster $retimed {
-    set after [expr {[feed_mean [dict get $cluster registers]] - [dict get $means [dict get $cluster clock]]}]
+  foreach cluster $retimed estimate [cluster_offsets $retimed $estimate_means] {
     set before [dict get $cluster before]
+    set after [expr {$before + $estimate - [dict get $cluster estimate]}]
     set record [dict get $cluster record]
     lassign $record lasts old_nets insts nets length
     set groups [dict get $cluster groups]
@@ -470,15 +503,105 @@ proc clock_feed {report refresh} {
       incr kept
       lappend changed [$feed_net getName] {*}[lmap net $nets {$net getName}]
       lappend changed {*}[clock_feed_clear $groups $record]
+      set delays [lrange $insts end-[expr {[llength [dict get $cluster cells]] - 1}] end]
+      if {![llength [dict get $cluster cells]]} { set delays {} }
+      puts $handle_records [list [dict create name [dict get $cluster name] clock [dict get $cluster clock] \
+        lasts [lmap last $lasts {$last getName}] delays [lmap inst $delays {$inst getName}] \
+        before [format %.3f $before] judged [format %.3f $after]]]
       puts $handle "$line  $what, kept"
     } else {
       clock_feed_undo $record
       puts $handle "$line  $what, undone"
     }
   }
+  close $handle_records
   uplevel #0 $refresh
   puts $handle "$kept of [llength $retimed] new feeds kept"
   close $handle
+  set live {}
+  foreach name [lsort -unique $changed] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} { lappend live $net }
+  }
+  return $live
+}
+
+# Trim after the route
+# The routed repair's new session that extracts the routed feeds reads each
+# kept cluster's offset on its own extraction, with the new wires. A cluster
+# still more than clock_feed_early ns early gets more balance cells ahead of
+# its last repeaters; one more than that late loses balance cells that the
+# feed gave it, the largest first, while that brings it closer to the mean.
+# Returns the nets whose pins changed (none: nothing trimmed), and writes the
+# report.
+proc clock_feed_trim {records report} {
+  set handle [open $records]
+  set entries [split [string trim [read $handle]] \n]
+  close $handle
+  set out [open $report w]
+  if {![llength $entries]} {
+    puts $out "no feed to trim"
+    close $out
+    return {}
+  }
+  set means [clock_means]
+  puts $out "register means at the slow corner, this extraction: [join [lmap {clock mean} $means {format {%s %.3f ns} $clock $mean}] {, }]"
+  puts $out [format "%-16s %-8s %5s %9s %9s %9s  %s" feed clock regs "before" "judged" "routed" trim]
+  set changed {}
+  foreach entry $entries {
+    set entry [lindex $entry 0]
+    set lasts {}
+    foreach name [dict get $entry lasts] {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} { error "clock feed trim: no cell $name" }
+      lappend lasts $inst
+    }
+    set registers {}
+    foreach last $lasts {
+      lappend registers {*}[lmap sink [register_sinks [[$last findITerm X] getNet]] {lindex $sink 0}]
+    }
+    set offset [expr {[feed_mean $registers] - [dict get $means [dict get $entry clock]]}]
+    set line [format "%-16s %-8s %5d %+9.3f %+9.3f %+9.3f" [dict get $entry name] [dict get $entry clock] \
+      [llength $registers] [dict get $entry before] [dict get $entry judged] $offset]
+    set net [[[lindex $lasts 0] findITerm A] getNet]
+    if {$offset < -$::clock_feed_early} {
+      lassign [clock_feed_delay [list $lasts {} {} {} 0] "[dict get $entry name]_trim" [expr {-$offset}]] record cells
+      if {[llength $cells]} {
+        lappend changed [$net getName] {*}[lmap new [lindex $record 3] {$new getName}]
+        puts $out "$line  [join [lmap cell $cells {regsub {.*__} $cell {}}] " "] added"
+      } else {
+        puts $out "$line  none: under half the smallest balance cell"
+      }
+    } elseif {$offset > $::clock_feed_early && [llength [dict get $entry delays]]} {
+      set late $offset
+      set removed {}
+      set delays [lmap name [dict get $entry delays] {$::block findInst $name}]
+      foreach inst [lsort -command {apply {{a b} {
+          expr {[dict get $::balance_cells [[$b getMaster] getName]] > [dict get $::balance_cells [[$a getMaster] getName]] ? 1 : -1}
+        }}} $delays] {
+        set delay [dict get $::balance_cells [[$inst getMaster] getName]]
+        if {$delay >= 2 * $late} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          $iterm disconnect
+          $iterm connect $input
+        }
+        lappend changed [$input getName]
+        lappend removed [regsub {.*__} [[$inst getMaster] getName] {}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set late [expr {$late - $delay}]
+      }
+      puts $out "$line  [expr {[llength $removed] ? "[join $removed { }] removed" : "none: each balance cell over twice the lateness"}]"
+    } elseif {abs($offset) > $::clock_feed_early} {
+      puts $out "$line  none: late with no balance cell to remove"
+    } else {
+      puts $out "$line  within $::clock_feed_early ns"
+    }
+  }
+  close $out
   set live {}
   foreach name [lsort -unique $changed] {
     set net [$::block findNet $name]

@@ -17,110 +17,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/routing_resources.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# netlist and placement before repair
-array set placed {}
-foreach inst [$block getInsts] {
-  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc pin_list {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-array set pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins([$net getName]) [pin_list $net]
-}
-
-# Global-route guides of the reset nets, which the route from saved wires
-# clears (routed.tcl) and routes again although the repair did not touch
-# them. Left to the incremental global route, they were routed again round
-# long detours: in eco_8 the repair's 124 slew pins, against 2 before it,
-# were led by RESET_B pins at 3.3 ns. So a reset net whose pins did not
-# change gets back the guides that it was first routed with (eco_9: 6 RESET_B
-# pins left among 86, the rest on changed nets).
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ni $route_saved_clear_pins} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
-    }
-    dict set saved_guides [$net getName] $guides
-    break
-  }
-}
-
-# A net whose pins changed or moved loses its wires and is routed again.
-proc clear_changed_wires {} {
-  global placed pins
-  set rerouted 0
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![info exists pins($name)] || $pins($name) ne [pin_list $net]}]
-    foreach iterm [$net getITerms] {
-      if {$changed} break
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      set changed [expr {![info exists placed($inst_name)] ||
-        $placed($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "eco: [expr {[llength [$::block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
-}
-proc restore_reset_guides {} {
-  global pins
-  set restored 0
-  dict for {name guides} $::saved_guides {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || ![llength $guides] || $pins($name) ne [pin_list $net]} continue
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested term
-      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $new setIsConnectedToTerm $term
-    }
-    incr restored
-  }
-  puts "eco: $restored of [dict size $::saved_guides] reset nets get back their first guides"
-}
-
-# Runs a repair script at the top level with the clock trees left alone and
-# clock cells kept out of data paths; the clock nets are free again after it.
-proc with_trees_untouched {script} {
-  set clock_nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend clock_nets $net
-    }
-  }
-  set_dont_use [get_lib_cells $::data_dont_use]
-  uplevel #0 $script
-  foreach net $clock_nets {
-    $net setDoNotTouch 0
-  }
-}
+# netlist, placement and reset guides before repair (eco_procs.tcl)
+netlist_snapshot
+save_reset_guides
 
 # The classes in which a candidate is worse than the route it started from.
-# A count is worse when it grows. Setup or hold is worse when its slack falls
-# and ends below slack_guard (ns): a candidate that keeps the slack above it
-# still meets the class. The flow's extraction read route_13 within 1 ps of
-# sign-off (setup +0.099 against +0.098 ns, hold +0.058 against +0.058 ns),
-# so 20 ps is a wide guard.
+# A count is worse when it grows. Setup, hold or the port registers' margin
+# is worse when it falls and ends below slack_guard (ns): a candidate that
+# keeps it above the guard still meets the class. The flow's extraction read
+# route_13 within 1 ps of sign-off (setup +0.099 against +0.098 ns, hold
+# +0.058 against +0.058 ns), so 20 ps is a wide guard.
 set slack_guard 0.020
+set verdict_classes {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min
+  port_over min port_margin max}
 proc worse_classes {before after} {
   set worse {}
-  foreach {key sense} {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min} {
+  foreach {key sense} $::verdict_classes {
     set old [dict get $before $key]
     set new [dict get $after $key]
     if {($sense eq "max" && $new < $old && $new < $::slack_guard) || ($sense eq "min" && $new > $old)} {
@@ -130,18 +42,37 @@ proc worse_classes {before after} {
   return $worse
 }
 
+# The classes in which a candidate is better than the route: a count that
+# falls, a slack or margin that rises by more than a picosecond.
+proc better_classes {before after} {
+  set better {}
+  foreach {key sense} $::verdict_classes {
+    set old [dict get $before $key]
+    set new [dict get $after $key]
+    if {($sense eq "max" && $new > $old + 0.001) || ($sense eq "min" && $new < $old)} {
+      lappend better $key
+    }
+  }
+  return $better
+}
+
 # verdict
-# Each candidate is judged on its own extraction. The last one that leaves no
-# class worse than the route it started from is taken; if none, the finish
-# stage takes the route instead. With no candidate, the stage's database is
-# the route's.
+# Each candidate is judged on its own extraction. Of those that leave no
+# class worse than the route they started from, the one better in the most
+# classes is taken, the later one of a tie; if none, the finish stage takes
+# the route instead. With no candidate, the stage's database is the route's.
 proc finish_verdict {before candidates notes} {
   set chosen ""
+  set chosen_better -1
   set lines {}
   foreach {name figures} $candidates {
     set worse [worse_classes $before $figures]
-    lappend lines [format "%-14s %s" $name [expr {[llength $worse] ? "worse in [join $worse {, }]" : "no class worse"}]]
-    if {![llength $worse]} { set chosen $name }
+    set better [llength [better_classes $before $figures]]
+    lappend lines [format "%-14s %s" $name [expr {[llength $worse] ? "worse in [join $worse {, }]" : "no class worse, better in $better"}]]
+    if {![llength $worse] && $better >= $chosen_better} {
+      set chosen $name
+      set chosen_better $better
+    }
   }
   set handle [open $::report_dir/7_eco_verdict.rpt w]
   puts -nonewline $handle [format "%-18s %12s" class 6_route]
@@ -202,7 +133,7 @@ routed_parasitics
 read_sdc $func_sdc
 write_summary $report_dir/7_eco_before_func.summary.rpt "stage 6_route, mode func, extracted parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_before_func.electrical.rpt
-set before [routed_figures $report_dir/6_route.drc.rpt]
+set before [dict merge [routed_figures $report_dir/6_route.drc.rpt] [port_figures]]
 
 # clock leaves
 # The clock tree stage splits off registers far from their leaf's driver and
@@ -239,7 +170,10 @@ proc leaf_buffer {net} {
   return {}
 }
 
-set split_report [open $report_dir/7_eco_clock_split.rpt w]
+# ECO_MEND set: this session is the mending candidate alone (below), run by
+# the repair's own session, and leaves the repair's reports alone.
+set mend_alone [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
+set split_report [open $report_dir/[expr {$mend_alone ? "7_eco_mend_clock_split.rpt" : "7_eco_clock_split.rpt"}] w]
 puts $split_report [format "%-40s %6s %9s %7s  %s" net sinks "slew ns" groups fed]
 set split_count 0
 set split_nets {}
@@ -267,45 +201,38 @@ foreach net [$block getNets] {
 # (eco_route.tcl) routes it on the guides that it has, since routes after
 # diodes in the session that placed them did not settle (route_13) and a new
 # session did (route_14's parts 3 and 4). A session that leaves nets over the
-# ratio places their diodes for the next one, up to eco_fix_sessions
-# sessions; the last one, or the first with no net over the ratio, extracts
-# and times the candidate. route_14's last route part left 9 nets over the
-# ratio after its 42 diodes.
-set eco_fix_sessions 2
-if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
+# ratio places their diodes for the next one; the last session, or the first
+# with no net over the ratio, extracts and times the candidate. route_14's
+# last route part left 9 nets over the ratio after its 42 diodes. Where the
+# clock feed changed the trees, the first session that extracts also trims
+# the routed feeds (clock_feed_trim), once, and if it changed any, saves the
+# database for the next session in place of the candidate. So up to
+# eco_fix_sessions sessions run, each but the last placing diodes where its
+# route left nets over the ratio, and one at most trimming the feeds and
+# adding hold cells.
+set eco_fix_sessions 5
+if {$mend_alone || ([dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     && [dict get $before slew_pins] == 0 && [dict get $before capacitance_pins] == 0
-    && ![llength $split_nets]} {
+    && ![llength $split_nets])} {
   close $split_report
   set candidates {}
-  set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no timing repair run but the clock feed's hold cells"]
-  # Far register groups whose clock detours are fed anew (clock_feed.tcl).
-  # A group fed anew launches earlier, and a scan hop from it that has no
-  # data delay can then miss hold at ff: context 4's u_buffer.read_data to
-  # an engine's queue_data SCD pin read -22 ps on route_17's routed
-  # parasitics with that group fed anew and 0.12 ns early. So the hold paths
-  # under feed_hold_margin ns get hold cells, with the clock nets untouched;
-  # 0.05 ns clears the verdict's 0.02 ns guard with room for the new wires'
-  # extraction. The feed's cells and the hold cells go on free sites; no
-  # placed cell moves.
-  set feed_hold_margin 0.05
+  if {$mend_alone} {
+    set notes [list "7_eco_fix: the mending round alone, in a session of its own beside the timing repair (logs/eco_mend.log)"]
+  } else {
+    set notes [list "6_route meets setup, hold, slew and capacitance and has no clock leaf to split: no timing repair run but the clock feed's hold cells"]
+  }
+  # Far register groups whose clock detours are fed anew (clock_feed.tcl),
+  # with hold cells after them (feed_hold_margin, eco_procs.tcl). The feed's
+  # cells and the hold cells go on free sites; no placed cell moves.
   global_route -start_incremental
   free_sites_init
-  set fed [clock_feed $report_dir/7_eco_clock_feed.rpt {routed_parasitics; read_sdc $::func_sdc}]
+  set fed [clock_feed $report_dir/7_eco_clock_feed.rpt {routed_parasitics; read_sdc $::func_sdc} \
+    $build_dir/7_eco_clock_feed.records]
   if {[llength $fed]} {
-    set before_hold [lmap inst [$block getInsts] {$inst getName}]
-    with_trees_untouched {hold_repair $feed_hold_margin}
-    set known [dict create]
-    foreach name $before_hold { dict set known $name 1 }
-    set hold_cells 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $known [$inst getName]]} continue
-      lassign [inst_point $inst] x y
-      place_free $inst $x $y
-      incr hold_cells
-    }
+    set hold_cells [feed_hold_cells]
     check_placement -verbose
     clear_changed_wires
-    lappend notes "7_eco_fix: far register groups fed anew, $hold_cells hold cells (reports/7_eco_clock_feed.rpt)"
+    lappend notes "7_eco_fix: far register groups fed anew, $hold_cells hold cells (reports/7_eco_clock_feed.rpt, 7_eco_feed_trim.rpt)"
   }
   global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/7_eco_congestion.rpt
@@ -317,6 +244,7 @@ if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     }
     antenna_diodes $report_dir/7_eco_fix_0
     write_db $build_dir/7_eco_fix_0.odb
+    file delete -force $report_dir/7_eco_feed_trim.rpt
     for {set session 1} {$session <= $eco_fix_sessions} {incr session} {
       file delete -force $report_dir/7_eco_fix.figures
       set log $build_dir/logs/eco_fix_$session.log
@@ -334,6 +262,12 @@ if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
         break
       }
     }
+  }
+  if {$mend_alone} {
+    set handle [open $report_dir/7_eco_mend.candidates w]
+    puts $handle [list $candidates $notes]
+    close $handle
+    exit
   }
   finish_verdict $before $candidates $notes
   puts "eco: the route needs no timing repair (reports/7_eco_verdict.rpt)"
@@ -469,6 +403,22 @@ if {[dict get [lindex $candidates 1] antenna_nets] > 0} {
     puts "eco: the diode candidate stopped: $message"
     lappend stopped [format "%-14s %s" 7_eco_diodes "stopped: $message"]
   }
+}
+
+# The mending round, with the clock feed, is a further candidate, made from
+# the route in a session of its own (ECO_MEND): a repair whose reroute is
+# worse in some class then still leaves the route's antenna nets and far
+# register groups mended.
+file delete -force $report_dir/7_eco_mend.candidates
+if {[catch {exec env ECO_MEND=1 openroad -no_splash -exit flow/eco.tcl >& $build_dir/logs/eco_mend.log} message]
+    || ![file exists $report_dir/7_eco_mend.candidates]} {
+  lappend stopped [format "%-14s %s" 7_eco_fix "the mending session stopped (logs/eco_mend.log)"]
+} else {
+  set handle [open $report_dir/7_eco_mend.candidates]
+  lassign [string trim [read $handle]] mend_candidates mend_notes
+  close $handle
+  lappend candidates {*}$mend_candidates
+  lappend stopped {*}$mend_notes
 }
 
 finish_verdict $before $candidates $stopped

@@ -6,7 +6,7 @@ proc candidate {name drc_report} {
   write_db $::build_dir/$name.odb
   write_parasitics $name
   read_sdc $::func_sdc
-  set figures [routed_figures $drc_report]
+  set figures [dict merge [routed_figures $drc_report] [port_figures]]
   write_summary $::report_dir/${name}_func.summary.rpt "stage $name, mode func, extracted parasitics"
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $::report_dir/${name}_func.setup.rpt
@@ -35,4 +35,178 @@ proc violation_nets {drc_report} {
     }
   }
   return [lsort -unique $nets]
+}
+
+# port registers
+# The port budgets count from each clock's mean register arrival (the SDC's
+# at_mean_arrival), and sign-off holds every register on a port path within
+# a window of that mean at every corner: 0.5 ns for core_clk and 1.2 ns for
+# reg_clk, 3% of the period and at least 0.5 ns for a block with macros. The
+# repair reads the same on its own extraction at its two corners: port_over
+# counts the port registers outside their window at either corner, and
+# port_margin is the least room left inside a window (ns, below 0 where a
+# register is outside), so that the verdict sees a candidate that moves a
+# port register out. The port registers are the ends of the input ports'
+# fanout and the starts of the output ports' fanin, as in the tree stage,
+# with the functional constraints' case analysis.
+set port_windows [dict create core_clk 0.5 reg_clk 1.2]
+proc port_register_names {} {
+  if {![info exists ::port_register_set]} {
+    set ::port_register_set [dict create]
+    foreach pin [concat [get_pins -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] \
+        [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL"} { dict set ::port_register_set [$inst getName] 1 }
+    }
+  }
+  return $::port_register_set
+}
+proc port_figures {} {
+  set ports [port_register_names]
+  set over 0
+  set margin ""
+  foreach {clock window} $::port_windows {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![dict exists $ports [$inst getName]]} continue
+      set room $window
+      dict for {corner time} $corners {
+        set room [expr {min($room, $window - abs($time - [dict get $means $corner]) * 1e9)}]
+      }
+      if {$room < 0} { incr over }
+      if {$margin eq "" || $room < $margin} { set margin $room }
+    }
+  }
+  if {$margin eq ""} {
+    error "port figures: no port register with a clock arrival"
+  }
+  return [dict create port_over $over port_margin [format %.3f $margin]]
+}
+
+# netlist and placement
+# The routed repair and its sessions note each cell's master and place and
+# each net's pins when they start; a net whose pins changed or moved then
+# loses its wires and is routed again.
+proc pin_list {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+proc netlist_snapshot {} {
+  global placed pins
+  array unset placed
+  array unset pins
+  array set placed {}
+  array set pins {}
+  foreach inst [$::block getInsts] {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins([$net getName]) [pin_list $net]
+  }
+}
+proc clear_changed_wires {} {
+  global placed pins
+  set rerouted 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![info exists pins($name)] || $pins($name) ne [pin_list $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      set changed [expr {![info exists placed($inst_name)] ||
+        $placed($inst_name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: [expr {[llength [$::block getInsts]] - [array size placed]}] cells added, $rerouted nets to route again"
+}
+
+# Global-route guides of the reset nets, which the route from saved wires
+# clears (routed.tcl) and routes again although the repair did not touch
+# them. Left to the incremental global route, they were routed again round
+# long detours: in eco_8 the repair's 124 slew pins, against 2 before it,
+# were led by RESET_B pins at 3.3 ns. So a reset net whose pins did not
+# change gets back the guides that it was first routed with (eco_9: 6 RESET_B
+# pins left among 86, the rest on changed nets).
+proc save_reset_guides {} {
+  set ::saved_guides [dict create]
+  foreach net [$::block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ni $::route_saved_clear_pins} continue
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+      }
+      dict set ::saved_guides [$net getName] $guides
+      break
+    }
+  }
+}
+proc restore_reset_guides {} {
+  global pins
+  set restored 0
+  dict for {name guides} $::saved_guides {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || ![llength $guides] || $pins($name) ne [pin_list $net]} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested term
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "eco: $restored of [dict size $::saved_guides] reset nets get back their first guides"
+}
+
+# Runs a repair script at the top level with the clock trees left alone and
+# clock cells kept out of data paths; the clock nets are free again after it.
+proc with_trees_untouched {script} {
+  set clock_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend clock_nets $net
+    }
+  }
+  set_dont_use [get_lib_cells $::data_dont_use]
+  uplevel #0 $script
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+}
+
+# Hold cells after a change to the clock trees, on free sites.
+# A group fed anew launches earlier, and a scan hop from it that has no data
+# delay can then miss hold at ff: context 4's u_buffer.read_data to an
+# engine's queue_data SCD pin read -22 ps on route_17's routed parasitics
+# with that group fed anew and 0.12 ns early. So the hold paths under
+# feed_hold_margin ns get hold cells, with the clock nets untouched; 0.05 ns
+# clears the verdict's 0.02 ns guard with room for the new wires'
+# extraction. Each new cell goes on the free site nearest to where the
+# repair put it (clock_feed.tcl, after free_sites_init); no placed cell
+# moves. Returns the number of cells added.
+set feed_hold_margin 0.05
+proc feed_hold_cells {} {
+  set known [dict create]
+  foreach inst [$::block getInsts] { dict set known [$inst getName] 1 }
+  with_trees_untouched {hold_repair $::feed_hold_margin}
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $known [$inst getName]]} continue
+    lassign [inst_point $inst] x y
+    place_free $inst $x $y
+    incr added
+  }
+  return $added
 }
