@@ -175,13 +175,17 @@ than the direct distance from the top is fed from the deepest buffer of its
 path within that limit. Near groups with the same feed share one new chain
 of ``clkbuf_8`` repeaters at most 350 um apart, a cluster that comes out
 more than 0.20 ns early gets balance cells, and a feed is kept only where it
-brings its groups' mean arrival at ss closer to the clock's mean on the
-routed parasitics, which hold none of the new wires. Hold paths under
-0.05 ns then get hold cells, and every new cell goes on a free site. On
-route_18 it fed eight groups of contexts 0 and 4 from their gated trees' tops
-and took the ``core_clk`` port-register skew at ss from 0.768 ns to 0.369 ns
-(runs/route_18.rst). The groups of the ungated trees, reg_clk's near the
-register port among them, are left as built.
+brings its groups' mean arrival at ss closer to the clock's mean. The routed
+parasitics hold none of the new wires, so a feed is judged by its groups'
+offset on the routed parasitics before the edit plus the change that the
+edit makes on placement estimates. Hold paths under 0.05 ns then get hold
+cells, and every new cell goes on a free site. Once the new feeds are routed
+and extracted, the first session that extracts trims them once: a cluster
+still more than 0.20 ns early gets more balance cells, one as late loses the
+balance cells that the feed gave it, hold paths under 0.05 ns on that
+extraction get hold cells, and one more session routes the changes. The
+groups of the ungated trees, reg_clk's near the register port among them,
+are left as built.
 
 Hold repair in every stage drops the crossing's ``set_false_path -hold`` for
 the while, so that the crossing has hold in ``shift``, where it is timed as
@@ -271,14 +275,22 @@ round of diodes and are saved, and the next part routes them.
 The routed repair works only where the route misses. A route that meets
 setup, hold, slew and capacitance gets no timing repair, since the reroute of
 the repair's changed nets on new global-route guides detoured in every build
-so far (route_13: a 0.445 pF net and -6.467 ns). What such a route still misses, router
-violations or nets over the antenna ratio, is mended as one candidate: the
-nets that the router's report names lose their wires, the nets over the ratio
-get diodes beside their pins, and new sessions route them on the guides they
-have, up to two, each placing diodes on what its route left over the ratio
-for the next. The candidate is judged like the repair: it is rejected when a
-count grows, or when setup or hold slack falls and ends below 20 ps (the
-flow's extraction read route_13 within 1 ps of sign-off).
+so far (route_13: a 0.445 pF net and -6.467 ns). What such a route still
+misses, router violations or nets over the antenna ratio, is mended as one
+candidate together with the clock feed: the nets that the router's report
+names lose their wires, the nets over the ratio get diodes beside their
+pins, and new sessions route them on the guides they have, up to five, each
+but the last placing diodes on what its route left over the ratio for the
+next. A route that needs the timing repair gets the same mending round as a
+further candidate, made from the route in a session of its own, so that a
+repair that is rejected still leaves the route's antenna nets and far
+register groups mended. Each candidate is judged on its own extraction: it
+is rejected when a count grows (router violations, nets over the ratio,
+slew and capacitance pins, port registers outside their clock's window at
+ss or ff) or when setup slack, hold slack or the port registers' least room
+inside the window falls and ends below 20 ps (the flow's extraction read
+route_13 within 1 ps of sign-off). Of the candidates that are not rejected,
+the one better than the route in the most of those classes is taken.
 
 Cell list
 ---------
