@@ -261,6 +261,15 @@ trace_18     (probe)   clock       --        --         --        --        --  
 annot_1      (probe)   parasitics  --        --         --        --        --        --
 eco_14r      bf43cc8   routed      +0.261    --         +0.079    --        0         --
                        repair
+route_19     8078718   clock tree  +0.252    0.0        +0.078    --        --        --
+route_19     8078718   global      +0.394    0.0        +0.100    121       --        --
+                       route
+feed_test1   (probe)   routed      --        --         --        --        --        --
+                       repair
+feed_test2   (probe)   routed      --        --         --        --        --        --
+                       repair
+feed_test3   (probe)   routed      +0.216    --         +0.068    --        817       --
+                       repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -457,6 +466,20 @@ groups, two new route sessions); signoff_10 is the sign-off inside that
 ``make signoff``, which passed; release_6 is the release run on the same
 build (runs/route_18.rst, runs/signoff_10.rst).
 
+route_19 is ``make signoff`` at the default eight threads in a clean clone
+of 8078718 with an empty build folder on this host, the command that was
+reported to fail sign-off on that commit; its clone was moved forward to
+7cfdd45, which changes only the routed repair, during the first detailed
+route part. Its rows give the tree stage's and the global route's own
+summaries (placement estimates and global-route parasitics after repair).
+feed_test1 and feed_test2 ran 7cfdd45's clock feed, port figures, trim and
+hold step in an uncommitted harness on route_19's clock tree database with
+placement estimates standing in for the routed parasitics, at four threads.
+feed_test3 ran 7cfdd45's whole routed repair at six threads on route_19's
+first detailed route part as a stand-in for the route (its row: the stand-in's
+extracted figures); its first route session stopped on DRT-0206 before an
+extraction (runs/route_19.rst).
+
 Records
 -------
 
@@ -534,3 +557,6 @@ Records
   (eco_14a, eco_14), with the groups' arrivals before and after
 - signoff_10.rst: sign-off of route_18 (signoff_10) and release run 1.5
   (release_6), with the before-and-after table
+- route_19.rst: a clean build of 8078718 at the default thread count, and
+  the routed repair of 7cfdd45 tried on its databases (feed_test1,
+  feed_test2)

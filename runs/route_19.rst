@@ -1,0 +1,86 @@
+route_19: a clean build of 8078718 at the default thread count
+===============================================================
+
+route_19 is ``make signoff`` (the default ``FLOW_THREADS`` of 8) in a clean
+clone of commit 8078718 with an empty build folder on this host, started at
+16:37 (UTC) on 2026-12-26 as a single command: the same command as the run
+that was reported to fail sign-off on commit 8078718 with one net over the
+antenna ratio (``net16962`` on met3 at ``wire16969/A``, ratio 848.71
+against at most 400) and the ``core_clk`` port-register skew at ss
+(0.852 ns against 0.5, 61 of 3,165 port registers over, worst
+``g_context[0].u_context.prefetch[21]`` at 6.482 ns against a mean of
+5.629 ns). At 17:15, during the first detailed route part, the clone was
+moved forward to commit 7cfdd45, which changes only the routed repair's files
+(flow/eco.tcl, flow/eco_route.tcl, flow/eco_procs.tcl, flow/clock_feed.tcl),
+read by no stage before the routed repair; the make reads a stage's files
+when the stage starts, so its routed repair will be 7cfdd45's.
+
+The same files gave another netlist here: synthesis made 86,846 cells
+where route_17 (42148f8, on the earlier host) made 86,838, so the layout
+differs from synthesis on, not only by the thread count.
+
+Stage times and results
+-----------------------
+
+==========  ==========  ==========  ==================================================
+Stage       route_19 s  route_17 s  Result
+==========  ==========  ==========  ==================================================
+synthesis   107         76          86,846 cells
+floorplan   15          13          utilization 45.14% of the frozen core
+scan        9           --
+placement   244         273
+clock tree  565         374         58, then 13 of 3,165 port registers beyond the
+                                    window, worst +0.634 ns (estimates); setup
+                                    +0.252 ns, hold +0.078 ns
+route       1,108       605         after repair setup +0.394 ns, hold +0.100 ns,
+                                    121 overflows; diodes 3,283, 435 and 63
+droute_1    6,274       3,207       125,426 after the first pass, 817 after the last
+droute_2    1,630       1,087
+==========  ==========  ==========  ==================================================
+
+(further rows at the end of this record)
+
+The new routed repair, tried before the route ended
+----------------------------------------------------
+
+Two sessions of an uncommitted harness (feed_test1, feed_test2) ran the
+routed repair's new procedures on route_19's clock tree database, with
+placement estimates standing in for the routed parasitics, at four threads:
+
+- port figures: 26 port registers outside their clock's window at ss or ff,
+  least room -0.193 ns, before the feed;
+- the clock feed planned 38 far register groups and fed three clusters from
+  their gated trees' tops (context 4: groups 2 to 6, and 9; context 0:
+  groups 14 and 23 to 25), all kept; port figures after it: none outside,
+  least room +0.049 ns;
+- the trim read clusters 0 and 1 late (+0.370, +0.438 ns) with no balance
+  cell to remove, and cluster 2 within 0.20 ns (-0.036 ns); with the balance
+  cells' delays and the clock means altered by hand (feed_test2), its add
+  and remove paths each changed cluster 2 and left a legal placement, and
+  the hold step found no path under 0.05 ns.
+
+A third session (feed_test3, at six threads, beside the build) ran
+7cfdd45's whole routed repair (``openroad flow/eco.tcl``) on a stand-in for
+the detailed route: route_19's saved first detailed route part (817 router
+violations, 211 nets over the antenna ratio, before the diodes of parts 3
+and 4), extracted as the detailed route stage extracts. It read setup
++0.216 ns at ss, hold +0.068 ns at ff, and 9 port registers outside their
+window (least room -0.138 ns); it took the mending branch, fed two clusters
+and undid the third on the new judgement:
+
+::
+
+    clock_feed_0     core_clk    30 2,3,4,5,6    +0.288  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 616 um, 2 cells, +0.192 ns, kept
+    clock_feed_1     core_clk    19      9,10    +0.338  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 831 um, 3 cells, +0.551 ns, undone
+    clock_feed_2     core_clk    26 14,23,24,25    +0.477  from clkbuf_0_g_context\[0\].u_context.datapath_clk, 466 um, 2 cells, -0.076 ns, kept
+
+It found no hold path under 0.05 ns, placed 272 diodes for the 211 nets and
+cleared the wires of the 302 nets that the route's report names. Its first
+new route session restarted once on DRT-1231 (one pin without an access
+point) and then stopped on DRT-0206 (a connectivity error in the router's
+post-processing, at 59,754 violations) before any extraction, so the
+verdict read "not run" and the trim was not reached; the stage then stopped
+copying the stand-in's timing reports, which the stand-in had not written.
+A route session that stops leaves the routed repair without a candidate,
+and the finish stage then takes the detailed route as it is.
+

@@ -62,6 +62,27 @@ and `make signoff` ended `SIGNOFF TARGET PASS`, with every project check
 passing (scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
 clock-report). The release run on that build is release 1.5 (Releases).
 
+route_18 was made at `FLOW_THREADS=12` on an earlier host. The flow's
+results repeat only at a fixed thread count with the same tools, and a clean
+`make signoff` at the default of 8 threads lays the block out differently:
+route_19, such a build of 8078718 on this host, synthesized 86,846 cells
+where route_17 had 86,838 from the same files. A clean `make signoff` of
+8078718 was reported to fail sign-off on two items, which signoff/pending
+now lists with their figures: one net over the antenna ratio (`net16962` on
+met3 at `wire16969/A`, ratio 848.71 against at most 400) and the `core_clk`
+port-register skew at ss (0.852 ns against 0.5, 61 of 3,165 port registers
+over, worst `g_context[0].u_context.prefetch[21]`). Both are open at the
+default thread count. Commit 7cfdd45 changes the routed repair to mend
+them: a clock feed is judged with its new wires (the change on placement
+estimates added to the routed offset) and trimmed once it is routed, the
+port registers outside their window join the verdict's classes, the mending
+round gets up to five sessions, and a route that needs the timing repair
+gets the mending round as a further candidate. route_19's first of five
+detailed route parts took 6,274 s here (route_17's, at 12 threads, 3,207 s),
+so the build had not reached the routed repair when this was written, and
+the change has not been run on that routed layout or signed off
+(runs/route_19.rst).
+
 Closed on this build, by sign-off: setup and hold in both modes at every
 corner (setup +0.260 ns at ss, hold +0.072 ns at ff), slew and capacitance
 (worst slew 0.898 ns at ss against 1.0), clock slew (147.92 ps at tt against
@@ -79,9 +100,9 @@ that meets timing, feeds detouring far register groups anew and otherwise
 mends only what the route still misses, the same way (runs/route_14.rst,
 runs/route_16.rst, runs/route_18.rst).
 
-What is still open: the clock feed judges a new feed on the routed
-parasitics, which hold none of the new wires, so it read the three kept
-feeds 0.23 to 0.48 ns early, and context 4's read-data groups (21
+What is still open: the two sign-off items at the default thread count
+(above); on route_18, made with the routed repair of 22e4ebb, which judged
+a new feed on the routed parasitics alone, context 4's read-data groups (21
 registers, not port registers) came 0.09 ns later on average than before
 (+0.573 ns from the mean at ss); the tree stage still builds the
 far-register chains from their leaf's buffer, and only the routed repair
@@ -115,12 +136,13 @@ anew from the gated tree's top where their clock path detours (doc/plan.rst;
 runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst, runs/route_18.rst).
 
 Every target below is met on route_18 except the cell count, which is over
-by choice. route_18 is route_17's build (42148f8) to the detailed route with
+by choice; at the default thread count two sign-off items are missed (the
+rows say which). route_18 is route_17's build (42148f8) to the detailed route with
 the routed repair and later stages of 22e4ebb.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed); project checks all pass; release run `SIGNOFF PASS` (29 passed) | met | signoff_10 and release_6 on route_18, 22e4ebb (release at a9b00f4) |
+| sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed); project checks all pass; release run `SIGNOFF PASS` (29 passed). At the default 8 threads: reported `SIGNOFF FAIL` on antenna and `core_clk` port skew (8078718) | met at 12 threads; open at the default 8 (signoff/pending) | signoff_10 and release_6 on route_18, 22e4ebb (release at a9b00f4); the 8-thread run as reported |
 | throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_10, 22e4ebb |
 | OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
 | phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
@@ -131,16 +153,18 @@ the routed repair and later stages of 22e4ebb.
 | outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_10 and `final-floorplan` on route_18, 22e4ebb |
 | eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_18, 22e4ebb |
 | zero cells outside the list | 121,184 instances of 136 masters, none outside the list | met | compliance report of route_18, 22e4ebb |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_10 on route_18, 22e4ebb |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio. At the default 8 threads: one net over the ratio (`net16962`, 848.71 against 400 on met3) | met at 12 threads; antenna missed at the default 8 (signoff/pending) | signoff_10 on route_18, 22e4ebb; the 8-thread run of 8078718 as reported |
 | slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.898 ns at ss (`_105744_/B1`), no pin over | met | signoff_10 on route_18, 22e4ebb |
 | clock slew at most 150 ps at tt (sign-off limit) | 147.92 ps, none of 14,309 clock pins over | met | signoff_10 on route_18, 22e4ebb |
-| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.369 ns at ss, 0.223 ns at tt, 0.148 ns at ff, none of 3,162 port registers over; `reg_clk` 0.763 ns at ss (limit 1.2) | met | signoff_10 on route_18, 22e4ebb |
+| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.369 ns at ss, 0.223 ns at tt, 0.148 ns at ff, none of 3,162 port registers over; `reg_clk` 0.763 ns at ss (limit 1.2). At the default 8 threads: `core_clk` 0.852 ns at ss, 61 of 3,165 over | met at 12 threads; missed at the default 8 (signoff/pending) | signoff_10 on route_18, 22e4ebb; the 8-thread run of 8078718 as reported |
 | static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_10 on route_18, 22e4ebb |
 | about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_17, 42148f8 |
 
-Closed: every row above but the cell count, all on route_18. Open, outside
-the targets: the clock feed's judgement does not see its new wires, and
-context 4's read-data registers came 0.09 ns later than before; the tree
+Closed: every row above but the cell count, all on route_18 at 12 threads.
+Open: at the default of 8 threads, the antenna and `core_clk` port-skew
+items above (signoff/pending), with the routed repair of 7cfdd45 not yet
+run on that layout. Open, outside the targets: on route_18, context 4's
+read-data registers came 0.09 ns later than before; the tree
 stage still builds the detouring chains and only the routed repair re-feeds
 them; reg_clk's groups keep their detours; and the flow items listed under
 "What is still open" above.
@@ -294,6 +318,12 @@ and `FLOW_HOME` where they are installed.
 | `make floorplan-case`, `make lef-keepout-case`, `make timing-model-case`, `make scan-check-case`, `make xcheck-case` | each check run on a spoiled input, which it must fail (`floorplan-case` moves the east edge of the placed die) |
 | `make image`, `make image-placed` | the layout picture of the final database, and of the placed design |
 | `signoff run signoff/scm_top.toml --release --out build/signoff-release` | the release bars on the last build, after `make signoff` |
+
+The flow's results repeat only at a fixed thread count, `FLOW_THREADS`
+(default 8), with the same tools: the signed-off build route_18 was made at
+12 on an earlier host, and a clean build at 8 lays the block out
+differently (Status). On this host the first of the
+detailed route's five parts took 6,274 s at 8 threads (route_19).
 
 `build/` is never committed. Every result is rebuilt from the committed files.
 
