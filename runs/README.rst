@@ -270,6 +270,13 @@ feed_test2   (probe)   routed      --        --         --        --        --  
                        repair
 feed_test3   (probe)   routed      +0.216    --         +0.068    --        817       --
                        repair
+route_19     8078718   detailed    +0.373    0.0        +0.061    --        0         --
+                       route
+port_1       (probe)   parasitics  --        --         --        --        --        --
+eco_orig     8078718   routed      --        --         --        --        --        --
+                       repair
+eco_15       7cfdd45   routed      --        --         --        --        --        --
+                       repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -478,7 +485,14 @@ placement estimates standing in for the routed parasitics, at four threads.
 feed_test3 ran 7cfdd45's whole routed repair at six threads on route_19's
 first detailed route part as a stand-in for the route (its row: the stand-in's
 extracted figures); its first route session stopped on DRT-0206 before an
-extraction (runs/route_19.rst).
+extraction. route_19's detailed route row is that stage's own summary
+(which reads the SDC before its extraction). port_1 is an uncommitted
+OpenSTA probe of that route with 7cfdd45's port figures (16 port registers
+outside their window, worst ``core_clk`` port register +0.643 ns at ss).
+eco_orig is 8078718's routed repair run at six threads on a copy of that
+route, to read its clock feed (the cause of the reported skew); eco_15 is
+the routed repair of 7cfdd45 inside route_19's make, which had not reached
+its own extraction when this table was written (runs/route_19.rst).
 
 Records
 -------

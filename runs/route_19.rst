@@ -35,10 +35,17 @@ clock tree  565         374         58, then 13 of 3,165 port registers beyond t
 route       1,108       605         after repair setup +0.394 ns, hold +0.100 ns,
                                     121 overflows; diodes 3,283, 435 and 63
 droute_1    6,274       3,207       125,426 after the first pass, 817 after the last
-droute_2    1,630       1,087
+droute_2    1,630       1,087       270 after the last pass
+droute_3    2,456       1,534       0 after 24 passes; 216 nets over the antenna
+                                    ratio got 270 diodes
+droute_4    3,009       1,775       0 after 24 passes; 15 nets got 18 diodes
+droute      2,306       1,385       0 after 24 passes; 5 nets over the ratio;
+                                    setup +0.373 ns, hold +0.061 ns (the stage
+                                    reads the SDC before its extraction)
 ==========  ==========  ==========  ==================================================
 
-(further rows at the end of this record)
+The detailed route (about 4 h 20 min, 15,675 s) ended at 21:35; the routed
+repair started then.
 
 The new routed repair, tried before the route ended
 ----------------------------------------------------
@@ -84,3 +91,47 @@ copying the stand-in's timing reports, which the stand-in had not written.
 A route session that stops leaves the routed repair without a candidate,
 and the finish stage then takes the detailed route as it is.
 
+The detailed route's result
+---------------------------
+
+An OpenSTA probe (uncommitted, two threads) read route_19's detailed route
+with its extracted parasitics and 7cfdd45's port figures: 16 port registers
+outside their clock's window at ss or ff, least room -0.143 ns; at ss,
+``core_clk``'s worst port register ``g_context[0].u_context.prefetch[72]``
++0.643 ns from a mean of 5.748 ns, and ``reg_clk``'s worst
+``u_csr_bridge.bus_addr[8]`` -1.012 ns from 5.573 ns (window 1.2). The
+routed repair re-read setup +0.210 ns at ss and hold +0.061 ns at ff, no
+router violation, 5 nets over the antenna ratio and no clock leaf to split,
+so it took the mending branch.
+
+The cause of the reported skew
+------------------------------
+
+8078718's routed repair (eco_orig: ``openroad flow/eco.tcl`` of 8078718 at
+six threads on a copy of route_19's detailed route) judged its new feeds on
+the routed parasitics alone, which hold none of the new wires:
+
+::
+
+    clock_feed_0     core_clk    30 2,3,4,5,6    +0.292  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 616 um, 2 cells, -0.139 ns, kept
+    clock_feed_1     core_clk    19      9,10    +0.343  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 831 um, 3 cells, +0.032 ns, kept
+    clock_feed_2     core_clk    26 14,23,24,25    +0.481  from clkbuf_0_g_context\[0\].u_context.datapath_clk, 466 um, 2 cells, -0.225 ns, then clkdlybuf4s15_2 ahead: +0.190 ns, kept
+
+Context 0's prefetch cluster (``clock_feed_2``) read 0.225 ns early without
+its wires and got a 0.35 ns balance cell ahead of its last repeaters. On
+route_18 the same rule read kept feeds 0.23 to 0.48 ns earlier than they
+came out once routed; with that error the cluster's mean would come out
++0.42 to +0.67 ns late, its latest registers later still, against the
+reported worst port register ``prefetch[21]`` at +0.852 ns and the
+detailed route's own worst at +0.643 ns. The judgement does not depend on the thread count, so this is
+the feed that the reported run made, if its detailed route was route_19's.
+7cfdd45 judged the same clusters with the change on placement estimates:
+
+::
+
+    clock_feed_0     core_clk    30 2,3,4,5,6    +0.292  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 616 um, 2 cells, +0.196 ns, kept
+    clock_feed_1     core_clk    19      9,10    +0.343  from clkbuf_0_g_context\[4\].u_context.datapath_clk, 831 um, 3 cells, +0.557 ns, undone
+    clock_feed_2     core_clk    26 14,23,24,25    +0.481  from clkbuf_0_g_context\[0\].u_context.datapath_clk, 466 um, 2 cells, -0.072 ns, kept
+
+No balance cell went in, no hold path read under 0.05 ns, and the 5 nets
+over the antenna ratio got 11 diodes before the first new route session.

@@ -72,16 +72,23 @@ now lists with their figures: one net over the antenna ratio (`net16962` on
 met3 at `wire16969/A`, ratio 848.71 against at most 400) and the `core_clk`
 port-register skew at ss (0.852 ns against 0.5, 61 of 3,165 port registers
 over, worst `g_context[0].u_context.prefetch[21]`). Both are open at the
-default thread count. Commit 7cfdd45 changes the routed repair to mend
-them: a clock feed is judged with its new wires (the change on placement
-estimates added to the routed offset) and trimmed once it is routed, the
-port registers outside their window join the verdict's classes, the mending
-round gets up to five sessions, and a route that needs the timing repair
-gets the mending round as a further candidate. route_19's first of five
-detailed route parts took 6,274 s here (route_17's, at 12 threads, 3,207 s),
-so the build had not reached the routed repair when this was written, and
-the change has not been run on that routed layout or signed off
-(runs/route_19.rst).
+default thread count.
+
+On route_19's detailed route, 8078718's routed repair judged a new feed for
+context 0's prefetch cluster on the routed parasitics alone, which hold none
+of the new wires, read it 0.225 ns early and put a 0.35 ns balance cell
+ahead of it; the same rule read route_18's kept feeds 0.23 to 0.48 ns early,
+so that cluster comes out later than the detailed route left it (+0.643 ns
+at ss). Commit 7cfdd45 changes the routed repair: a clock feed is judged
+with its new wires (the change on placement estimates added to the routed
+offset; on route_19 it read that cluster at -0.072 ns and added no cell)
+and trimmed once it is routed, the port registers outside their window join
+the verdict's classes, the mending round gets up to five sessions, and a
+route that needs the timing repair gets the mending round as a further
+candidate. route_19's detailed route took 4 h 20 min here (15,675 s at 8
+threads); its routed repair with 7cfdd45 was in its first new route session
+when this was written, so the change has not yet been judged on its own
+extraction or signed off (runs/route_19.rst).
 
 Closed on this build, by sign-off: setup and hold in both modes at every
 corner (setup +0.260 ns at ss, hold +0.072 ns at ff), slew and capacitance
@@ -101,7 +108,10 @@ mends only what the route still misses, the same way (runs/route_14.rst,
 runs/route_16.rst, runs/route_18.rst).
 
 What is still open: the two sign-off items at the default thread count
-(above); on route_18, made with the routed repair of 22e4ebb, which judged
+(above), with 7cfdd45's routed repair not yet judged or signed off there; a
+new route session of the routed repair that stops (DRT-0206 on a stand-in
+route in feed_test3) leaves the repair without a candidate, and the finish
+stage then takes the detailed route as it is; on route_18, made with the routed repair of 22e4ebb, which judged
 a new feed on the routed parasitics alone, context 4's read-data groups (21
 registers, not port registers) came 0.09 ns later on average than before
 (+0.573 ns from the mean at ss); the tree stage still builds the
@@ -322,8 +332,10 @@ and `FLOW_HOME` where they are installed.
 The flow's results repeat only at a fixed thread count, `FLOW_THREADS`
 (default 8), with the same tools: the signed-off build route_18 was made at
 12 on an earlier host, and a clean build at 8 lays the block out
-differently (Status). On this host the first of the
-detailed route's five parts took 6,274 s at 8 threads (route_19).
+differently (Status). On this host the detailed route alone took 4 h
+20 min at 8 threads (route_19), and a whole `make signoff` takes longer than
+that by the stages before it (about 35 min), the routed repair and the
+sign-off.
 
 `build/` is never committed. Every result is rebuilt from the committed files.
 
