@@ -135,3 +135,15 @@ the feed that the reported run made, if its detailed route was route_19's.
 
 No balance cell went in, no hold path read under 0.05 ns, and the 5 nets
 over the antenna ratio got 11 diodes before the first new route session.
+State when this was written
+---------------------------
+
+At 22:04 the routed repair (eco_15) was in its first new route session:
+506 reset nets cleared, 9,556 violations after the first pass and 1,661
+after the second, then a restart on DRT-1231 (one pin without an access
+point, the wires of two nets removed). eco_orig, beside it at six threads,
+was in its first new route session too. Neither had reached an extraction,
+so 7cfdd45's trim, its verdict with the port figures, the finish stage and
+sign-off were not run on route_19, and the pending rows stand. The build
+folder is not committed; a later run takes route_19's detailed route only
+if its folder is still there, and otherwise starts again from synthesis.
