@@ -141,7 +141,11 @@ State when this was written
 At 22:04 the routed repair (eco_15) was in its first new route session:
 506 reset nets cleared, 9,556 violations after the first pass and 1,661
 after the second, then a restart on DRT-1231 (one pin without an access
-point, the wires of two nets removed). eco_orig, beside it at six threads,
+point, the wires of two nets removed). At 22:20 that session ended its 24
+passes with 1,265 router violations and 3 nets over the antenna ratio (7
+diodes placed for the next session): unlike route_18's sessions, the
+restarted route did not settle, and a candidate with violations left is
+rejected by the verdict. eco_orig, beside it at six threads,
 was in its first new route session too. Neither had reached an extraction,
 so 7cfdd45's trim, its verdict with the port figures, the finish stage and
 sign-off were not run on route_19, and the pending rows stand. The build
