@@ -86,9 +86,10 @@ and trimmed once it is routed, the port registers outside their window join
 the verdict's classes, the mending round gets up to five sessions, and a
 route that needs the timing repair gets the mending round as a further
 candidate. route_19's detailed route took 4 h 20 min here (15,675 s at 8
-threads); its routed repair with 7cfdd45 was in its first new route session
-when this was written, so the change has not yet been judged on its own
-extraction or signed off (runs/route_19.rst).
+threads); its routed repair with 7cfdd45 ended its first new route session with
+1,265 router violations after a DRT-1231 restart, and had not been judged
+on its own extraction or signed off when this was written
+(runs/route_19.rst).
 
 Closed on this build, by sign-off: setup and hold in both modes at every
 corner (setup +0.260 ns at ss, hold +0.072 ns at ff), slew and capacitance
