@@ -120,3 +120,16 @@ proc memory_clock_chain {iterm suffix} {
   $iterm connect $output
   return [list $length $count]
 }
+
+# The registers on port paths, by instance name, sorted: the ends of the
+# input ports' fanout and the starts of the output ports' fanin, under the
+# SDC's case analysis (the tree stage and the routed repair).
+proc port_register_names {} {
+  set names {}
+  foreach pin [concat [get_pins -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] \
+      [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { lappend names [$inst getName] }
+  }
+  return [lsort -unique $names]
+}

@@ -503,8 +503,8 @@ proc clock_feed {report refresh records} {
       incr kept
       lappend changed [$feed_net getName] {*}[lmap net $nets {$net getName}]
       lappend changed {*}[clock_feed_clear $groups $record]
-      set delays [lrange $insts end-[expr {[llength [dict get $cluster cells]] - 1}] end]
-      if {![llength [dict get $cluster cells]]} { set delays {} }
+      set count [llength [dict get $cluster cells]]
+      set delays [expr {$count ? [lrange $insts end-[expr {$count - 1}] end] : {}}]
       puts $handle_records [list [dict create name [dict get $cluster name] clock [dict get $cluster clock] \
         lasts [lmap last $lasts {$last getName}] delays [lmap inst $delays {$inst getName}] \
         before [format %.3f $before] judged [format %.3f $after]]]

@@ -349,15 +349,6 @@ set gate_late 0.20
 set port_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
 set port_delay [dict get $balance_cells $port_delay_cell]
 estimate_parasitics -placement
-proc port_register_names {} {
-  set names {}
-  foreach pin [concat [get_pins -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] \
-      [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL"} { lappend names [$inst getName] }
-  }
-  return [lsort -unique $names]
-}
 set port_names [port_register_names]
 # core_clk's registers, ungated and gated; the iterms stay valid through the
 # edits below.

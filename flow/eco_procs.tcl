@@ -46,23 +46,19 @@ proc violation_nets {drc_report} {
 # counts the port registers outside their window at either corner, and
 # port_margin is the least room left inside a window (ns, below 0 where a
 # register is outside), so that the verdict sees a candidate that moves a
-# port register out. The port registers are the ends of the input ports'
-# fanout and the starts of the output ports' fanin, as in the tree stage,
-# with the functional constraints' case analysis.
+# port register out. The port registers are the tree stage's
+# (port_register_names, clock_edits.tcl), read once under the functional
+# constraints' case analysis.
 set port_windows [dict create core_clk 0.5 reg_clk 1.2]
-proc port_register_names {} {
-  if {![info exists ::port_register_set]} {
-    set ::port_register_set [dict create]
-    foreach pin [concat [get_pins -quiet [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] \
-        [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL"} { dict set ::port_register_set [$inst getName] 1 }
-    }
+proc port_register_set {} {
+  if {![info exists ::port_register_cache]} {
+    set ::port_register_cache [dict create]
+    foreach name [port_register_names] { dict set ::port_register_cache $name 1 }
   }
-  return $::port_register_set
+  return $::port_register_cache
 }
 proc port_figures {} {
-  set ports [port_register_names]
+  set ports [port_register_set]
   set over 0
   set margin ""
   foreach {clock window} $::port_windows {
