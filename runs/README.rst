@@ -275,7 +275,13 @@ route_19     8078718   detailed    +0.373    0.0        +0.061    --        0   
 port_1       (probe)   parasitics  --        --         --        --        --        --
 eco_orig     8078718   routed      --        --         --        --        --        --
                        repair
-eco_15       7cfdd45   routed      --        --         --        --        --        --
+eco_15       7cfdd45   routed      --        --         --        --        1,265     --
+                       repair
+pending_1    (probe)   early       --        --         --        --        --        --
+                       sign-off
+pending_2    538e03c   early       --        --         --        --        --        --
+                       sign-off
+feed_test4   6f94fd8   routed      --        --         --        --        --        --
                        repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
@@ -492,7 +498,13 @@ outside their window, worst ``core_clk`` port register +0.643 ns at ss).
 eco_orig is 8078718's routed repair run at six threads on a copy of that
 route, to read its clock feed (the cause of the reported skew); eco_15 is
 the routed repair of 7cfdd45 inside route_19's make, which had not reached
-its own extraction when this table was written (runs/route_19.rst).
+its own extraction when this table was written; its DRC column is its first
+route session's count (runs/route_19.rst). pending_1 and pending_2 are
+``signoff run --early`` on the placed database of a CI clone, with a test
+row on the pending list and with 538e03c's list: both ended SIGNOFF PARTIAL
+with 4 passed, as without a list. feed_test4 reran feed_test1's harness at
+6f94fd8, whose port-register list is shared with the tree stage, to its
+first reading: the same port figures (26 outside, least room -0.193 ns).
 
 Records
 -------

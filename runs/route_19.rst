@@ -145,7 +145,8 @@ point, the wires of two nets removed). At 22:20 that session ended its 24
 passes with 1,265 router violations and 3 nets over the antenna ratio (7
 diodes placed for the next session): unlike route_18's sessions, the
 restarted route did not settle, and a candidate with violations left is
-rejected by the verdict. eco_orig, beside it at six threads,
+rejected by the verdict. Its second session started at 22:21 (505 reset
+nets cleared); eco_orig was still in its first session at 22:25. eco_orig, beside it at six threads,
 was in its first new route session too. Neither had reached an extraction,
 so 7cfdd45's trim, its verdict with the port figures, the finish stage and
 sign-off were not run on route_19, and the pending rows stand. The build
