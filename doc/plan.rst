@@ -280,8 +280,12 @@ misses, router violations or nets over the antenna ratio, is mended as one
 candidate together with the clock feed: the nets that the router's report
 names lose their wires, the nets over the ratio get diodes beside their
 pins, and new sessions route them on the guides they have, up to five, each
-but the last placing diodes on what its route left over the ratio for the
-next. A route that needs the timing repair gets the same mending round as a
+but the last placing diodes on what its route left over the ratio and
+unrouting the nets that its violations name, for the next. Only the first
+of them routes the reset nets again, as every route from saved wires does.
+A session whose route stops on a pin without an access point (DRT-1231)
+runs again from its saved database with the nets on that pin's cell
+unrouted, instead of going on from where the router stopped. A route that needs the timing repair gets the same mending round as a
 further candidate, made from the route in a session of its own, so that a
 repair that is rejected still leaves the route's antenna nets and far
 register groups mended. Each candidate is judged on its own extraction: it

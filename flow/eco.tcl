@@ -200,17 +200,22 @@ foreach net [$block getNets] {
 # beside their pins (no cell moved), and the database is saved; a new session
 # (eco_route.tcl) routes it on the guides that it has, since routes after
 # diodes in the session that placed them did not settle (route_13) and a new
-# session did (route_14's parts 3 and 4). A session that leaves nets over the
-# ratio places their diodes for the next one; the last session, or the first
-# with no net over the ratio, extracts and times the candidate. route_14's
-# last route part left 9 nets over the ratio after its 42 diodes. Where the
-# clock feed changed the trees, the first session that extracts also trims
-# the routed feeds (clock_feed_trim), once, and if it changed any, saves the
-# database for the next session in place of the candidate. So up to
-# eco_fix_sessions sessions run, each but the last placing diodes where its
-# route left nets over the ratio, and one at most trimming the feeds and
-# adding hold cells.
+# session did (route_14's parts 3 and 4). A session whose route leaves nets
+# over the ratio or router violations places diodes on those nets and
+# unroutes the nets that its violations name, for the next one; the last
+# session, or the first that leaves neither, extracts and times the
+# candidate. route_14's last route part left 9 nets over the ratio after its
+# 42 diodes. Where the clock feed changed the trees, the first session that
+# extracts also trims the routed feeds (clock_feed_trim), once, and if it
+# changed any, saves the database for the next session in place of the
+# candidate. So up to
+# eco_fix_sessions sessions run, each but the last placing diodes and
+# unrouting nets where its route left work, and one at most trimming the
+# feeds and adding hold cells.
 set eco_fix_sessions 5
+# A session whose route stops on DRT-1231 runs again from its saved database,
+# with the nets on the named cells unrouted, up to this many attempts.
+set eco_access_attempts 8
 if {$mend_alone || ([dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
     && [dict get $before slew_pins] == 0 && [dict get $before capacitance_pins] == 0
     && ![llength $split_nets])} {
@@ -245,14 +250,28 @@ if {$mend_alone || ([dict get $before setup_wns] >= 0 && [dict get $before hold_
     antenna_diodes $report_dir/7_eco_fix_0
     write_db $build_dir/7_eco_fix_0.odb
     file delete -force $report_dir/7_eco_feed_trim.rpt
+    set halted 0
     for {set session 1} {$session <= $eco_fix_sessions} {incr session} {
-      file delete -force $report_dir/7_eco_fix.figures
+      file delete -force $report_dir/7_eco_fix.figures $build_dir/7_eco_fix_$session.access
       set log $build_dir/logs/eco_fix_$session.log
-      if {[catch {exec env ECO_SESSION=$session ECO_LAST=[expr {$session == $eco_fix_sessions}] \
-                    openroad -no_splash -exit flow/eco_route.tcl >& $log} message]} {
-        lappend notes [format "%-14s %s" 7_eco_fix "stopped in session $session (logs/eco_fix_$session.log)"]
-        break
+      for {set attempt 1} {1} {incr attempt} {
+        file delete -force $build_dir/7_eco_fix_$session.again
+        if {[catch {exec env ECO_SESSION=$session ECO_LAST=[expr {$session == $eco_fix_sessions}] \
+                      openroad -no_splash -exit flow/eco_route.tcl >& $log} message]} {
+          lappend notes [format "%-14s %s" 7_eco_fix "stopped in session $session (logs/eco_fix_$session.log)"]
+          set halted 1
+          break
+        }
+        if {![file exists $build_dir/7_eco_fix_$session.again]} break
+        # A route stopped on DRT-1231 (eco_route.tcl): the session runs again.
+        file rename -force $log $build_dir/logs/eco_fix_${session}_attempt_$attempt.log
+        if {$attempt == $eco_access_attempts} {
+          lappend notes [format "%-14s %s" 7_eco_fix "session $session stopped on DRT-1231 in each of $attempt attempts (logs/eco_fix_${session}_attempt_*.log)"]
+          set halted 1
+          break
+        }
       }
+      if {$halted} break
       if {[file exists $report_dir/7_eco_fix.figures]} {
         set handle [open $report_dir/7_eco_fix.figures]
         set figures [string trim [read $handle]]

@@ -1,12 +1,21 @@
 # One new session of the routed repair's mending round (eco.tcl): it routes
-# the database that the session before saved, and then either places diodes
-# on the nets still over the antenna ratio and saves the database for the
-# next session, or, with no such net or as the last session (ECO_LAST),
-# extracts and times the result as the candidate 7_eco_fix. The first
-# session that extracts trims the clock feed's routed clusters
+# the database that the session before saved, and then, unless it is the
+# last session (ECO_LAST), saves the database for the next session when the
+# route left work: the nets that the router's report names lose their wires,
+# and the nets over the antenna ratio get diodes. A session whose route
+# leaves neither extracts and times the result as the candidate 7_eco_fix.
+# The first session that extracts trims the clock feed's routed clusters
 # (clock_feed_trim), and gives hold cells to what then reads under the hold
 # margin on this extraction; if either changed the netlist, the database is
 # saved for the next session instead of the candidate.
+#
+# A route that stops on DRT-1231 (a pin without an access point) is not
+# taken up again in the same session: the router's state at the stop is
+# left out, the pins' cells are added to 7_eco_fix_SESSION.access and the
+# session ends with the marker 7_eco_fix_SESSION.again, so that eco.tcl runs
+# it once more from the same saved database, with the wires of every net on
+# those cells removed before its route.
+package require struct::set
 source flow/config.tcl
 set session $::env(ECO_SESSION)
 set start_db $build_dir/7_eco_fix_[expr {$session - 1}].odb
@@ -27,12 +36,70 @@ source flow/routing_resources.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set prefix $report_dir/7_eco_fix_$session
-detailed_route_saved eco_fix_$session [route_args $prefix $route_end_iteration]
+# Pins on which an earlier attempt of this session stopped (DRT-1231): the
+# nets on their cells lose their wires before the route.
+set access_file $build_dir/7_eco_fix_$session.access
+set access_pins {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_pins [lsort -unique [string trim [read $handle]]]
+  close $handle
+  set nets {}
+  foreach pin $access_pins {
+    if {![regexp {^(.*)/[^/]+$} $pin -> inst_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
+      error "a pin named in $access_file is not in the database: $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+  }
+  puts "eco: session $session: wires of [clear_wires $nets] nets on the cells of [llength $access_pins] pins without an access point in an earlier attempt removed"
+}
+# The first session routes the reset nets again, as every route from saved
+# wires does (detailed_route_saved, routed.tcl). A later session leaves them
+# as the session before routed them, since each new route of the reset nets
+# can leave some of them over the antenna ratio, unless an earlier attempt
+# of this session stopped on a reset pin.
+set reset_stop 0
+foreach pin $access_pins {
+  if {[lindex [split $pin /] end] in $route_saved_clear_pins} { set reset_stop 1 }
+}
+if {$session > 1 && !$reset_stop} {
+  set route_saved_cleared 1
+}
+set route_access_attempts 0
+if {[catch {detailed_route_saved eco_fix_$session [route_args $prefix $route_end_iteration]} message]} {
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set handle [open $build_dir/logs/eco_fix_$session.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set stopped_pins {}
+  foreach {line pin} $pins {
+    if {![regexp {^(.*)/[^/]+$} $pin -> inst_name] || [$block findInst $inst_name] eq "NULL"} {
+      error "DRT-1231 on a pin that cannot be found: $pin"
+    }
+    lappend stopped_pins $pin
+  }
+  if {![llength [struct::set difference $stopped_pins $access_pins]]} {
+    error "DRT-1231 without a new pin in logs/eco_fix_$session.log"
+  }
+  set handle [open $access_file w]
+  puts $handle [lsort -unique [concat $access_pins $stopped_pins]]
+  close $handle
+  close [open $build_dir/7_eco_fix_$session.again w]
+  puts "eco: session $session: DRT-1231 on [join [lsort -unique $stopped_pins] {, }]; the session runs again from its saved database"
+  exit
+}
 set left [routed_violations $prefix.drc.rpt]
 set nets [check_antennas -report_file $prefix.antennas.rpt]
 puts "eco: session $session: [expr {$route_end_iteration + 1}] passes at most left $left violations, $nets nets over the antenna ratio"
-if {$nets > 0 && !$::env(ECO_LAST)} {
+if {($left > 0 || $nets > 0) && !$::env(ECO_LAST)} {
   antenna_diodes $prefix
+  if {$left > 0} {
+    puts "eco: session $session: wires of [clear_wires [violation_nets $prefix.drc.rpt]] nets named in the $left violations removed"
+  }
   write_db $build_dir/7_eco_fix_$session.odb
   exit
 }
