@@ -283,6 +283,11 @@ pending_2    538e03c   early       --        --         --        --        --  
                        sign-off
 feed_test4   6f94fd8   routed      --        --         --        --        --        --
                        repair
+route_20     eed9510   clock tree  --        --         +0.078    --        --        --
+route_20     eed9510   global      --        --         +0.100    --        --        --
+                       route
+eco_e1       05f2e15   routed      --        --         --        --        29        --
+                       repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -506,6 +511,15 @@ with 4 passed, as without a list. feed_test4 reran feed_test1's harness at
 6f94fd8, whose port-register list is shared with the tree stage, to its
 first reading: the same port figures (26 outside, least room -0.193 ns).
 
+route_20 is ``make signoff`` at the default eight threads in a clean clone
+of eed9510 on route_19's host; its synthesis, floorplan and scan databases
+equal route_19's byte for byte, and its placement and tree databases do
+not (a few repair buffers in other orientations). The host was shut down
+during its detailed route. eco_e1 ran 05f2e15's routed repair at eight
+threads on a copy of route_19's detailed route; its DRC column is the last
+count read in its second route session when the host was shut down
+(runs/route_20.rst).
+
 Records
 -------
 
@@ -586,3 +600,5 @@ Records
 - route_19.rst: a clean build of 8078718 at the default thread count, and
   the routed repair of 7cfdd45 tried on its databases (feed_test1,
   feed_test2)
+- route_20.rst: a second clean build at eight threads (route_20), against
+  route_19, and the mending sessions of 05f2e15 on route_19's route (eco_e1)
