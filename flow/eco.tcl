@@ -233,16 +233,20 @@ if {$mend_alone || ([dict get $before setup_wns] >= 0 && [dict get $before hold_
   free_sites_init
   set fed [clock_feed $report_dir/7_eco_clock_feed.rpt {routed_parasitics; read_sdc $::func_sdc} \
     $build_dir/7_eco_clock_feed.records]
-  if {[llength $fed]} {
+  # Port registers that the route leaves late are moved a tree level up
+  # (port_register_lift, eco_procs.tcl), here and once more on the first
+  # extraction of the mending round (eco_route.tcl).
+  set lifted [port_register_lift $report_dir/7_eco_port_lift.rpt {routed_parasitics; read_sdc $::func_sdc}]
+  if {[llength $fed] || [llength $lifted]} {
     set hold_cells [feed_hold_cells]
     check_placement -verbose
     clear_changed_wires
-    lappend notes "7_eco_fix: far register groups fed anew, $hold_cells hold cells (reports/7_eco_clock_feed.rpt, 7_eco_feed_trim.rpt)"
+    lappend notes "7_eco_fix: far register groups fed anew, [llength $lifted] late port registers moved up, $hold_cells hold cells (reports/7_eco_clock_feed.rpt, 7_eco_port_lift.rpt, 7_eco_feed_trim.rpt)"
   }
   global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/7_eco_congestion.rpt
   restore_reset_guides
-  if {[dict get $before drc] > 0 || [dict get $before antenna_nets] > 0 || [llength $fed]} {
+  if {[dict get $before drc] > 0 || [dict get $before antenna_nets] > 0 || [llength $fed] || [llength $lifted]} {
     if {[dict get $before drc] > 0} {
       set cleared [clear_wires [violation_nets $report_dir/6_route.drc.rpt]]
       lappend notes "7_eco_fix: wires of $cleared nets named in the route's [dict get $before drc] violations removed"

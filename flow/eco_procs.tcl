@@ -206,3 +206,106 @@ proc feed_hold_cells {} {
   }
   return $added
 }
+
+# Late port registers
+# A port register left more than its window less slack_guard from its
+# clock's mean at some corner, late, is moved from its leaf net to the net
+# that feeds the leaf's buffer: one tree level up, about one clkbuf_16 stage
+# (0.3 to 0.4 ns at ss) earlier. The move is judged as the clock feed is
+# (clock_feed.tcl): the register's offsets on the parasitics read before it
+# plus the change that the move makes on placement estimates at each corner;
+# it is undone unless that leaves the register more room in its window. A
+# register whose leaf is not driven by a one-input buffer, or that is early,
+# is listed and left to the verdict. refresh is a script that reads the
+# parasitics again once the moves are done. Returns the names of the
+# registers moved.
+proc port_offsets {} {
+  set ports [port_register_set]
+  set offsets [dict create]
+  foreach {clock window} $::port_windows {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![dict exists $ports [$inst getName]]} continue
+      dict for {corner time} $corners {
+        dict set offsets [$inst getName] $corner [expr {($time - [dict get $means $corner]) * 1e9}]
+      }
+      dict set offsets [$inst getName] window $window
+    }
+  }
+  return $offsets
+}
+proc port_room {window corners} {
+  set room $window
+  dict for {corner offset} $corners {
+    set room [expr {min($room, $window - abs($offset))}]
+  }
+  return $room
+}
+proc port_register_lift {report refresh} {
+  set handle [open $report w]
+  puts $handle "port registers more than their window less $::slack_guard ns from their clock's mean, late: moved one tree level up"
+  puts $handle [format "%-64s %8s %8s  %s" register "room ns" "new ns" "move"]
+  set routed [port_offsets]
+  set moves {}
+  dict for {name entry} $routed {
+    set window [dict get $entry window]
+    set corners [dict remove $entry window]
+    set room [port_room $window $corners]
+    if {$room >= $::slack_guard} continue
+    set line [format "%-64s %+8.3f" $name $room]
+    if {[tcl::mathfunc::min {*}[dict values $corners]] <= 0} {
+      puts $handle [format "%s %8s  none: early" $line --]
+      continue
+    }
+    set iterm [[$::block findInst $name] findITerm CLK]
+    set leaf [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set driver ""
+    if {$leaf ne "NULL"} {
+      foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+    }
+    if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]
+        || [[$driver findITerm A] getNet] eq "NULL"} {
+      puts $handle [format "%s %8s  none: the leaf is not driven by a one-input buffer" $line --]
+      continue
+    }
+    lappend moves [dict create name $name iterm $iterm leaf $leaf feed [[$driver findITerm A] getNet] \
+      window $window corners $corners room $room driver [$driver getName] line $line]
+  }
+  set moved {}
+  if {[llength $moves]} {
+    estimate_parasitics -placement
+    set before [port_offsets]
+    foreach move $moves {
+      set iterm [dict get $move iterm]
+      $iterm disconnect
+      $iterm connect [dict get $move feed]
+    }
+    estimate_parasitics -placement
+    set after [port_offsets]
+    foreach move $moves {
+      set name [dict get $move name]
+      set corners [dict map {corner offset} [dict get $move corners] {
+        expr {$offset + [dict get $after $name $corner] - [dict get $before $name $corner]}
+      }]
+      set room [port_room [dict get $move window] $corners]
+      set what [format "%s %+8.3f  from %s to the net ahead of %s" [dict get $move line] $room \
+        [[dict get $move leaf] getName] [dict get $move driver]]
+      if {$room > [dict get $move room]} {
+        lappend moved $name
+        puts $handle "$what, kept"
+      } else {
+        set iterm [dict get $move iterm]
+        $iterm disconnect
+        $iterm connect [dict get $move leaf]
+        puts $handle "$what, undone"
+      }
+    }
+    uplevel #0 $refresh
+  }
+  puts $handle "[llength $moved] of [llength $moves] moves kept"
+  close $handle
+  return $moved
+}

@@ -112,22 +112,32 @@ if {!$::env(ECO_LAST) && ![file exists $trim_report]} {
   save_reset_guides
   global_route -start_incremental
   free_sites_init
+  # Port registers still late on this extraction are moved a tree level up
+  # first, on its parasitics (port_register_lift, eco_procs.tcl).
+  set lifted [port_register_lift $report_dir/7_eco_fix_port_lift.rpt [list apply {{} {
+    estimate_parasitics -placement
+    foreach scene {slow fast} {
+      read_spef -corner $scene $::build_dir/7_eco_fix_$scene.spef
+    }
+    read_sdc $::func_sdc
+  }}]]
   set trimmed [clock_feed_trim $build_dir/7_eco_clock_feed.records $trim_report]
   set hold_cells 0
-  if {[llength $trimmed] || [dict get $figures hold_wns] < $feed_hold_margin} {
+  if {[llength $trimmed] || [llength $lifted] || [dict get $figures hold_wns] < $feed_hold_margin} {
     set hold_cells [feed_hold_cells]
   }
   set handle [open $trim_report a]
+  puts $handle "late port registers moved up: [llength $lifted] (reports/7_eco_fix_port_lift.rpt)"
   puts $handle "hold cells after the trim: $hold_cells (hold at ff before it [dict get $figures hold_wns] ns)"
   close $handle
-  if {[llength $trimmed] || $hold_cells} {
+  if {[llength $trimmed] || [llength $lifted] || $hold_cells} {
     check_placement -verbose
     clear_changed_wires
     global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
       -congestion_report_file $report_dir/7_eco_trim_congestion.rpt
     restore_reset_guides
     write_db $build_dir/7_eco_fix_$session.odb
-    puts "eco: session $session: [llength $trimmed] clock nets trimmed, $hold_cells hold cells, routed in the next session"
+    puts "eco: session $session: [llength $trimmed] clock nets trimmed, [llength $lifted] port registers moved up, $hold_cells hold cells, routed in the next session"
     exit
   }
 }
