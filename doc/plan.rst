@@ -187,6 +187,16 @@ extraction get hold cells, and one more session routes the changes. The
 groups of the ungated trees, reg_clk's near the register port among them,
 are left as built.
 
+A port register that the route leaves late, with less than 20 ps of its
+window to spare at ss or ff, is moved from its leaf net to the net ahead of
+the leaf's buffer, one tree level (about 0.3 to 0.4 ns at ss) earlier. The
+move is judged as a feed is, by the register's routed offset plus the change
+on placement estimates, and is undone unless it leaves the register more
+room. It is made before the mending round, with the feed, and once more on
+the round's first extraction, whose session then saves the database for
+the next. An early port register, or one whose leaf is not driven by a
+buffer, is listed and left to the verdict.
+
 Hold repair in every stage drops the crossing's ``set_false_path -hold`` for
 the while, so that the crossing has hold in ``shift``, where it is timed as
 one clock.
