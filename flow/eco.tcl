@@ -23,11 +23,8 @@ save_reset_guides
 
 # The classes in which a candidate is worse than the route it started from.
 # A count is worse when it grows. Setup, hold or the port registers' margin
-# is worse when it falls and ends below slack_guard (ns): a candidate that
-# keeps it above the guard still meets the class. The flow's extraction read
-# route_13 within 1 ps of sign-off (setup +0.099 against +0.098 ns, hold
-# +0.058 against +0.058 ns), so 20 ps is a wide guard.
-set slack_guard 0.020
+# is worse when it falls and ends below slack_guard (eco_procs.tcl): a
+# candidate that keeps it above the guard still meets the class.
 set verdict_classes {setup_wns max hold_wns max slew_pins min capacitance_pins min antenna_nets min drc min
   port_over min port_margin max}
 proc worse_classes {before after} {

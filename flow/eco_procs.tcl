@@ -1,5 +1,11 @@
 # Procedures of the routed repair shared by its sessions (eco.tcl, eco_route.tcl)
 
+# The guard (ns) on a slack or on the port registers' room in their window,
+# for the verdict and the port-register move. The flow's extraction read
+# route_13 within 1 ps of sign-off (setup +0.099 against +0.098 ns, hold
+# +0.058 against +0.058 ns), so 20 ps is a wide guard.
+set slack_guard 0.020
+
 # candidates
 # Each candidate is written, extracted and timed on its own parasitics.
 proc candidate {name drc_report} {
