@@ -288,6 +288,22 @@ route_20     eed9510   global      --        --         +0.100    --        --  
                        route
 eco_e1       05f2e15   routed      --        --         --        --        29        --
                        repair
+route_21     05f2e15   clock tree  +0.252    0.0        +0.078    --        --        --
+route_21     05f2e15   global      +0.394    0.0        +0.100    --        --        --
+                       route
+route_21     05f2e15   detailed    +0.215    --         +0.063    --        0         --
+                       route
+route_21     05f2e15   routed      +0.216    --         +0.058    --        0         --
+                       repair
+signoff_11   05f2e15   sign-off    +0.211    0.0        +0.057    --        0         1,151,220
+port_2       (probe)   routed      --        --         --        --        --        --
+                       repair
+lift_test    (probe)   routed      --        --         --        --        --        --
+                       repair
+route_21b    9144153   routed      --        --         --        --        --        --
+                       repair
+trim_test    (probe)   routed      --        --         --        --        --        --
+                       repair
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -520,6 +536,23 @@ threads on a copy of route_19's detailed route; its DRC column is the last
 count read in its second route session when the host was shut down
 (runs/route_20.rst).
 
+route_21 is ``make signoff`` at the default eight threads in a clean clone
+of 05f2e15 with an empty build folder; its detailed route and routed repair
+rows are the routed repair's own readings on their extractions (the route
+before the repair, the accepted mending candidate), and signoff_11 is its
+own sign-off, which ended SIGNOFF FAIL on one port register 24 ps outside
+``core_clk``'s window and on the antenna row of its pending list, under
+which nothing failed. port_2 is an uncommitted OpenSTA probe of that
+candidate and of the route with the port figures per register. lift_test
+is an uncommitted harness that ran 34a771b's port-register move on the
+candidate. route_21b is ``make signoff`` in a clone of 9144153 on a copy of
+route_21's build folder, which reran the routed repair and what follows it
+(its first run, at 34a771b, stopped in its first extracting session, see
+runs/route_21.rst); it was cut off in its first route session when the
+host was shut down, and made no candidate. trim_test is an uncommitted
+harness that ran eco_route.tcl's trim block on the stopped first run's saved
+session database.
+
 Records
 -------
 
@@ -602,3 +635,7 @@ Records
   feed_test2)
 - route_20.rst: a second clean build at eight threads (route_20), against
   route_19, and the mending sessions of 05f2e15 on route_19's route (eco_e1)
+- route_21.rst: a clean build of 05f2e15 (route_21) and its sign-off
+  (signoff_11), the one port register outside ``core_clk``'s window, and
+  the routed repair with the port-register move on its route (route_21b,
+  lift_test, trim_test)
