@@ -304,6 +304,16 @@ route_21b    9144153   routed      --        --         --        --        --  
                        repair
 trim_test    (probe)   routed      --        --         --        --        --        --
                        repair
+route_22     9144153   clock tree  +0.218    0.0        +0.083    --        --        --
+route_22     9144153   global      +0.158    0.0        +0.100    183       --        --
+                       route
+route_22b    9144153   global      +0.188    0.0        +0.102    178       --        --
+                       route
+route_22     9144153   detailed    +0.205    --         +0.080    --        1         --
+                       route
+route_22     9144153   routed      +0.204    --         +0.080    --        0         --
+                       repair
+signoff_12   9144153   sign-off    +0.203    0.0        +0.079    --        0         1,150,885
 ===========  ========  ==========  ========  =========  ========  ========  ========  ==========
 
 cts_1 to cts_4 are timed with propagated clocks, the other rows with ideal
@@ -553,6 +563,13 @@ host was shut down, and made no candidate. trim_test is an uncommitted
 harness that ran eco_route.tcl's trim block on the stopped first run's saved
 session database.
 
+route_22 is ``make signoff`` at the default eight threads in a clean clone
+of 9144153 with an empty build folder, and signoff_12 its own sign-off;
+its detailed route and routed repair rows are the routed repair's own
+readings on their extractions. route_22b is the same command in a second
+clean clone, started beside route_22 and stopped in its detailed route; its
+row is its global route after repair (runs/route_22.rst).
+
 Records
 -------
 
@@ -639,3 +656,6 @@ Records
   (signoff_11), the one port register outside ``core_clk``'s window, and
   the routed repair with the port-register move on its route (route_21b,
   lift_test, trim_test)
+- route_22.rst: a clean build of 9144153 (route_22) and its sign-off
+  (signoff_12), and a second clean build of the same commit beside it,
+  stopped in its detailed route (route_22b)

@@ -11,7 +11,7 @@ sky130hd with a restricted cell list at 80 MHz.
 ![scm_top, routed](doc/scm_top_routed.png)
 
 The picture (made by scripts/layout_image.py, the command of `make image`,
-from the final database of route_18, the build of signoff_10) shows the cells
+from the final database of route_22, the build of signoff_12) shows the cells
 of the routed block, without its wires: the eight SRAMs in two columns
 (contexts 0 to 3 in the west column and 4 to 7 in the east one, south to
 north, hatched), flops coloured by unit (engines blue, contexts green,
@@ -40,92 +40,63 @@ OPEN whose SOAF comes in the first cycle of link up is answered. The
 seventh fixes the outline, and `make floorplan-case` shows the floorplan
 check failing on a moved die edge (doc/test_plan.rst; runs/route_17.rst).
 
-Every figure below comes from the build route_18 (runs/route_18.rst,
-runs/signoff_10.rst). Its stages up to the detailed route are those of
-route_17 (runs/route_17.rst): `make signoff FLOW_THREADS=12` in a clean
-clone of commit 42148f8 with an empty build folder. Its routed repair,
-finish stage, views, project checks and sign-off are `make signoff
-FLOW_THREADS=12` in a clean clone of commit 22e4ebb on a copy of route_17's
-build folder; between the two commits no file of the RTL, of the flow up to
-the detailed route or of the scripts changed (design.json changed only in
-its bench entries), so `make -t` marked those stages current and make ran
-the routed repair, whose content changed, and what follows it. In 22e4ebb
-the routed repair feeds far register groups below a clock gate anew where
-their clock path detours (flow/clock_feed.tcl): on route_17, context 0's
-prefetch and `tp_rx_data` groups were clocked through leaves about 650 um
-south of them and came up to 0.77 ns late. Its sign-off, signoff_10, with
-an empty pending list, ended:
+Every figure below comes from the build route_22 and its sign-off
+signoff_12 (runs/route_22.rst), unless a row names another run: `make
+signoff` with its defaults (`FLOW_THREADS` 8), run once in a clean clone of
+commit 9144153 with an empty build folder, every stage, view, project check
+and the sign-off from that one command, with an empty pending list. Later
+commits change only this README, the documents and the run records, which
+no stage reads. signoff_12 ended:
 
     SIGNOFF PASS scm_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and `make signoff` ended `SIGNOFF TARGET PASS`, with every project check
-passing (scan, xcheck, compliance, floorplan, lef-keepout, timing-model,
-clock-report). The release run on that build is release 1.5 (Releases).
+passing on the final database (scan, xcheck, compliance, floorplan,
+lef-keepout, timing-model, clock-report).
 
-route_18 was made at `FLOW_THREADS=12` on an earlier host. The flow's
-results repeat only at a fixed thread count with the same tools, and a clean
-`make signoff` at the default of 8 threads lays the block out differently:
-route_19, such a build of 8078718 on this host, synthesized 86,846 cells
-where route_17 had 86,838 from the same files. A clean `make signoff` of
-8078718 was reported to fail sign-off on two items, which signoff/pending
-now lists with their figures: one net over the antenna ratio (`net16962` on
-met3 at `wire16969/A`, ratio 848.71 against at most 400) and the `core_clk`
-port-register skew at ss (0.852 ns against 0.5, 61 of 3,165 port registers
-over, worst `g_context[0].u_context.prefetch[21]`). Both are open at the
-default thread count.
-
-On route_19's detailed route, 8078718's routed repair judged a new feed for
-context 0's prefetch cluster on the routed parasitics alone, which hold none
-of the new wires, read it 0.225 ns early and put a 0.35 ns balance cell
-ahead of it; the same rule read route_18's kept feeds 0.23 to 0.48 ns early,
-so that cluster comes out later than the detailed route left it (+0.643 ns
-at ss). Commit 7cfdd45 changes the routed repair: a clock feed is judged
-with its new wires (the change on placement estimates added to the routed
-offset; on route_19 it read that cluster at -0.072 ns and added no cell)
-and trimmed once it is routed, the port registers outside their window join
-the verdict's classes, the mending round gets up to five sessions, and a
-route that needs the timing repair gets the mending round as a further
-candidate. route_19's detailed route took 4 h 20 min here (15,675 s at 8
-threads); its routed repair with 7cfdd45 ended its first new route session with
-1,265 router violations after a DRT-1231 restart, and had not been judged
-on its own extraction or signed off when this was written
-(runs/route_19.rst).
+No release run (`--release`) has been made on route_22. The last release
+is 1.5, from route_18 (Releases); doc/integration.rst gives that build's
+figures, and runs/route_22.rst gives route_22's clock report.
 
 Closed on this build, by sign-off: setup and hold in both modes at every
-corner (setup +0.260 ns at ss, hold +0.072 ns at ff), slew and capacitance
-(worst slew 0.898 ns at ss against 1.0), clock slew (147.92 ps at tt against
-150), the port-register skew of `core_clk` (0.369 ns at ss, 0.223 ns at tt,
-0.148 ns at ff, against 0.5) and of `reg_clk`, antenna (no net over the
-ratio), routing (no router violation, no short, no open), the DRC deck (0
-markers; the SRAMs are the kit's black boxes) and LVS (621,812 instances
-compared, no short or open), IR drop, power, the outline (die 3,197.46 x
-2,137.92 um, inside the locked bounds) and every other sign-off check.
+corner (setup +0.203 ns at ss, hold +0.079 ns at ff), slew and capacitance
+(worst slew 0.910 ns at ss against 1.0), clock slew (140.73 ps at tt against
+150), the port-register skew of `core_clk` (0.484 ns at ss, 0.302 ns at tt,
+0.205 ns at ff, against 0.5) and of `reg_clk` (1.014 ns at ss, against
+1.2), antenna (no net over the ratio), routing (no router violation, no
+short, no open), the DRC deck (0 markers; the SRAMs are the kit's black
+boxes) and LVS (622,761 instances compared, no short or open), IR drop,
+power, the outline (die 3,197.46 x 2,137.92 um, inside the locked bounds)
+and every other sign-off check.
 
-The detailed route now places its antenna diodes at the end of saved route
-parts and routes them in a new session, which settled where routes in the
-session of the diodes had not (release 1.2); the routed repair, on a route
-that meets timing, feeds detouring far register groups anew and otherwise
-mends only what the route still misses, the same way (runs/route_14.rst,
-runs/route_16.rst, runs/route_18.rst).
+The routed repair of 9144153 mends what the route still misses (router
+violations, nets over the antenna ratio), feeds far register groups below a
+clock gate anew where their clock path detours, and moves a port register
+that the route leaves late beyond its clock's window (less a 20 ps guard)
+one tree level up, to the net ahead of its leaf's buffer, keeping the move
+only where it gains room (doc/plan.rst). On route_22 it
+found a route with one router violation, four nets over the antenna ratio
+and four port registers beyond `core_clk`'s window (least room -0.003 ns
+on its own extraction); it fed two far register
+clusters anew, mended the rest in two new route sessions (the first run
+twice after DRT-1231), and left no port register outside the window, with
+16 ps of room on its own extraction. The move found no late register to
+take up. The margin is thin: sign-off read the same register,
+`g_context[0].u_context.prefetch[80]`, 16 ps inside the window
+(0.48361 ns).
 
-What is still open: the two sign-off items at the default thread count
-(above), with 7cfdd45's routed repair not yet judged or signed off there; a
-new route session of the routed repair that stops (DRT-0206 on a stand-in
-route in feed_test3) leaves the repair without a candidate, and the finish
-stage then takes the detailed route as it is; on route_18, made with the routed repair of 22e4ebb, which judged
-a new feed on the routed parasitics alone, context 4's read-data groups (21
-registers, not port registers) came 0.09 ns later on average than before
-(+0.573 ns from the mean at ss); the tree stage still builds the
-far-register chains from their leaf's buffer, and only the routed repair
-re-feeds the gated ones; reg_clk's groups near the register port keep
-their detours of up to 1,905 um, inside reg_clk's window; each detailed
-route session clears and routes again the 512 or 513 reset nets on flops'
-`RESET_B` pins before its first pass, which lengthens every session and
-makes a few new nets over the antenna ratio each time; the tree stage's
-halfway root-wire buffer ahead of context 4's far register groups; the
-detailed route stage's own summary reads the SDC before the extracted
-parasitics; the flow's results repeat only at a fixed thread count on an
-idle machine (runs/route_18.rst).
+Repeatability: the flow's results do not repeat to the byte even at a fixed
+thread count. route_22b, a second clean build of 9144153 started beside
+route_22 and stopped in its detailed route, had the same scan database but
+a different placement, and a different global route (setup +0.188 ns
+against +0.158 ns after its repair); route_19 and route_20, two clean
+builds at eight threads from the same files up to placement, also differed
+from placement on (runs/route_20.rst). route_21, a clean build
+of 05f2e15 (the commit before the port-register move), ended `SIGNOFF FAIL`
+on one port register 24 ps outside `core_clk`'s window at ss (0.52478 ns,
+`u_alloc.g_copy[0].g_entry[13].address_q[6]`, 1 of 3,163) (runs/route_21.rst).
+A build other than route_22 may therefore come out differently; only
+route_22 has been signed off at 9144153.
 
 The SRAMs stand in two columns along the west and east edges, with the logic
 in the middle under soft placement blockages over both columns and a
@@ -142,43 +113,54 @@ session. Its clock tree stage buffers long SRAM clock
 wires and far leaf registers, delays early port leaves, moves late clock
 gates and far groups up the tree, holds clock pins to 0.22 ns at ss, and
 every stage's hold repair includes the `core_clk`/`reg_clk` crossing for the
-shift mode; its routed repair feeds far register groups below a clock gate
-anew from the gated tree's top where their clock path detours (doc/plan.rst;
-runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst, runs/route_18.rst).
+shift mode; its routed repair is described above (doc/plan.rst;
+runs/cts_7.rst, runs/route_13.rst, runs/route_14.rst, runs/route_18.rst,
+runs/route_21.rst, runs/route_22.rst).
 
-Every target below is met on route_18 except the cell count, which is over
-by choice; at the default thread count two sign-off items are missed (the
-rows say which). route_18 is route_17's build (42148f8) to the detailed route with
-the routed repair and later stages of 22e4ebb.
+What is still open, outside the targets: the margin of `core_clk`'s port
+skew on route_22 (16 ps at ss) and the repeatability above; the first new
+route session of the routed repair stopped on DRT-1231 on route_21 and on
+route_22 and ran again from its saved database (about 15 minutes each time),
+and a session that stops on another error (DRT-0206 on a stand-in route in
+feed_test3) leaves the repair without a candidate, so that the finish stage
+takes the detailed route as it is; the tree stage still builds the
+far-register chains from their leaf's buffer, and only the routed repair
+re-feeds the gated ones; `reg_clk`'s groups near the register port keep
+their detours (up to 1,471 um on route_22), inside `reg_clk`'s window;
+`core_clk`'s register skew at ss is 1.828 ns on route_22 (1.063 ns on
+route_18), not a sign-off item, and which registers come late was not
+looked into; each part of the detailed route and the routed repair's first
+session clear and route again the reset nets on flops' `RESET_B` pins (520
+on route_22), which lengthens each session and leaves a few new nets over
+the antenna ratio each time; the tree stage's halfway root-wire buffer
+ahead of context 4's far register groups; the detailed route stage's own
+summary reads the SDC before the extracted parasitics.
+
+Every target below is met on route_22 except the cell count, which is over
+by choice.
 
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
-| sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed); project checks all pass; release run `SIGNOFF PASS` (29 passed). At the default 8 threads: reported `SIGNOFF FAIL` on antenna and `core_clk` port skew (8078718) | met at 12 threads; open at the default 8 (signoff/pending) | signoff_10 and release_6 on route_18, 22e4ebb (release at a9b00f4); the 8-thread run as reported |
-| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_10, 22e4ebb |
-| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
-| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_10, 22e4ebb |
-| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.260 ns | met | signoff_10 on route_18, 22e4ebb (runs/signoff_10.rst) |
-| hold at ff_n40C_1v95 | +0.072 ns in shift, +0.079 ns in func (+0.342 ns at ss, +0.142 ns at tt) | met | signoff_10 on route_18, 22e4ebb |
-| scan shift 20 MHz | shift setup +19.371 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_10 and `final-scan` on route_18, 22e4ebb |
-| starting utilization 45% | 45.14% of the frozen core | met | floorplan report of route_17, 42148f8 |
-| outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_10 and `final-floorplan` on route_18, 22e4ebb |
-| eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_18, 22e4ebb |
-| zero cells outside the list | 121,184 instances of 136 masters, none outside the list | met | compliance report of route_18, 22e4ebb |
-| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio. At the default 8 threads: one net over the ratio (`net16962`, 848.71 against 400 on met3) | met at 12 threads; antenna missed at the default 8 (signoff/pending) | signoff_10 on route_18, 22e4ebb; the 8-thread run of 8078718 as reported |
-| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.898 ns at ss (`_105744_/B1`), no pin over | met | signoff_10 on route_18, 22e4ebb |
-| clock slew at most 150 ps at tt (sign-off limit) | 147.92 ps, none of 14,309 clock pins over | met | signoff_10 on route_18, 22e4ebb |
-| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.369 ns at ss, 0.223 ns at tt, 0.148 ns at ff, none of 3,162 port registers over; `reg_clk` 0.763 ns at ss (limit 1.2). At the default 8 threads: `core_clk` 0.852 ns at ss, 61 of 3,165 over | met at 12 threads; missed at the default 8 (signoff/pending) | signoff_10 on route_18, 22e4ebb; the 8-thread run of 8078718 as reported |
-| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 178.21 mW | met, weakly judged | signoff_10 on route_18, 22e4ebb |
-| about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_17, 42148f8 |
+| sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed), from a clean `make signoff` with its defaults; project checks all pass | met | signoff_12 on route_22, 9144153 |
+| throughput, at least 2,400 MB/s | 2,542.1 MB/s | met | bench `test=workload` in signoff_12, 9144153 |
+| OPEN answer, at most 9 cycles | 7 cycles | met | bench `test=workload` in signoff_12, 9144153 |
+| phy dword to buffer, at most 4 cycles | 4 cycles | met | bench `test=workload` in signoff_12, 9144153 |
+| core_clk 80 MHz at ss_100C_1v60 | setup WNS +0.203 ns | met | signoff_12 on route_22, 9144153 |
+| hold at ff_n40C_1v95 | +0.079 ns in func and in shift (+0.392 ns at ss, +0.165 ns at tt) | met | signoff_12 on route_22, 9144153 |
+| scan shift 20 MHz | shift setup +18.736 ns at ss, hold met (row above); the shift simulation through all eight chains passes on the routed netlist | met | signoff_12 and `final-scan` on route_22, 9144153 |
+| starting utilization 45% | 45.14% of the frozen core | met | floorplan report of route_22, 9144153 |
+| outline 3:2, fixed at freeze | die 3,197.46 x 2,137.92 um, core 3,177.22 x 2,116.16 um (1.501) | met | signoff_12 and `final-floorplan` on route_22, 9144153 |
+| eight balanced chains | 1,788 or 1,789 scan flops each | met | `final-scan` on route_22, 9144153 |
+| zero cells outside the list | 121,580 instances of 140 masters, none outside the list | met | compliance report of route_22, 9144153 |
+| routing on met1 to met4 | no router violation, no short or open, no net above met4; DRC deck 0 markers; LVS clean; no net over the antenna ratio | met | signoff_12 on route_22, 9144153 |
+| slew at most the SDC's 1.0 ns (sign-off limit) | worst 0.910 ns at ss (`_110360_/B1`), no pin over | met | signoff_12 on route_22, 9144153 |
+| clock slew at most 150 ps at tt (sign-off limit) | 140.73 ps, none of 14,309 clock pins over | met | signoff_12 on route_22, 9144153 |
+| port-register skew at most 0.5 ns (sign-off limit) | `core_clk` 0.484 ns at ss, 0.302 ns at tt, 0.205 ns at ff, none of 3,162 port registers over; `reg_clk` 1.014 ns at ss (limit 1.2) | met, 16 ps of margin at ss | signoff_12 on route_22, 9144153 |
+| static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.88 mW | met, weakly judged | signoff_12 on route_22, 9144153 |
+| about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_22, 9144153 |
 
-Closed: every row above but the cell count, all on route_18 at 12 threads.
-Open: at the default of 8 threads, the antenna and `core_clk` port-skew
-items above (signoff/pending), with the routed repair of 7cfdd45 not yet
-run on that layout. Open, outside the targets: on route_18, context 4's
-read-data registers came 0.09 ns later than before; the tree
-stage still builds the detouring chains and only the routed repair re-feeds
-them; reg_clk's groups keep their detours; and the flow items listed under
-"What is still open" above.
+Closed: every row above but the cell count, on route_22. Open: the items
+listed above, outside the targets.
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
@@ -330,13 +312,12 @@ and `FLOW_HOME` where they are installed.
 | `make image`, `make image-placed` | the layout picture of the final database, and of the placed design |
 | `signoff run signoff/scm_top.toml --release --out build/signoff-release` | the release bars on the last build, after `make signoff` |
 
-The flow's results repeat only at a fixed thread count, `FLOW_THREADS`
-(default 8), with the same tools: the signed-off build route_18 was made at
-12 on an earlier host, and a clean build at 8 lays the block out
-differently (Status). On this host the detailed route alone took 4 h
-20 min at 8 threads (route_19), and a whole `make signoff` takes longer than
-that by the stages before it (about 35 min), the routed repair and the
-sign-off.
+The flow runs its stages at `FLOW_THREADS` threads (default 8). Its results
+do not repeat to the byte, even at a fixed thread count on one host: two
+clean builds of one commit have differed from placement on (route_19 and
+route_20; route_22 and route_22b). On this host a clean `make signoff` of
+9144153 took 5 h 16 min (route_22: 2 h 54 min of detailed route, 71 min of
+routed repair, 35 min of sign-off).
 
 `build/` is never committed. Every result is rebuilt from the committed files.
 
