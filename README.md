@@ -136,9 +136,6 @@ the antenna ratio each time; the tree stage's halfway root-wire buffer
 ahead of context 4's far register groups; the detailed route stage's own
 summary reads the SDC before the extracted parasitics.
 
-Every target below is met on route_22 except the cell count, which is over
-by choice.
-
 | Target (specification) | Measured | Status | Run, commit |
 |---|---|---|---|
 | sign-off at `scm_top` from one build of one commit | `SIGNOFF PASS` (28 passed), from a clean `make signoff` with its defaults; project checks all pass | met | signoff_12 on route_22, 9144153 |
@@ -159,8 +156,8 @@ by choice.
 | static IR drop 3% per rail | 0.042% (0.757 mV), with the grid fed over every met5 strap (no pad points given); power 177.88 mW | met, weakly judged | signoff_12 on route_22, 9144153 |
 | about 38,000 cells | 86,838 synthesized (86,387 at sign-off's own synthesis) | over; N_CTX = 8 kept (runs/synth_cells.rst) | synthesis of route_22, 9144153 |
 
-Closed: every row above but the cell count, on route_22. Open: the items
-listed above, outside the targets.
+Closed: every row above, on route_22, but the cell count, which is over by
+choice. Open: the items listed above, outside the targets.
 
 Timing rests on the SRAM's typical-only timing model, which the flow derates
 by 10% at every corner.
